@@ -1,0 +1,316 @@
+=================================
+Tamarack-EFU Interface
+=================================
+
+1. Overview
+===========
+
+The block ``efu`` has an operand port and a result port on the core clock
+``clk`` (900 MHz), a register port on ``reg_clk`` (200 MHz, asynchronous to
+``clk``) and a scan port. Each clock domain has its own active-low reset. This
+document gives everything that is seen at the ports and registers. The
+numeric results and table formats are defined in the numeric description
+(doc/numerics.rst).
+
+2. Ports
+========
+
+The ports are listed below. Every input is timed against the clock in the
+last column.
+
+.. table:: Ports
+
+   =============== ===== ===== ======== =========== =====================================================
+   Port            Dir   Width Edge     Clock       Function
+   =============== ===== ===== ======== =========== =====================================================
+   ``clk``         in    1     west                 core clock, 1.111 ns
+   ``rst_n``       in    1     west     async       core reset, active low
+   ``op_valid``    in    1     west     ``clk``     operand offered
+   ``op_ready``    out   1     west     ``clk``     operand taken when both are high at an edge
+   ``op_data``     in    64    west     ``clk``     binary64 operand
+   ``op_func``     in    3     west     ``clk``     function code
+   ``op_tag``      in    8     west     ``clk``     tag, returned with the result
+   ``res_valid``   out   1     west     ``clk``     result present for one cycle
+   ``res_data``    out   64    west     ``clk``     binary64 result
+   ``res_flags``   out   5     west     ``clk``     invalid, divide-by-zero, overflow, underflow, inexact
+   ``res_tag``     out   8     west     ``clk``     tag of the operand
+   ``res_oor``     out   1     west     ``clk``     sin or cos operand out of range
+   ``reg_clk``     in    1     north                register clock, 5 ns
+   ``reg_rst_n``   in    1     north    async       register-port reset, active low
+   ``reg_req``     in    1     north    ``reg_clk`` request
+   ``reg_we``      in    1     north    ``reg_clk`` write when high, read when low
+   ``reg_addr``    in    16    north    ``reg_clk`` word address
+   ``reg_wdata``   in    32    north    ``reg_clk`` write data
+   ``reg_ack``     out   1     north    ``reg_clk`` acknowledge
+   ``reg_rdata``   out   32    north    ``reg_clk`` read data, valid while ``reg_ack`` is high
+   ``scan_en``     in    1     south    static      scan shift enable
+   ``scan_mode``   in    1     south    static      scan test mode
+   ``scan_in``     in    9     south    see 7       chain inputs
+   ``scan_out``    out   9     south    see 7       chain outputs, 0 unless ``scan_mode`` is high
+   =============== ===== ===== ======== =========== =====================================================
+
+``res_flags`` bit 4 is invalid, bit 3 divide-by-zero, bit 2 overflow, bit 1
+underflow and bit 0 inexact.
+
+3. Operand and result ports
+===========================
+
+3.1 Transfers
+-------------
+
+An operand is captured at a ``clk`` edge at which ``op_valid`` and
+``op_ready`` are both high. ``op_ready`` comes from a register, so it never
+depends on ``op_valid`` in the same cycle. It is high for one cycle in every
+four, in a fixed phase of the unit's own cycle count, and low in the other
+three. The sender may hold ``op_valid`` high, or raise it at any time. The
+unit therefore takes at most one operand every 4 cycles (225 Mresults/s).
+
+The result of an operand captured at edge 0 is presented after edge 26:
+``res_valid`` is high in the cycle that follows edge 26, with ``res_data``,
+``res_flags``, ``res_tag`` and ``res_oor``. The latency L = 26 is the same for
+every function code and operand. Results leave in the order in which their
+operands were captured. There is no backpressure. In cycles in which
+``res_valid`` is low, the other result outputs hold their last value.
+
+3.2 Function codes
+------------------
+
+The function codes are listed below.
+
+.. table:: Function codes
+
+   ====== ======== =================================================
+   Code   Function Result
+   ====== ======== =================================================
+   0      exp      e^x
+   1      log      natural logarithm
+   2      sin      sine, argument in radians
+   3      cos      cosine, argument in radians
+   4 to 7 reserved default quiet NaN 0x7FF8000000000000, invalid set
+   ====== ======== =================================================
+
+Every finite result is within 1 ulp of the exact value and is the
+round-to-nearest-even rounding of the unit's own approximation. Special
+operands, exceptions and flags are listed in the numeric description.
+
+3.3 Out-of-range operands
+-------------------------
+
+``res_oor`` is high for a sin or cos operand that is finite and whose
+magnitude is at or above the threshold, which is 2^20 in stepping A. The
+compare uses the biased exponent only (at or above 1043). Such a result is
+replaced by microcode. ``res_data`` then holds the operand unchanged and
+``res_flags`` is 0. Infinities and NaNs never set ``res_oor``.
+
+4. Register port
+================
+
+4.1 Handshake
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``:
+
+1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` valid. They must stay stable while ``reg_req`` is high.
+2. The unit carries out the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the edge that raises ``reg_ack`` until the edge
+   that lowers it.
+3. The master lowers ``reg_req``.
+4. The unit lowers ``reg_ack``. A new request may be raised in the cycle
+   after ``reg_ack`` is seen low.
+
+The request crosses into the core through a two-stage synchronizer, the
+access waits for the next phase-1 core cycle, and the acknowledge crosses
+back through a two-stage synchronizer. An access therefore takes about
+three ``reg_clk`` cycles from request to acknowledge. Table accesses never
+hold off an operand.
+
+4.2 Register map
+----------------
+
+Addresses are 16-bit word addresses. The map is given below. Unmapped
+addresses read 0 and ignore writes.
+
+.. table:: Register map
+
+   ================= ======================= ====== ==================================================
+   Address           Name                    Access Contents
+   ================= ======================= ====== ==================================================
+   0x0000            ``STATUS``              R/W1C  status bits, table below
+   0x2000 + 0x200·n  table n, entry e, half  R/W    ``0x2000 + 0x200·n + 2·e + h`` for table n = 0 to
+   + 2·e + h                                        8, entry e = 0 to 255 and half h (0 low, 1 high)
+   ================= ======================= ====== ==================================================
+
+The tables are numbered as below. Every table has 256 entries.
+
+.. table:: Tables
+
+   ===== ================== ======= ====== ============================================
+   Table Contents           Macro   Bits   Addresses
+   ===== ================== ======= ====== ============================================
+   0     c0                 256x64  64     0x2000 to 0x21FF
+   1     c1                 256x64  64     0x2200 to 0x23FF
+   2     c2                 256x64  64     0x2400 to 0x25FF
+   3     c3                 256x64  64     0x2600 to 0x27FF
+   4     c4                 256x64  64     0x2800 to 0x29FF
+   5     c5                 256x64  64     0x2A00 to 0x2BFF
+   6     c6                 256x32  32     0x2C00 to 0x2DFF
+   7     constant, high     256x64  64     0x2E00 to 0x2FFF
+   8     constant, low      256x64  64     0x3000 to 0x31FF
+   ===== ================== ======= ====== ============================================
+
+The ``STATUS`` bits are listed below. Bits not listed read 0.
+
+.. table:: STATUS register
+
+   ===== ================ ====== ==========================================================
+   Bit   Name             Access Meaning
+   ===== ================ ====== ==========================================================
+   0     ``STAGE_ERROR``  W1C    a high-half write without a matching staged low half was
+                                 dropped
+   1     ``OOR_STICKY``   W1C    reserved in stepping A, reads 0 and ignores writes; in
+                                 stepping B set by every result with ``res_oor`` high
+   2     ``STAGED``       R      a low half is staged and waits for its high half
+   ===== ================ ====== ==========================================================
+
+Writing 1 to a W1C bit clears it. Writing 0 leaves it. If a bit is set by
+the hardware in the same core cycle in which a write clears it, it stays set.
+
+4.3 Table writes and reads
+--------------------------
+
+A 64-bit table word is written as two register writes. The write of the low
+half (h = 0) is staged: the staging register takes the data, the table and
+the entry, and is marked valid. The write of the high half (h = 1) to the
+same table and entry commits both halves to the macro in one write and
+clears the staging register. Every other access, a read of any address
+included, clears the staging register's valid bit first. A high-half write
+that finds no valid staged low half of the same table and entry is dropped,
+writes nothing and sets ``STAGE_ERROR``.
+
+Table 6 (c6) holds 32-bit words. A write of its low half writes the word at
+once. Its high half reads 0 and ignores writes, and an access to it clears
+the staging register like any other.
+
+A table read of half h returns bits 32h+31 to 32h of the stored word.
+
+4.4 Order against elements in flight
+------------------------------------
+
+The macros are read by elements at fixed offsets from capture and by the
+register port in phase-1 cycles, so no element and no register access ever
+meet on a macro port. Their order is defined as follows:
+
+- An element captured after ``reg_ack`` of the committing write has been
+  seen high uses the new word.
+- An element captured before ``reg_req`` of the committing write rose uses
+  the old word if its last table read (edge 20) precedes the commit, and
+  otherwise the new one. Because the two clocks are asynchronous this order
+  is free, and an element in flight during a write may see old coefficients
+  with new constants. Tables are written while no elements are in flight.
+- A read returns the word as it stood at the phase-1 cycle that served it.
+
+4.5 Access cut by a reset
+-------------------------
+
+The outcome of a register access cut by a reset of either domain is given
+in section 6.
+
+5. Clocks
+=========
+
+``clk`` runs at 900 MHz in the functional mode and at 100 MHz in scan shift.
+``reg_clk`` runs at 200 MHz in the functional mode and at 100 MHz in scan
+shift. The two are asynchronous. Only the register-port handshake crosses
+between them.
+
+6. Resets
+=========
+
+6.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a reset
+synchronizer on ``clk``. The register port keeps running.
+
+.. table:: Effect of rst_n alone
+
+   =========================== ======================================================================
+   Item                        Effect
+   =========================== ======================================================================
+   ``op_ready``                low at once when ``rst_n`` falls, within the cycle, and low until
+                               after release
+   elements in flight          discarded; results of elements captured before ``rst_n`` fell may
+                               still leave in the two cycles after it falls, and none after that
+   ``res_valid``               low from the second ``clk`` edge after ``rst_n`` falls until the
+                               first new result
+   staging register            cleared
+   ``STATUS``                  bits cleared
+   table contents              kept
+   register access in flight   if the core had completed it, ``reg_ack`` still rises and a read
+                               returns the word; otherwise ``reg_ack`` stays low until the core
+                               leaves reset, and the core then carries out the access (a write
+                               that had already reached the macro is carried out again)
+   ``reg_ack``                 never rises for an access that the core did not complete;
+                               changes only on ``reg_clk`` edges
+   release                     ``op_ready`` is first high in the first phase-0 cycle at least
+                               three ``clk`` edges after ``rst_n`` rises; an operand offered then
+                               is captured and computed normally
+   =========================== ======================================================================
+
+A write of a high half that is cut by a core reset can have reached the
+macro. It is then carried out again after the reset and, because the
+staging register was cleared, is dropped and sets ``STAGE_ERROR``. Software
+that sees a core reset during table loading reloads the tables.
+
+6.2 Register-port reset
+-----------------------
+
+``reg_rst_n`` is asserted asynchronously and released through a reset
+synchronizer on ``reg_clk``. The core keeps computing, and operands and
+results are not affected.
+
+.. table:: Effect of reg_rst_n alone
+
+   =========================== ======================================================================
+   Item                        Effect
+   =========================== ======================================================================
+   ``reg_ack``                 low at once when ``reg_rst_n`` falls, and low until after release
+   ``reg_rdata``               0 during reset
+   register access in flight   abandoned; a write may or may not have reached the tables
+   staging register            cleared, once the reset has crossed into ``clk`` (3 ``clk`` cycles)
+   ``STATUS``                  kept
+   release                     a request raised in the first ``reg_clk`` cycle after release is
+                               carried out normally
+   =========================== ======================================================================
+
+7. Scan
+=======
+
+Scan is full, with nine chains that never mix clocks. Chains 0 to 7 are on
+``clk`` and chain 8 on ``reg_clk``. In the shift mode ``scan_en`` and
+``scan_mode`` are both 1 and both clocks run at 100 MHz. In ``scan_mode``
+the reset synchronizers are bypassed, table writes are blocked and the
+scan outputs are enabled. In the functional mode ``scan_en`` and
+``scan_mode`` are 0 and ``scan_out`` is 0. ASAP7 scan flops have an inverting
+output, so a chain may invert the pattern between its input and output.
+
+To leave scan without writing the tables, ``rst_n`` is held low for at least
+one ``clk`` edge before ``scan_mode`` falls and for four edges after it.
+
+8. Timing at the ports
+======================
+
+Every input is driven by a BUFx4 cell and every output drives 5 fF. The
+external budgets are given below.
+
+.. table:: External delays
+
+   ===================== ======= ============ =============
+   Ports                 Mode    Input delay  Output delay
+   ===================== ======= ============ =============
+   ``op_*``, ``res_*``   func    720 ps       720 ps
+   ``reg_*``             func    2250 ps      2250 ps
+   every port            shift   3000 ps      3000 ps
+   ===================== ======= ============ =============

@@ -1,0 +1,166 @@
+=====================================
+Tamarack-EFU Specification
+=====================================
+
+1. Design
+=========
+
+Tamarack-EFU evaluates exp, log, sin and cos in IEEE binary64 for one lane of
+a vector core. It is one flat hardened block named ``efu`` in ASAP7, clocked
+at 900 MHz (1.111 ns). Operands enter on a valid/ready port, and each result
+leaves exactly L = 26 clock cycles after its operand was captured, on a valid
+port with no backpressure. The unit accepts one operand every 4 cycles. A
+200 MHz register port, asynchronous to the core clock, loads the coefficient
+tables at boot and reads status.
+
+The ports, the register map and the behaviour seen at them are specified in
+the interface description (doc/interface.rst). This document specifies the
+units, the numeric method, the pipeline, the memories, clocking and resets,
+the floorplan and the provisions for stepping B.
+
+2. Units
+========
+
+The block contains five units. Every unit is one or more modules, one module
+per file.
+
+.. table:: Units and modules
+
+   ===================== ====================================== ==========================================================
+   Unit                  Modules                                Contents
+   ===================== ====================================== ==========================================================
+   Classify, reduction   ``efu_reduce``                         operand capture, unpack, special cases, out-of-range
+                                                                compare, reductions, normalization of t, both indexes
+   Coefficient banks     ``efu_tables``                         nine SRAM wrappers, table write staging, read slotting
+   Multiplier array      ``efu_array``, ``efu_sched``,          admission, modulo schedule, two multiply-add units,
+                         ``efu_mul``                            operand multiplexers, element pipelines
+   Reconstruction        ``efu_recon``                          constant terms, normalization, rounding, exponent,
+                                                                flags, result register
+   Register port         ``efu_regport``                        ``reg_clk`` front end, four-phase crossing, status
+   ===================== ====================================== ==========================================================
+
+SRAMs, clock gates, synchronizers, reset synchronizers and the tie-cell
+constant are instantiated only through the wrappers ``efu_sram_256x64``,
+``efu_sram_256x32``, ``efu_clock_gate``, ``efu_sync``, ``efu_reset_sync`` and
+``efu_tie_const``.
+
+3. Multiply-add unit
+====================
+
+3.1 Operation
+-------------
+
+Every product of the polynomial is one fused multiply-add
+
+   Y = FMA(A, B, C)
+
+with A and B 56-bit two's complement operands, C a 64-bit two's complement
+addend and Y a 64-bit two's complement result. The partial product bits are
+those of the Baugh-Wooley form. For i and j from 0 to 55, pp(i, j) is
+a[i] AND b[j], inverted when exactly one of i and j equals 55. Only the
+columns i + j >= 44 are built. The sum
+
+   S = ( sum over i + j >= 44 of pp(i, j) * 2^(i+j)
+         + 2^111 + 2^56 + 2^48 + 2^45 + C * 2^48 ) mod 2^112
+
+is formed in one compressor tree, with C entering as one more row, and
+Y = S[111:48]. The constants 2^111 and 2^56 complete the Baugh-Wooley form.
+The constant 2^48 + 2^45 compensates the mean of the dropped columns (about
+2^47.4) and rounds the dropped half of the result. The definition is exact:
+the reference model computes the same sum bit for bit, and A and B may be
+exchanged without changing Y.
+
+A result used again as a multiplier operand is taken as its upper 56 bits,
+Y[63:8]. A result used as an addend is taken whole.
+
+3.2 Polynomial
+--------------
+
+The polynomial p(t) = c0 + c1 t + ... + c6 t^6 is evaluated by Estrin's
+scheme in three dependent levels. t is a 56-bit two's complement value.
+The coefficient words come from the tables: c0, c2 and c4 are 64-bit
+addends, c1, c3 and c5 are 56-bit operands (bits 55:0 of their words) and
+c6 is a 24-bit operand (bits 23:0 of its word) extended with 32 zero bits
+below it. Binary points are fixed per function and level, so the array
+contains no shifter. All scaling is carried by the table contents.
+
+.. table:: Products of one element
+
+   ===== ======= ================================================ ==========
+   Level Name    Operation                                        Offset
+   ===== ======= ================================================ ==========
+   1     t2      FMA(t, t, 0)                                     0
+   1     p01     FMA(c1, t, c0)                                   0
+   1     p23     FMA(c3, t, c2)                                   1
+   1     p45     FMA(c5, t, c4)                                   1
+   2     t4      FMA(t2[63:8], t2[63:8], 0)                       3
+   2     q0      FMA(p23[63:8], t2[63:8], p01)                    6
+   2     q1      FMA({c6, 32'b0}, t2[63:8], p45)                  6
+   3     p       FMA(q1[63:8], t4[63:8], q0)                      11
+   ===== ======= ================================================ ==========
+
+The offset is the cycle, counted from the element's arrival at the array,
+in which a product's operands are selected. A multiply-add takes 3 cycles,
+and its result register is loaded at the end of the third. Level-3's result
+is therefore ready 14 cycles after the element arrives.
+
+3.3 Modulo schedule
+-------------------
+
+Operands are admitted only in one fixed phase of a free-running modulo-4
+counter, so elements reach the array exactly 4 cycles apart or a multiple of
+it. With two multiply-add units the eight products of an element fill the
+eight slots of a 4-cycle period: multiplier 0 takes offsets 0, 1, 3 and 6
+(phases 0, 1, 3, 2) and multiplier 1 takes offsets 0, 1, 6 and 11 (phases 0,
+1, 2, 3). No two elements ever meet on a multiplier, so admission needs no
+reservation search and cannot lock into a slower pattern. The schedule
+decodes each multiplier's operand selects one cycle early from the phase
+counter and registers them one-hot, with copies so that no select register
+drives more than 32 multiplexer bits.
+
+4. Pipeline
+===========
+
+4.1 Edge numbering
+------------------
+
+Edge 0 is the ``clk`` edge at which ``op_valid`` and ``op_ready`` are both
+high and the operand is captured. Edge n is the n-th edge after it. A value
+"at edge n" is in a register loaded at edge n.
+
+.. table:: Pipeline of one element
+
+   ========= ======================================================================
+   Edge      Event
+   ========= ======================================================================
+   0         operand, function code and tag captured next to the west pins
+   1         classification, special cases, out-of-range compare
+   2 to 5    reduction; t, coefficient index, constant index and side-band at 5
+   6         coefficient macros clocked with the coefficient index
+   7         c0 to c6 captured; the element arrives at the array (offset 0)
+   7 to 21   polynomial; p at edge 21
+   20        constant macros clocked with the constant index
+   21        constant high and low captured
+   22 to 25  reconstruction, normalization, rounding, flags
+   26        result registers next to the west pins; ``res_valid`` high after 26
+   ========= ======================================================================
+
+The latency L is 26 cycles for every function and operand, special cases
+included. The phase counter is 0 in the cycle that ends at a capture edge,
+so the coefficient macros are read in phase 2 cycles and the constant
+macros in phase 0 cycles. Register-port table accesses use phase 1 cycles,
+in which no element reads a macro, so they never hold off an admission.
+
+4.2 Side-band
+-------------
+
+What reconstruction needs besides p and the constant terms travels as the
+side-band from edge 5 to edge 21. Elements are exactly 4 cycles apart, so a
+four-entry store written at edge 5 and read 16 cycles later holds it. The
+fields are defined with the numeric formats in section 5.
+
+5. Numeric method
+=================
+
+The numeric formats, the reductions, the table contents and reconstruction
+are specified in doc/numerics.rst.

@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// efu_clock_gate.v : integrated clock gate with scan test enable
+// ----------------------------------------------------------------------------
+
+module efu_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

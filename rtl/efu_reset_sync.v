@@ -1,0 +1,38 @@
+// ----------------------------------------------------------------------------
+// efu_reset_sync.v : reset synchronizer with scan bypass
+// ----------------------------------------------------------------------------
+
+module efu_reset_sync (
+  input  wire clk,
+  input  wire reset_in_n,
+  input  wire scan_mode,
+  output wire reset_async_n,
+  output wire reset_n
+);
+
+  reg stage1;
+  reg stage2;
+  reg stage3;
+
+  // asserted asynchronously, released on clk
+  always @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Both edges of this copy fall on clk edges. It drives every synchronous
+  // reset and the table write gating, so an asynchronous reset edge never
+  // lands inside a macro's setup or hold window.
+  always @(posedge clk) begin
+    stage3 <= stage2;
+  end
+
+  assign reset_async_n = scan_mode ? reset_in_n : stage2;
+  assign reset_n       = scan_mode ? reset_in_n : stage3;
+
+endmodule
