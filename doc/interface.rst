@@ -117,14 +117,17 @@ The register port is a four-phase request and acknowledge handshake on
    ``reg_rdata`` is valid from the edge that raises ``reg_ack`` until the edge
    that lowers it.
 3. The master lowers ``reg_req``.
-4. The unit lowers ``reg_ack``. A new request may be raised in the cycle
-   after ``reg_ack`` is seen low.
+4. The unit lowers ``reg_ack`` at the first ``reg_clk`` edge that samples
+   ``reg_req`` low. A new request may be raised in the cycle after
+   ``reg_ack`` is seen low. ``reg_rdata`` is 0 while ``reg_ack`` is low.
 
 The request crosses into the core through a two-stage synchronizer, the
 access waits for the next phase-1 core cycle, and the acknowledge crosses
-back through a two-stage synchronizer. An access therefore takes about
-three ``reg_clk`` cycles from request to acknowledge. Table accesses never
-hold off an operand.
+back through a two-stage synchronizer. ``reg_ack`` rises three ``reg_clk``
+cycles after the edge that samples ``reg_req`` high, or up to seven when a
+request follows straight on the previous one, because a new request waits
+until the core's acknowledge of the last one has returned low. Table
+accesses never hold off an operand.
 
 4.2 Register map
 ----------------
@@ -185,13 +188,15 @@ half (h = 0) is staged: the staging register takes the data, the table and
 the entry, and is marked valid. The write of the high half (h = 1) to the
 same table and entry commits both halves to the macro in one write and
 clears the staging register. Every other access, a read of any address
-included, clears the staging register's valid bit first. A high-half write
+included, clears the staging register's valid bit. A read of ``STATUS``
+returns ``STAGED`` as it stood before that read. A high-half write
 that finds no valid staged low half of the same table and entry is dropped,
 writes nothing and sets ``STAGE_ERROR``.
 
 Table 6 (c6) holds 32-bit words. A write of its low half writes the word at
-once. Its high half reads 0 and ignores writes, and an access to it clears
-the staging register like any other.
+once. Its high half reads 0 and ignores writes without setting
+``STAGE_ERROR``, and an access to it clears the staging register like any
+other.
 
 A table read of half h returns bits 32h+31 to 32h of the stored word.
 
@@ -248,12 +253,12 @@ synchronizer on ``clk``. The register port keeps running.
    staging register            cleared
    ``STATUS``                  bits cleared
    table contents              kept
-   register access in flight   if the core had completed it, ``reg_ack`` still rises and a read
-                               returns the word; otherwise ``reg_ack`` stays low until the core
-                               leaves reset, and the core then carries out the access (a write
-                               that had already reached the macro is carried out again)
-   ``reg_ack``                 never rises for an access that the core did not complete;
-                               changes only on ``reg_clk`` edges
+   register access in flight   if the core had completed it, ``reg_ack`` rises once the core has
+                               left reset and a read returns the word; otherwise the core carries
+                               out the access after it leaves reset (a write that had already
+                               reached the macro is carried out again)
+   ``reg_ack``                 low while the core is in reset; never rises for an access that the
+                               core did not complete; changes only on ``reg_clk`` edges
    release                     ``op_ready`` is first high in the first phase-0 cycle at least
                                three ``clk`` edges after ``rst_n`` rises; an operand offered then
                                is captured and computed normally
@@ -279,7 +284,8 @@ results are not affected.
    ``reg_ack``                 low at once when ``reg_rst_n`` falls, and low until after release
    ``reg_rdata``               0 during reset
    register access in flight   abandoned; a write may or may not have reached the tables
-   staging register            cleared, once the reset has crossed into ``clk`` (3 ``clk`` cycles)
+   staging register            cleared within one ``reg_clk`` cycle and three ``clk`` cycles after
+                               ``reg_rst_n`` falls
    ``STATUS``                  kept
    release                     a request raised in the first ``reg_clk`` cycle after release is
                                carried out normally

@@ -155,12 +155,14 @@ module efu #(
   // Coefficient and constant tables, register port
   // --------------------------------------------------------------------------
 
+  wire        acc_rst_n;
   wire        acc_valid;
   wire        acc_we;
   wire [15:0] acc_addr;
   wire [31:0] acc_wdata;
   wire        acc_done;
   wire [31:0] acc_rdata;
+  wire        acc_staged;
   wire        stage_error;
 
   efu_tables u_tables (
@@ -181,12 +183,14 @@ module efu #(
     .tab_c6          (tab_c6),
     .tab_const_hi    (tab_const_hi),
     .tab_const_lo    (tab_const_lo),
+    .acc_rst_n       (acc_rst_n),
     .acc_valid       (acc_valid),
     .acc_we          (acc_we),
     .acc_addr        (acc_addr),
     .acc_wdata       (acc_wdata),
     .acc_done        (acc_done),
     .acc_rdata       (acc_rdata),
+    .acc_staged      (acc_staged),
     .stage_error     (stage_error)
   );
 
@@ -203,12 +207,14 @@ module efu #(
     .reg_wdata        (reg_wdata),
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
+    .acc_rst_n        (acc_rst_n),
     .acc_valid        (acc_valid),
     .acc_we           (acc_we),
     .acc_addr         (acc_addr),
     .acc_wdata        (acc_wdata),
     .acc_done         (acc_done),
     .acc_rdata        (acc_rdata),
+    .acc_staged       (acc_staged),
     .stage_error      (stage_error)
   );
 

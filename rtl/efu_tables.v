@@ -1,0 +1,309 @@
+// ----------------------------------------------------------------------------
+// efu_tables.v : coefficient and constant tables with write staging
+// ----------------------------------------------------------------------------
+
+module efu_tables (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        scan_mode,
+  input  wire [1:0]  phase,
+
+  // element reads
+  input  wire        red_valid,
+  input  wire [7:0]  red_coef_index,
+  input  wire [7:0]  red_const_index,
+  output reg  [63:0] tab_c0,
+  output reg  [55:0] tab_c1,
+  output reg  [63:0] tab_c2,
+  output reg  [55:0] tab_c3,
+  output reg  [63:0] tab_c4,
+  output reg  [55:0] tab_c5,
+  output reg  [23:0] tab_c6,
+  output reg  [63:0] tab_const_hi,
+  output reg  [63:0] tab_const_lo,
+
+  // register-port accesses
+  input  wire        acc_rst_n,
+  input  wire        acc_valid,
+  input  wire        acc_we,
+  input  wire [15:0] acc_addr,
+  input  wire [31:0] acc_wdata,
+  output wire        acc_done,
+  output wire [31:0] acc_rdata,
+  output wire        acc_staged,
+  output wire        stage_error
+);
+
+  // --------------------------------------------------------------------------
+  // Element read slots
+  // --------------------------------------------------------------------------
+
+  wire coef_read;
+  wire const_read;
+  reg  coef_fetch;
+  reg  const_fetch;
+
+  assign coef_read = red_valid & (phase == 2'd2);
+
+  // constant index delay, one stage per element in flight
+  reg [2:0] const_valid;
+  reg [7:0] const_index_0;
+  reg [7:0] const_index_1;
+  reg [7:0] const_index_2;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      const_valid <= 3'b000;
+    end else if (phase == 2'd0) begin
+      const_valid <= {const_valid[1:0], red_valid};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (phase == 2'd0) begin
+      const_index_0 <= red_const_index;
+      const_index_1 <= const_index_0;
+      const_index_2 <= const_index_1;
+    end
+  end
+
+  assign const_read = const_valid[2] & (phase == 2'd0);
+
+  // capture only after an enabled read
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      coef_fetch  <= 1'b0;
+      const_fetch <= 1'b0;
+    end else begin
+      coef_fetch  <= coef_read;
+      const_fetch <= const_read;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register-port address decode
+  // --------------------------------------------------------------------------
+
+  wire       table_hit;
+  wire [3:0] table_number;
+  wire [8:0] table_select;
+  wire [7:0] entry;
+  wire       high_half;
+  wire       narrow;
+  wire       stage_match;
+  wire       stage_load;
+  wire       commit;
+  wire       drop;
+  wire       macro_access;
+  wire       port_issue;
+
+  reg        stage_valid;
+  reg  [3:0] stage_table;
+  reg  [7:0] stage_entry;
+  reg [31:0] stage_data;
+
+  assign table_hit    = (acc_addr[15:13] == 3'b001) & (acc_addr[12:9] <= 4'd8);
+  assign table_number = acc_addr[12:9];
+  assign table_select = 9'd1 << table_number;
+  assign entry        = acc_addr[8:1];
+  assign high_half    = acc_addr[0];
+  assign narrow       = (table_number == 4'd6);
+
+  assign stage_match  = stage_valid & (stage_table == table_number) & (stage_entry == entry);
+  assign stage_load   = acc_we & table_hit & ~narrow & ~high_half;
+  assign commit       = acc_we & table_hit & ~narrow & high_half & stage_match;
+  assign drop         = acc_we & table_hit & ~narrow & high_half & ~stage_match;
+
+  // The high half of c6 has no storage, so neither a read nor a write of it
+  // touches the macro.
+  assign macro_access = table_hit & (acc_we ? (commit | (narrow & ~high_half)) : ~(narrow & high_half));
+
+  // Accesses are issued at the end of a phase-0 cycle so that the macros see
+  // them in the phase-1 cycle, which no element uses.
+  assign port_issue = acc_valid & rst_n & (phase == 2'd0);
+
+  // --------------------------------------------------------------------------
+  // Staging register
+  // --------------------------------------------------------------------------
+
+  wire stage_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n || !acc_rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (port_issue) begin
+      stage_valid <= stage_load;
+    end
+  end
+
+  efu_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (port_issue & stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    stage_table <= table_number;
+    stage_entry <= entry;
+    stage_data  <= acc_wdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Port slot registers
+  // --------------------------------------------------------------------------
+
+  wire        port_clk;
+  wire        write_allowed;
+  reg         port_slot;
+  reg         port_done;
+  reg   [8:0] port_table;
+  reg         port_write;
+  reg         port_high;
+  reg   [7:0] port_entry;
+  reg  [31:0] port_data;
+  reg         port_drop;
+  reg         port_staged;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_slot <= 1'b0;
+      port_done <= 1'b0;
+    end else begin
+      port_slot <= port_issue;
+      port_done <= port_slot;
+    end
+  end
+
+  efu_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_issue),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always @(posedge port_clk) begin
+    port_table  <= table_select & {9{macro_access}};
+    port_write  <= acc_we;
+    port_high   <= high_half;
+    port_entry  <= entry;
+    port_data   <= acc_wdata;
+    port_drop   <= drop;
+    port_staged <= stage_valid;
+  end
+
+  // Writes need the synchronous reset high as well, so that leaving scan or
+  // reset never writes a word loaded by the scan chains.
+  assign write_allowed = port_write & rst_n & ~scan_mode;
+
+  // --------------------------------------------------------------------------
+  // Table macros
+  // --------------------------------------------------------------------------
+
+  wire [63:0] table_read [0:8];
+
+  genvar table_index;
+
+  generate
+    for (table_index = 0; table_index < 9; table_index = table_index + 1) begin : g_table
+      wire       enable;
+      wire       write;
+      wire [7:0] address;
+      wire       element_read;
+      wire [7:0] element_index;
+
+      if (table_index <= 6) begin : g_coef
+        assign element_read  = coef_read;
+        assign element_index = red_coef_index;
+      end else begin : g_const
+        assign element_read  = const_read;
+        assign element_index = const_index_2;
+      end
+
+      assign enable  = element_read | (port_slot & port_table[table_index]);
+      assign write   = port_slot & port_table[table_index] & write_allowed;
+      assign address = port_slot ? port_entry : element_index;
+
+      if (table_index == 6) begin : g_narrow
+        wire [31:0] read_data;
+
+        efu_sram_256x32 u_sram (
+          .clk        (clk),
+          .enable     (enable),
+          .write      (write),
+          .address    (address),
+          .write_data (port_data),
+          .read_data  (read_data)
+        );
+
+        assign table_read[table_index] = {32'b0, read_data};
+      end else begin : g_wide
+        efu_sram_256x64 u_sram (
+          .clk        (clk),
+          .enable     (enable),
+          .write      (write),
+          .address    (address),
+          .write_data ({port_data, stage_data}),
+          .read_data  (table_read[table_index])
+        );
+      end
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Element capture
+  // --------------------------------------------------------------------------
+
+  wire coef_clk;
+  wire const_clk;
+
+  efu_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always @(posedge coef_clk) begin
+    tab_c0 <= table_read[0];
+    tab_c1 <= table_read[1][55:0];
+    tab_c2 <= table_read[2];
+    tab_c3 <= table_read[3][55:0];
+    tab_c4 <= table_read[4];
+    tab_c5 <= table_read[5][55:0];
+    tab_c6 <= table_read[6][23:0];
+  end
+
+  efu_clock_gate u_const_gate (
+    .clk         (clk),
+    .enable      (const_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (const_clk)
+  );
+
+  always @(posedge const_clk) begin
+    tab_const_hi <= table_read[7];
+    tab_const_lo <= table_read[8];
+  end
+
+  // --------------------------------------------------------------------------
+  // Port read data
+  // --------------------------------------------------------------------------
+
+  reg [63:0] port_word;
+  integer    read_index;
+
+  always @(*) begin
+    port_word = 64'b0;
+    for (read_index = 0; read_index < 9; read_index = read_index + 1) begin
+      port_word = port_word | ({64{port_table[read_index]}} & table_read[read_index]);
+    end
+  end
+
+  assign acc_rdata   = port_high ? port_word[63:32] : port_word[31:0];
+  assign acc_done    = port_done;
+  assign acc_staged  = port_staged;
+  assign stage_error = port_drop;
+
+endmodule
