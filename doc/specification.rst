@@ -164,3 +164,123 @@ fields are defined with the numeric formats in section 5.
 
 The numeric formats, the reductions, the table contents and reconstruction
 are specified in doc/numerics.rst.
+Each function reduces its argument to a small value r, normalizes it to t,
+and evaluates a degree-six polynomial whose set is chosen by the
+coefficient index. Reconstruction adds p to a 128-bit constant chosen by a
+separate constant index, and for log to E·ln2, then normalizes and rounds
+to nearest even. Near log(1) and sin(0) the sets are per binade of r, so
+that the result keeps its relative accuracy, and 2^-b is applied through
+the exponent. The exponent-and-remainder split of exp and its
+reconstruction through e^r − 1 follow *Return of the hardware
+floating-point elementary functions* (Detrey, de Dinechin and Pujol, part
+"Double-precision exponential").
+
+6. Memories
+===========
+
+The nine tables are ASAP7 fakeram macros behind one wrapper per size.
+
+.. table:: Table macros
+
+   =================== =================== ===== ============== ====================
+   Tables              Macro               Count Size (um)      Power (estimate)
+   =================== =================== ===== ============== ====================
+   c0 to c5            ``fakeram_256x64``  6     16.72 x 42.0   1.5 mW each
+   c6                  ``fakeram7_256x32`` 1     8.36 x 42.0    0.9 mW
+   constant high, low  ``fakeram_256x64``  2     16.72 x 42.0   1.5 mW each
+   =================== =================== ===== ============== ====================
+
+The macros have typical views only, so their timing and power are
+estimates and carry a 10% derate. Every signal pin lies on M4 along the
+west edge of the macro, so a macro is placed unrotated or mirrored about
+its vertical axis only. Each macro is read once per element, at a fixed
+offset from capture that is the same for every function. The read data of
+a macro is undefined after a cycle without enable, so it is captured only
+after an enabled read. The macro model ORs a write into the stored word,
+so every write is a whole word. Table contents are kept across a reset of
+either domain.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The block has two clocks, ``clk`` at 900 MHz and ``reg_clk`` at 200 MHz,
+which are asynchronous. The core clock is one eighth of the 7.2 Gb/s pin
+rate of the memory fabric. Only the register-port handshake crosses
+between them. The request enters the core through a two-stage synchronizer
+(``efu_sync``) and the acknowledge returns the same way. Address, write
+flag, write data and read data are held stable by the handshake and cross
+as qualified data, bounded in time by the constraints.
+
+7.2 Resets
+----------
+
+Each domain has its own reset, asserted asynchronously and released
+through ``efu_reset_sync`` in its own domain. The synchronizer has two
+outputs. The first asserts at once and releases on the clock. It only
+gates ``op_ready`` (core) and ``reg_ack`` (register port), so that neither
+port completes a transfer in the part-cycle after its reset falls. The
+second follows the first by one register, so both of its edges fall on
+clock edges. It drives every synchronous reset and the macro write
+enables, so that an asynchronous reset edge never reaches a macro inside
+its setup or hold window. All other registers reset synchronously, because
+ASAP7 scan flops have no asynchronous reset.
+
+The core reset state is synchronized into ``reg_clk`` before it gates
+``reg_ack``, so ``reg_ack`` changes only on ``reg_clk`` edges. The
+register-port reset state is synchronized into ``clk``, where it clears the
+staging register and the core side of the handshake. The core-side read
+holding register has no reset. The behaviour of each reset alone is given
+in the interface description, section 6.
+
+7.3 Modes
+---------
+
+The timing modes are given below.
+
+.. table:: Timing modes
+
+   ====== ========== =========== ============= ===========================================
+   Mode   ``clk``    ``reg_clk`` ``scan_en``,  Use
+                                 ``scan_mode``
+   ====== ========== =========== ============= ===========================================
+   func   1.111 ns   5.0 ns      0, 0          normal operation
+   shift  10.0 ns    10.0 ns     1, 1          scan shift through nine chains
+   ====== ========== =========== ============= ===========================================
+
+Scan is full. Chains 0 to 7 are on ``clk`` and chain 8 on ``reg_clk``, so
+no chain mixes clocks. In ``scan_mode`` the reset synchronizers are
+bypassed, table writes are blocked and the scan outputs are enabled. Clock
+gates are ICG cells behind ``efu_clock_gate``, whose test enable is
+``scan_en``. The reset synchronizer flops are not scan flops.
+
+8. Floorplan
+============
+
+The floorplan, the power grid and the spare cells are derived in the
+floorplan description (doc/floorplan.rst).
+
+9. Stepping B provisions
+========================
+
+Stepping B is a metal-only change of the routed database of stepping A.
+Stepping A provides for it as follows.
+
+.. table:: Provisions for stepping B
+
+   ============================== ===============================================================
+   Change                         Provision in stepping A
+   ============================== ===============================================================
+   Threshold 2^20 to 2^17         the compare takes the biased exponent against an 11-bit constant
+                                  on tie cells behind ``efu_tie_const`` (1043), kept through
+                                  synthesis and layout; stepping B moves bits 1 and 0 to tie-low
+                                  cells (1040) by reconnecting two outputs
+   Sticky out-of-range bit        ``STATUS`` bit 1 has a position in the core-side read holding
+                                  register and in the ``reg_clk`` read data register, and the
+                                  write-one-to-clear decode of ``STATUS`` already serves bit 0
+   Spare flop                     spare scan flops sit on ``clk`` leaves and in core chains, so
+                                  the new bit needs no clock or scan edit; its set term needs one
+                                  spare OR gate
+   ============================== ===============================================================
