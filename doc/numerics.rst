@@ -397,15 +397,20 @@ reduction steps end at the edges below.
 
 .. table:: Reduction steps by edge
 
-   ===== ================================== ================================== ==================================
-   Edge  exp                                log                                sin, cos
-   ===== ================================== ================================== ==================================
-   1     classify, X at 2^-80               classify, normalize, j, fold, E, D classify, compare, X at 2^-142
-   2     k, 35 by 31 constant product       ROM read, M·RCP in carry-save      k, 45 by 30 constant product
-   3     k·C and X in carry-save            carry-propagate R                  k·H and X in carry-save
-   4     carry-propagate R, 76 bits         leading-sign count of D            carry-propagate R, 144 bits, A
-   5     t, indexes, side-band              normalize D, t, indexes            count and shift of A, t, indexes
-   ===== ================================== ================================== ==================================
+   ===== ==================================== ==================================== ====================================
+   Edge  exp                                  log                                  sin, cos
+   ===== ==================================== ==================================== ====================================
+   1     classify, X aligned and negated      classify, normalize M                classify, compare, X at 2^-142
+   2     k, 35 by 31 constant product         j, fold, E, near-1 test, ROM read    k, 46 by 30 constant product
+   3     R = X − k·C, carry-propagated        M·RCP, leading-sign count and shift  R = X − k·H, 144 bits
+   4     t and indexes                        t, near-1 subsegments and indexes    A, 64-bit count and shift, segment
+                                                                                   t and indexes
+   5     output registers                     output registers                     sine binade subsegment, t, index
+   ===== ==================================== ==================================== ====================================
+
+The leading-zero count of A covers A[141:78] only. It relies on the bound
+of section 4.3 (the smallest abs(r) below 2^20 is 2^-60.49), so a
+threshold above 1043 would need a wider count.
 
 The reconstruction steps end at the edges below.
 
