@@ -10,32 +10,88 @@
     "rtl/efu_mul.v",
     "rtl/efu_sched.v",
     "rtl/efu_array.v",
+    "rtl/efu_reduce_lzc.v",
+    "rtl/efu_reduce_const_mul.v",
+    "rtl/efu_reduce_rcp_rom.v",
     "rtl/efu_reduce.v",
     "rtl/efu_tables.v",
     "rtl/efu_regport.v",
+    "rtl/efu_recon_lzc.v",
+    "rtl/efu_recon_side.v",
+    "rtl/efu_recon_sum.v",
+    "rtl/efu_recon_norm.v",
     "rtl/efu_recon.v",
     "rtl/efu.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "efu_tb",
-    "files": ["tb/efu_tb.sv"],
+    "files": [
+      "tb/efu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=exp", "+test=log", "+test=sin", "+test=cos", "+test=special", "+test=tables", "+test=core_reset", "+test=reg_reset", "+test=scan_exit", "+test=workload"]
+    "plusargs": [
+      "+test=exp",
+      "+test=log",
+      "+test=sin",
+      "+test=cos",
+      "+test=special",
+      "+test=tables",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=scan_exit",
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/efu_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/efu_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_result", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/efu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_result",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,8 @@
++incdir+../../../rtl
+../../../rtl/efu_clock_gate.v
+../../../rtl/efu_recon_lzc.v
+../../../rtl/efu_recon_side.v
+../../../rtl/efu_recon_sum.v
+../../../rtl/efu_recon_norm.v
+../../../rtl/efu_recon.v
+tb_recon.v
