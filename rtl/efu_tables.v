@@ -52,11 +52,23 @@ module efu_tables (
   reg [7:0] const_index_1;
   reg [7:0] const_index_2;
 
+  // red_valid is high only in the element's phase-2 cycle, so it is held
+  // here until the phase-0 shift.
+  reg const_start;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      const_start <= 1'b0;
+    end else if (phase == 2'd2) begin
+      const_start <= red_valid;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       const_valid <= 3'b000;
     end else if (phase == 2'd0) begin
-      const_valid <= {const_valid[1:0], red_valid};
+      const_valid <= {const_valid[1:0], const_start};
     end
   end
 
