@@ -1,0 +1,2 @@
+tests/unit/array/tb_efu_mul.sv
+rtl/efu_mul.v
