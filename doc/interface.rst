@@ -61,13 +61,13 @@ underflow and bit 0 inexact.
 An operand is captured at a ``clk`` edge at which ``op_valid`` and
 ``op_ready`` are both high. ``op_ready`` comes from a register, so it never
 depends on ``op_valid`` in the same cycle. It is high for one cycle in every
-four, in a fixed phase of the unit's own cycle count, and low in the other
+three, in a fixed phase of the unit's own cycle count, and low in the other
 three. The sender may hold ``op_valid`` high, or raise it at any time. The
-unit therefore takes at most one operand every 4 cycles (225 Mresults/s).
+unit therefore takes at most one operand every 3 cycles (300 Mresults/s).
 
-The result of an operand captured at edge 0 is presented after edge 26:
-``res_valid`` is high in the cycle that follows edge 26, with ``res_data``,
-``res_flags``, ``res_tag`` and ``res_oor``. The latency L = 26 is the same for
+The result of an operand captured at edge 0 is presented after edge 23:
+``res_valid`` is high in the cycle that follows edge 23, with ``res_data``,
+``res_flags``, ``res_tag`` and ``res_oor``. The latency L = 23 is the same for
 every function code and operand. Results leave in the order in which their
 operands were captured. There is no backpressure. In cycles in which
 ``res_valid`` is low, the other result outputs hold their last value.
@@ -210,7 +210,7 @@ meet on a macro port. Their order is defined as follows:
 - An element captured after ``reg_ack`` of the committing write has been
   seen high uses the new word.
 - An element captured before ``reg_req`` of the committing write rose uses
-  the old word if its last table read (edge 20) precedes the commit, and
+  the old word if its last table read (edge 17) precedes the commit, and
   otherwise the new one. Because the two clocks are asynchronous this order
   is free, and an element in flight during a write may see old coefficients
   with new constants. Tables are written while no elements are in flight.

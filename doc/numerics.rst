@@ -336,7 +336,7 @@ K is {const_hi, const_lo}, Fp is 64, 65, 62 or 59 for the alignment codes
 (126 bits), held as N[125:64] and N[63:0]. abs(S) < 2^137. The exponent
 offset is eoff = 0 for log_e = 1 and the side-band scale otherwise.
 
-E·ln2 is formed at edge 22 as two constant products of the 12-bit E, high
+E·ln2 is formed at edge 19 as two constant products of the 12-bit E, high
 and low, rather than in reduction. This keeps two 64-bit words out of the
 side-band store, and the products enter the same compressor tree as K and
 P.
@@ -370,7 +370,7 @@ divide-by-zero never. An out-of-range element has all flags zero.
 6. Side-band
 ============
 
-The side-band is 33 bits, written at edge 5 and read at edge 21. The
+The side-band is 33 bits, written at edge 5 and read at edge 18. The
 fields are defined in rtl/efu_side.vh.
 
 .. table:: Side-band fields
@@ -419,11 +419,12 @@ The reconstruction steps end at the edges below.
    ===== ====================================================================================
    Edge  Step
    ===== ====================================================================================
-   22    E·N partial products, K and the aligned P compressed to two 140-bit rows
-   23    carry-propagate S and −S, sign, magnitude, tininess limit of the shift from eoff
-   24    leading-zero count and normalizing shift, limited for tiny results
-   25    round to nearest even, exponent, overflow, pack, special and out-of-range select, flags
-   26    result registers next to the pins
+   19    E·N partial products, K and the aligned P compressed to two 139-bit rows
+   20    carry-propagate S and −S, sign, magnitude, tininess limit of the shift from eoff
+   21    leading-zero count and normalizing shift, limited for tiny results
+   22    round-to-nearest-even increment
+   23    exponent, overflow, pack, special and out-of-range select, flags, result
+         registers next to the pins
    ===== ====================================================================================
 
 8. Table image and vectors

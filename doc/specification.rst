@@ -8,8 +8,8 @@ Tamarack-EFU Specification
 Tamarack-EFU evaluates exp, log, sin and cos in IEEE binary64 for one lane of
 a vector core. It is one flat hardened block named ``efu`` in ASAP7, clocked
 at 900 MHz (1.111 ns). Operands enter on a valid/ready port, and each result
-leaves exactly L = 26 clock cycles after its operand was captured, on a valid
-port with no backpressure. The unit accepts one operand every 4 cycles. A
+leaves exactly L = 23 clock cycles after its operand was captured, on a valid
+port with no backpressure. The unit accepts one operand every 3 cycles. A
 200 MHz register port, asynchronous to the core clock, loads the coefficient
 tables at boot and reads status.
 
@@ -101,22 +101,46 @@ contains no shifter. All scaling is carried by the table contents.
 
 The offset is the cycle, counted from the element's arrival at the array,
 in which a product's operands are selected. A multiply-add takes 3 cycles,
-and its result register is loaded at the end of the third. Level-3's result
-is therefore ready 14 cycles after the element arrives.
+and its result register is loaded at the end of the third. The offsets
+above are those of the two-multiplier build. The three-multiplier build
+uses the offsets of section 3.3, and its level-3 result is ready 11 cycles
+after the element arrives.
 
 3.3 Modulo schedule
 -------------------
 
-Operands are admitted only in one fixed phase of a free-running modulo-4
-counter, so elements reach the array exactly 4 cycles apart or a multiple of
-it. With two multiply-add units the eight products of an element fill the
-eight slots of a 4-cycle period: multiplier 0 takes offsets 0, 1, 3 and 6
-(phases 0, 1, 3, 2) and multiplier 1 takes offsets 0, 1, 6 and 11 (phases 0,
-1, 2, 3). No two elements ever meet on a multiplier, so admission needs no
-reservation search and cannot lock into a slower pattern. The schedule
-decodes each multiplier's operand selects one cycle early from the phase
-counter and registers them one-hot, with copies so that no select register
-drives more than 32 multiplexer bits.
+The number of multiply-add units is the parameter ``NUM_MULTIPLIERS``. The
+first synthesis gave 31,924 cells with two units, and about 38,500 were
+estimated with three, so the block is built with three to come nearest
+the planned 50,000 placed cells. The period P is 3 with three units and 4
+with two. The figures in this document are those of P = 3 unless a table
+gives both.
+
+Operands are admitted only in one fixed phase of a free-running modulo-P
+counter, so elements reach the array exactly P cycles apart or a multiple
+of it. The products of an element fill the slots of one period exactly
+(nine slots for eight products with three units, eight for eight with
+two), so no two elements ever meet on a multiplier, admission needs no
+reservation search and cannot lock into a slower pattern.
+
+.. table:: Product offsets and multipliers
+
+   ======= ================ ================
+   Product P = 3            P = 4
+   ======= ================ ================
+   t2      0, unit 0        0, unit 0
+   p01     0, unit 1        0, unit 1
+   p23     0, unit 2        1, unit 0
+   p45     1, unit 0        1, unit 1
+   t4      4, unit 1        3, unit 0
+   q1      4, unit 2        6, unit 1
+   q0      5, unit 0        6, unit 0
+   p       8, unit 1        11, unit 1
+   ======= ================ ================
+
+The schedule decodes each unit's operand selects one cycle early from the
+phase counter and registers them one-hot, with copies so that no select
+register drives more than 32 multiplexer bits.
 
 4. Pipeline
 ===========
@@ -130,34 +154,38 @@ high and the operand is captured. Edge n is the n-th edge after it. A value
 
 .. table:: Pipeline of one element
 
-   ========= ======================================================================
-   Edge      Event
-   ========= ======================================================================
-   0         operand, function code and tag captured next to the west pins
-   1         classification, special cases, out-of-range compare
-   2 to 5    reduction; t, coefficient index, constant index and side-band at 5
-   6         coefficient macros clocked with the coefficient index
-   7         c0 to c6 captured; the element arrives at the array (offset 0)
-   7 to 21   polynomial; p at edge 21
-   20        constant macros clocked with the constant index
-   21        constant high and low captured
-   22 to 25  reconstruction, normalization, rounding, flags
-   26        result registers next to the west pins; ``res_valid`` high after 26
-   ========= ======================================================================
+   ================ =============== ======================================================
+   Edge, P = 3      Edge, P = 4     Event
+   ================ =============== ======================================================
+   0                0               operand, function code and tag captured next to the
+                                    west pins
+   1                1               classification, special cases, out-of-range compare
+   2 to 5           2 to 5          reduction; t, coefficient index, constant index and
+                                    side-band at 5
+   6                6               coefficient macros clocked with the coefficient index
+   7                7               c0 to c6 captured; the element arrives at the array
+   7 to 18          7 to 21         polynomial; p at the last edge
+   17               20              constant macros clocked with the constant index
+   18               21              constant high and low captured
+   19 to 22         22 to 25        reconstruction, normalization, rounding, flags
+   23               26              result registers next to the west pins
+   ================ =============== ======================================================
 
-The latency L is 26 cycles for every function and operand, special cases
-included. The phase counter is 0 in the cycle that ends at a capture edge,
-so the coefficient macros are read in phase 2 cycles and the constant
-macros in phase 0 cycles. Register-port table accesses use phase 1 cycles,
-in which no element reads a macro, so they never hold off an admission.
+The latency L is 23 cycles (26 with P = 4) for every function and
+operand, special cases included. The phase counter is 0 in the cycle that
+ends at a capture edge. The coefficient macros are read in phase 0 cycles
+and the constant macros in phase 2 cycles, and register-port table
+accesses use phase 1 cycles, in which no element reads a macro, so they
+never hold off an admission. (With P = 4 the phases are 2, 0 and 1.)
 
 4.2 Side-band
 -------------
 
 What reconstruction needs besides p and the constant terms travels as the
-side-band from edge 5 to edge 21. Elements are exactly 4 cycles apart, so a
-four-entry store written at edge 5 and read 16 cycles later holds it. The
-fields are defined with the numeric formats in section 5.
+side-band from edge 5 to the edge of p. Elements are exactly P cycles
+apart or a multiple of it, so a four-entry store written once per element
+and read 12 cycles (16 with P = 4) later holds it. The fields are defined
+with the numeric formats in section 5.
 
 5. Numeric method
 =================
