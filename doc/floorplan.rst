@@ -1,0 +1,309 @@
+=====================================
+Tamarack-EFU Floorplan and Clocking
+=====================================
+
+1. Design
+=========
+
+The ``efu`` block is one flat ASAP7 layout. Operands enter and results
+leave on the west edge, where the capture and result registers sit beside
+their pins. Classification, reduction and reconstruction fill a west zone
+about 54 um wide. East of it, the nine table macros stand in two rows
+along the north and south core edges, and the multiplier array fills the
+band between the rows. The register port has its pins on the north edge
+of the west zone, and the scan pins lie on the south edge of the same
+zone.
+
+The layout scripts are in ``flow/``. They find every object by query: the
+macros by master type and by the table number in their instance names,
+the ports by name and the flops by master. The numbers below are those of
+the first full netlist of the RTL.
+
+2. Outline
+==========
+
+2.1 Area at the start
+---------------------
+
+The outline is sized for 50% utilization when placement starts, counting
+standard cells, spare cells, tap and end cells and macros over the core.
+The standard cells are counted after the scan swap of section 6, since it
+is made at the floorplan. The contributions are listed below.
+
+.. table:: Area at the start of placement
+
+   ================================================== ============
+   Item                                               Area (um2)
+   ================================================== ============
+   Synthesized standard cells                              4,618
+   Sizing at the floorplan                                   122
+   Scan swap, 4,943 flops at 0.073 um2 each                  361
+   Tap and end cells, 3,430 at 0.029 um2                     100
+   Spare groups, 107 at 1.269 um2                            136
+   Macros, eight 256x64 and one 256x32                     5,969
+   Total                                                  11,306
+   ================================================== ============
+
+2.2 Core and die
+----------------
+
+At 50% the total asks for a core of 22,612 um2, which at 1.3:1 is
+171.45 um by 131.93 um. The core is rounded to whole sites (0.054 um) and
+rows (0.27 um), and the die adds 2.16 um on every side for pin access.
+
+.. table:: Outline
+
+   ========== =================== ============== ==============
+   Outline    Size (um)           Grid           Area (um2)
+   ========== =================== ============== ==============
+   Core       171.396 x 131.760   3,174 x 488     22,583
+   Die        175.716 x 136.080                   23,911
+   ========== =================== ============== ==============
+
+The resulting utilization is 50.1% and the aspect ratio is 1.30.
+
+3. Zones and macro rows
+=======================
+
+3.1 Zones
+---------
+
+The block has three zones, listed below.
+
+.. table:: Zones
+
+   ============ ====================================== ====================================
+   Zone         Place                                  Contents
+   ============ ====================================== ====================================
+   West         x below 54.1 um, full height           port registers, classification,
+                                                       reduction, reconstruction, register
+                                                       port
+   Macro rows   north and south edges, from x = 56.3   nine table macros in facing pairs
+   Array band   between the rows, y from 44.2 to 91.9  multipliers, operand selects,
+                                                       element pipelines
+   ============ ====================================== ====================================
+
+The west zone keeps its planned width of 56 um unless the longer macro row
+would then pass the east core edge. With this core it is 54.1 um. The
+placer is free inside the zones, except for two kinds of register that are
+moved after global placement and then legalized. The 154 operand and
+result registers go to the west core edge level with their pins, so that
+no logic stands between a pin and its register. The 512 read capture
+registers of the tables go into the pin channels, level with their read
+data pins.
+
+3.2 Macro rows
+--------------
+
+Every macro has its signal pins on M4 along one vertical edge, so it is
+placed either unrotated (R0, pins to the west) or mirrored about its
+vertical axis (MY, pins to the east). The macros form facing pairs whose
+pin edges share a 14 um channel for the read capture registers and hold
+buffers, and the backs of neighbouring pairs abut. The constant tables are
+the first pair of the north row, nearest the west zone, which reads them
+in reconstruction. The c6 macro has no partner, so it faces a channel of
+its own at the west end of the south row. The rows are listed from west to
+east in the table below.
+
+.. table:: Macro placement (lower left corner)
+
+   ===== ============== ================= ============= ===========
+   Row   Table          Macro             Orientation   x, y (um)
+   ===== ============== ================= ============= ===========
+   North constant high  fakeram_256x64    MY            56.268, 91.872
+   North constant low   fakeram_256x64    R0            86.988, 91.872
+   North c0             fakeram_256x64    MY            103.708, 91.872
+   North c1             fakeram_256x64    R0            134.428, 91.872
+   South c6             fakeram7_256x32   R0            70.268, 2.160
+   South c2             fakeram_256x64    MY            78.628, 2.160
+   South c3             fakeram_256x64    R0            109.348, 2.160
+   South c4             fakeram_256x64    MY            126.068, 2.160
+   South c5             fakeram_256x64    R0            156.788, 2.160
+   ===== ============== ================= ============= ===========
+
+The north row is 94.88 um long and the south row 117.24 um. Macro origins
+lie on multiples of the M4 pitch (0.048 um) in y, so the pins of both
+orientations are on routing tracks. The north row therefore ends 0.048 um
+below the core edge. No row is cut within 2 um of a macro, which is the
+keep-out on every side.
+
+4. Pins
+=======
+
+Pins sit on the routing tracks of their layer, spread evenly over their
+span and centred in it. Buses are placed most significant bit first, from
+the north end of the west edge and from the west end of the north and
+south edges.
+
+.. table:: Pin edges
+
+   ====== ======================================================= ===== ====== ========== ===========
+   Edge   Ports, in order                                         Pins  Layer  Pitch (um) Span (um)
+   ====== ======================================================= ===== ====== ========== ===========
+   West   op_valid, op_ready, op_func, op_tag, op_data, clk,      158   M4     0.816      core height
+          rst_n, res_valid, res_oor, res_flags, res_tag,
+          res_data
+   North  reg_clk, reg_rst_n, reg_req, reg_we, reg_ack,           85    M5     0.624      west zone
+          reg_addr, reg_wdata, reg_rdata
+   South  scan_en, scan_mode, scan_in, scan_out                   20    M5     2.544      west zone
+   ====== ======================================================= ===== ====== ========== ===========
+
+The supply pins are the M8 and M9 mesh of section 5.
+
+5. Power grid
+=============
+
+The grid has rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and
+M9, which carries the block's supply pins. M7 has no supply wire and stays
+a signal layer, so signals route on M2 to M7. M6 and M8 both run east to
+west and never cross, so the M5 straps reach M8 through stacked vias. Each
+macro gets M5 straps of its own across its M4 supply bars, kept 2 um in
+from both edges to stay clear of its signal pins. The layers are listed
+below.
+
+.. table:: Power grid
+
+   ====== =========== ========= ============= =========== ============ =============================
+   Layer  Direction   Width     Pair spacing  Pitch       Offset       Connects to
+   ====== =========== ========= ============= =========== ============ =============================
+   M1     vertical    0.018     rails         0.54        0            M2
+   M2     horizontal  0.018     rails         0.54        0            M5
+   M5     vertical    0.120     0.072         5.4         0.3          M6, M8 (cut pitch 0.078)
+   M6     horizontal  0.288     0.096         5.4         0.513        M5
+   M8     horizontal  1.6       1.0           21.6        2.0          M9 (cut pitch 0.114)
+   M9     vertical    1.6       1.0           21.6        2.0          block pins
+   M5     vertical    0.120     0.072         4.0         2.0 (macro)  macro M4 bars, M6
+   ====== =========== ========= ============= =========== ============ =============================
+
+Widths, spacings, pitches and offsets are in um. The cut pitches keep the
+V6, V7 and V8 arrays at the spacing of the design rules. Both nets pass
+the connectivity check of the grid generator. Static IR drop has not been
+analyzed at this stage.
+
+6. Scan
+=======
+
+6.1 Scan flops
+--------------
+
+ASAP7 scan flops (SDFHx1 to SDFHx4) have only a QN output, so every chain
+inverts at each stage. After the floorplan, each DFFHQNx flop is rebuilt
+as the SDFH flop of the same drive and threshold flavor, under its own
+name and on its own nets. The flops of the two reset synchronizers stay
+plain. Their first two stages take the asynchronous reset, which no ASAP7
+scan flop has, and their third stage follows them.
+
+6.2 Chains
+----------
+
+Nine chains are stitched by location after global placement. The scan
+flops of each clock are walked through horizontal bands 5.4 um high, west
+to east and east to west in turn. The ``clk`` walk is cut into eight
+chains of equal length, and the ``reg_clk`` flops form chain 8, so no
+chain mixes clocks. A chain whose last flop would be the first stage of a
+synchronizer trades it with the flop before it. Every SE pin is tied to
+``scan_en``, which the placement repair then buffers as a tree.
+``scan_in[i]`` drives the head of chain i, and the tail reaches
+``scan_out[i]`` through an AND2 with ``scan_mode``, which replaces the
+constant that the RTL drives there.
+
+.. table:: Chains
+
+   ======= ========== =============== =======================
+   Chain   Clock      Flops           Output
+   ======= ========== =============== =======================
+   0, 1    clk        621 each        scan_out[0], [1]
+   2 to 7  clk        620 each        scan_out[2] to [7]
+   8       reg_clk    88              scan_out[8]
+   ======= ========== =============== =======================
+
+The 5,050 scan flops include the 107 spare flops.
+
+7. Spare cells
+==============
+
+Each spare group holds the cells below, abutted in one row. ASAP7 has no
+MUX2, so an AO22 and a third inverter for its select stand in for one.
+All inputs are tied low by the group's own tie cell. The gates and the
+tie cell are dont_touch. The flop is not, so that the clock tree reaches
+it, and it sits on the ungated ``clk`` net and in a core chain.
+
+.. table:: Spare group
+
+   ============ ======= ============
+   Cell         Count   Area (um2)
+   ============ ======= ============
+   NAND2x1      2       0.175
+   NOR2x1       2       0.175
+   INVx1        3       0.131
+   AO22x1       1       0.131
+   XOR2x1       1       0.175
+   BUFx2        1       0.073
+   SDFHx1       1       0.365
+   TIELOx1      1       0.044
+   Group        12      1.269
+   ============ ======= ============
+
+The area share, not the reach, sets the pitch. A share of 2.5% of the
+5,222 um2 of cells at global placement asks for 103 groups. The grid
+spans the whole core, and a grid point on a macro moves to the macro's
+nearest edge outside its keep-out, so that cells beside the macros keep a
+group within reach. Starting from the pitch that spreads 103 groups over
+the core (14.8 um), the pitch shrinks in steps of 1% until the grid holds
+enough groups. This gives a pitch of 12.2 um and 107 groups, which are
+2.59% of the placed cell area. The farthest cell lies 12.5 um from a group,
+within the 20 um reach.
+
+8. Clocking
+===========
+
+``clk`` enters at the middle of the west edge (y = 69.3 um), close to the
+port registers and to the west zone, and about midway between the macro rows.
+``reg_clk`` enters at the west end of the north edge, beside the register
+port. Placement runs with ideal clocks. The tree is built at the clock
+tree step, where the macros' clock pins join the register tree.
+
+9. Placement
+============
+
+9.1 Results
+-----------
+
+The flow runs through detailed placement at four threads. The figures
+below are from the placed layout with placement parasitics, at the slow
+corner for setup and the fast corner for hold, with ideal clocks.
+
+.. table:: Placement results
+
+   ======================================= =====================
+   Figure                                  Value
+   ======================================= =====================
+   Standard cells (no taps or end cells)   34,836
+   Standard cell area                      5,384 um2
+   Utilization, cells and macros           51%
+   SLVT share of cells                     5.3%
+   Setup WNS, TNS at SS                    -4.9 ps, -5.0 ps
+   Hold WNS, TNS                           -2.4 ps, -3.6 ps
+   Operand and result ports, worst slack   159.1 ps (op_ready)
+   Table capture to array, worst slack     87.1 ps
+   ======================================= =====================
+
+The worst setup path ends at ``u_reduce.stage2_exp_quotient[8]``, on a
+carry chain of the exponent quotient, and starts at an SDFHx1 scan flop
+whose clock-to-output is 133 ps into 14.6 fF. The hold misses are the write
+data of the constant high macro, which needs 58 ps. Both are left to the
+repair after the clock tree. The scan flops can only be upsized there if
+the SDFH cells are taken off the list of cells that repair may not use.
+
+9.2 Checks
+----------
+
+``scripts/check_floorplan.tcl`` reads the placed DEF and the floorplan DEF
+and checks the macro rows against section 3, the keep-outs, the pin edges
+and layers, the port registers (15 um), the flow's signal layers, the
+utilization at the start (50% within 2 points), the spare groups, share
+(2 to 3%) and reach (20 um), and the chains. It passes on the layout of
+section 9.1. It fails on a copy with one pin moved to the north edge, on a
+copy with one macro turned by 180 degrees, on the layout placed before the
+port registers were moved (43 registers beyond 15 um) and on a missing
+DEF. dont_touch does not survive in DEF, so it is not checked there.

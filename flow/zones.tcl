@@ -1,0 +1,139 @@
+# ------------------------------------------------------------------
+# zones.tcl : floorplan zones, rows and shared queries
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Sizes in um
+# ------------------------------------------------------------------
+
+set ::west_zone_limit     56.0
+set ::pin_channel         14.0
+set ::macro_keepout        2.0
+set ::port_register_reach 15.0
+set ::spare_reach         20.0
+set ::spare_share_min      0.020
+set ::spare_share_max      0.030
+set ::spare_share_aim      0.025
+set ::utilization_aim      0.500
+set ::utilization_band     0.020
+
+# ------------------------------------------------------------------
+# Macro rows
+# ------------------------------------------------------------------
+
+# Tables are numbered by the generate index in efu_tables: 0 to 5 are c0
+# to c5, 6 is c6 and 7 and 8 are the constant high and low words. Each row
+# is listed from west to east as {table orientation}, and a gap entry
+# leaves a pin channel. R0 has the pins on the west edge, MY on the east
+# edge.
+set ::north_row {{7 MY} {gap} {8 R0} {0 MY} {gap} {1 R0}}
+set ::south_row {{gap} {6 R0} {2 MY} {gap} {3 R0} {4 MY} {gap} {5 R0}}
+
+# ------------------------------------------------------------------
+# Derived positions
+# ------------------------------------------------------------------
+
+proc macro_row_length { row widths } {
+  set length 0.0
+  foreach entry $row {
+    if { [lindex $entry 0] == "gap" } {
+      set length [expr { $length + $::pin_channel }]
+    } else {
+      set length [expr { $length + [dict get $widths [lindex $entry 0]] }]
+    }
+  }
+  return $length
+}
+
+# Table number of a macro instance, from the generate index in its name.
+proc table_number { name } {
+  if { [regexp {g_table\\?\[([0-9]+)\\?\]} $name -> number] } {
+    return $number
+  }
+  return -1
+}
+
+# Every block instance, keyed by table number.
+proc find_tables { block } {
+  set tables [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "BLOCK" } {
+      continue
+    }
+    set table [table_number [$inst getName]]
+    if { $table < 0 || [dict exists $tables $table] } {
+      utl::error FLW 901 "Macro [$inst getName] has no table number of its own."
+    }
+    dict set tables $table $inst
+  }
+  if { [dict size $tables] != 9 } {
+    utl::error FLW 902 "Found [dict size $tables] table macros, expected 9."
+  }
+  return $tables
+}
+
+proc table_widths { tables dbu } {
+  set widths [dict create]
+  dict for {table inst} $tables {
+    dict set widths $table [expr { [[$inst getMaster] getWidth] / double($dbu) }]
+  }
+  return $widths
+}
+
+# East edge of the west zone in um, on the site grid. The zone keeps its
+# planned width unless the longer macro row would then run past the east
+# core edge.
+proc west_zone_edge { block } {
+  set dbu    [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set left   [expr { [$core xMin] / double($dbu) }]
+  set right  [expr { [$core xMax] / double($dbu) }]
+  set widths [table_widths [find_tables $block] $dbu]
+  set longest [expr { max([macro_row_length $::north_row $widths], \
+                          [macro_row_length $::south_row $widths]) }]
+  set width [expr { min($::west_zone_limit, $right - $left - $longest) }]
+  return [expr { $left + floor($width / 0.054) * 0.054 }]
+}
+
+proc is_register { inst } {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Registers that a net reaches through repeaters alone, towards its loads
+# or towards its driver.
+proc registers_on { net toward_loads } {
+  set found {}
+  set frontier [list $net]
+  for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if { $toward_loads != [$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [is_register $inst] } {
+          lappend found $inst
+        } elseif { [is_repeater $inst] } {
+          foreach other [$inst getITerms] {
+            set onward [expr { $toward_loads ? [$other isOutputSignal] : [$other isInputSignal] }]
+            if { $onward && [$other getNet] != "NULL" } {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Registers behind an input port or ahead of an output port.
+proc port_registers { bterm } {
+  return [registers_on [$bterm getNet] [expr { [$bterm getIoType] == "INPUT" }]]
+}
