@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------
+# efu_func.sdc : functional mode constraints
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+create_clock -name clk     -period 1111 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# Functional mode holds scan off, which also engages the reset
+# synchronizers and gates the scan outputs to 0.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+set crossing_bound 1111
+source [file join [file dirname [info script]] efu_common.sdc]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock     [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# Operand and result ports
+set operand_inputs [get_ports {op_valid op_data[*] op_func[*] op_tag[*]}]
+set result_outputs [get_ports {op_ready res_valid res_oor res_data[*] res_flags[*] res_tag[*]}]
+
+set_input_delay  {*}$core_clock -max 720 $operand_inputs
+set_input_delay  {*}$core_clock -min 0   $operand_inputs
+set_output_delay {*}$core_clock -max 720 $result_outputs
+set_output_delay {*}$core_clock -min 0   $result_outputs
+
+# Register port
+set register_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+
+set_input_delay  {*}$register_clock -max 2250 $register_inputs
+set_input_delay  {*}$register_clock -min 0    $register_inputs
+set_output_delay {*}$register_clock -max 2250 $register_outputs
+set_output_delay {*}$register_clock -min 0    $register_outputs
+
+# The chains carry no data in this mode. Their ends take the operand
+# budget so that no chain endpoint is left unconstrained after stitching.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+set_input_delay  {*}$core_clock -max 720 $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
+set_output_delay {*}$core_clock -max 720 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0   $core_scan_outputs
+
+set_input_delay  {*}$register_clock -max 720 [get_ports {scan_in[8]}]
+set_input_delay  {*}$register_clock -min 0   [get_ports {scan_in[8]}]
+set_output_delay {*}$register_clock -max 720 [get_ports {scan_out[8]}]
+set_output_delay {*}$register_clock -min 0   [get_ports {scan_out[8]}]
+
+# ------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------
+
+# Each reset asserts at the clear pins of its reset synchronizer within
+# one core period. The bound stops at the clear pins because the cut of
+# op_ready and reg_ack by an asserting reset is asynchronous by design.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [all_registers -async_pins]
+
+# The synchronizers take the release on their own clock, so the outside
+# edge has no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
