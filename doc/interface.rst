@@ -62,7 +62,7 @@ An operand is captured at a ``clk`` edge at which ``op_valid`` and
 ``op_ready`` are both high. ``op_ready`` comes from a register, so it never
 depends on ``op_valid`` in the same cycle. It is high for one cycle in every
 three, in a fixed phase of the unit's own cycle count, and low in the other
-three. The sender may hold ``op_valid`` high, or raise it at any time. The
+two. The sender may hold ``op_valid`` high, or raise it at any time. The
 unit therefore takes at most one operand every 3 cycles (300 Mresults/s).
 
 The result of an operand captured at edge 0 is presented after edge 23:
@@ -259,9 +259,9 @@ synchronizer on ``clk``. The register port keeps running.
                                reached the macro is carried out again)
    ``reg_ack``                 low while the core is in reset; never rises for an access that the
                                core did not complete; changes only on ``reg_clk`` edges
-   release                     ``op_ready`` is first high in the first phase-0 cycle at least
-                               three ``clk`` edges after ``rst_n`` rises; an operand offered then
-                               is captured and computed normally
+   release                     ``op_ready`` is first high in the cycle that follows the fifth
+                               ``clk`` edge after ``rst_n`` rises; an operand offered then is
+                               captured and computed normally
    =========================== ======================================================================
 
 A write of a high half that is cut by a core reset can have reached the

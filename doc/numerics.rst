@@ -370,8 +370,10 @@ divide-by-zero never. An out-of-range element has all flags zero.
 6. Side-band
 ============
 
-The side-band is 33 bits, written at edge 5 and read at edge 18. The
-fields are defined in rtl/efu_side.vh.
+The side-band is 33 bits, written at edge 5 and read for p at edge 18.
+The store's output register is loaded at edge 17 (21 with P = 4), one
+edge before the entry can be rewritten, and holds the side-band until
+edge 20 (25). The fields are defined in rtl/efu_side.vh.
 
 .. table:: Side-band fields
 

@@ -138,6 +138,11 @@ reservation search and cannot lock into a slower pattern.
    p       8, unit 1        11, unit 1
    ======= ================ ================
 
+With three units, t is held from edge 7, c6 from edge 10, t2, p01 and p23
+from edge 11, and t4 and q1 from edge 15. p45 and q0 are taken from unit
+0's result register in the cycle after they are made, and unit 2 is idle
+in the third slot of each period.
+
 The schedule decodes each unit's operand selects one cycle early from the
 phase counter and registers them one-hot, with copies so that no select
 register drives more than 32 multiplexer bits.
@@ -176,7 +181,9 @@ operand, special cases included. The phase counter is 0 in the cycle that
 ends at a capture edge. The coefficient macros are read in phase 0 cycles
 and the constant macros in phase 2 cycles, and register-port table
 accesses use phase 1 cycles, in which no element reads a macro, so they
-never hold off an admission. (With P = 4 the phases are 2, 0 and 1.)
+never hold off an admission. (With P = 4 the phases are 2, 0 and 1.) The
+constant index is carried from reduction to the constant read in three
+registers loaded at edges 8, 11 and 14 (8, 12 and 16 with P = 4).
 
 4.2 Side-band
 -------------

@@ -5,7 +5,7 @@
 `include "efu_side.vh"
 
 module efu #(
-  parameter NUM_MULTIPLIERS = 2
+  parameter NUM_MULTIPLIERS = 3
 ) (
   // core clock and reset
   input  wire        clk,
@@ -48,6 +48,7 @@ module efu #(
 
   wire core_rst_async_n;
   wire core_rst_n;
+  wire core_rst_clocked_n;
   wire reg_rst_async_n;
   wire reg_rst_sync_n;
 
@@ -55,16 +56,18 @@ module efu #(
     .clk           (clk),
     .reset_in_n    (rst_n),
     .scan_mode     (scan_mode),
-    .reset_async_n (core_rst_async_n),
-    .reset_n       (core_rst_n)
+    .reset_async_n   (core_rst_async_n),
+    .reset_n         (core_rst_n),
+    .reset_clocked_n (core_rst_clocked_n)
   );
 
   efu_reset_sync u_reg_reset_sync (
     .clk           (reg_clk),
     .reset_in_n    (reg_rst_n),
     .scan_mode     (scan_mode),
-    .reset_async_n (reg_rst_async_n),
-    .reset_n       (reg_rst_sync_n)
+    .reset_async_n   (reg_rst_async_n),
+    .reset_n         (reg_rst_sync_n),
+    .reset_clocked_n ()
   );
 
   // --------------------------------------------------------------------------
@@ -165,9 +168,12 @@ module efu #(
   wire        acc_staged;
   wire        stage_error;
 
-  efu_tables u_tables (
+  efu_tables #(
+    .NUM_MULTIPLIERS (NUM_MULTIPLIERS)
+  ) u_tables (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .write_rst_n     (core_rst_clocked_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .phase           (phase),
@@ -222,7 +228,9 @@ module efu #(
   // Reconstruction and result port
   // --------------------------------------------------------------------------
 
-  efu_recon u_recon (
+  efu_recon #(
+    .NUM_MULTIPLIERS (NUM_MULTIPLIERS)
+  ) u_recon (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),

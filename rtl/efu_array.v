@@ -2,10 +2,10 @@
 // efu_array.v : shared multiply-add array for the polynomial
 // ----------------------------------------------------------------------------
 
-// Only NUM_MULTIPLIERS = 2 is built, and any other value stops elaboration.
-// Three multipliers need a modulo-3 schedule with other product offsets.
+// NUM_MULTIPLIERS is 3 (period 3) or 2 (period 4). Any other value stops
+// elaboration.
 module efu_array #(
-  parameter NUM_MULTIPLIERS = 2
+  parameter NUM_MULTIPLIERS = 3
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -30,9 +30,12 @@ module efu_array #(
   output wire [63:0] arr_p
 );
 
+  localparam B_SELECT_BITS = (NUM_MULTIPLIERS == 3) ? 14 : 12;
+  localparam LOADS         = (NUM_MULTIPLIERS == 3) ? 4 : 5;
+
   generate
-    if (NUM_MULTIPLIERS != 2) begin : g_unsupported
-      efu_array_two_multipliers_only u_unsupported ();
+    if (NUM_MULTIPLIERS != 2 && NUM_MULTIPLIERS != 3) begin : g_unsupported
+      efu_array_needs_two_or_three_multipliers u_unsupported ();
     end
   endgenerate
 
@@ -40,164 +43,238 @@ module efu_array #(
   // Schedule
   // --------------------------------------------------------------------------
 
-  wire [7:0] mul0_a_select;
-  wire [5:0] mul0_b_select;
-  wire [3:0] mul0_c_select;
-  wire [7:0] mul1_a_select;
-  wire [5:0] mul1_b_select;
-  wire [7:0] mul1_c_select;
-  wire       level1_load;
-  wire       level1_late_load;
-  wire       t4_load;
-  wire       level2_load;
-  wire       t4_delay_load;
+  wire [15:0]              a_select;
+  wire [B_SELECT_BITS-1:0] b_select;
+  wire [11:0]              c_select;
+  wire [LOADS-1:0]         hold_load;
 
-  efu_sched u_sched (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .op_valid         (op_valid),
-    .red_valid        (red_valid),
-    .op_ready_q       (op_ready_q),
-    .admit            (admit),
-    .phase            (phase),
-    .mul0_a_select    (mul0_a_select),
-    .mul0_b_select    (mul0_b_select),
-    .mul0_c_select    (mul0_c_select),
-    .mul1_a_select    (mul1_a_select),
-    .mul1_b_select    (mul1_b_select),
-    .mul1_c_select    (mul1_c_select),
-    .level1_load      (level1_load),
-    .level1_late_load (level1_late_load),
-    .t4_load          (t4_load),
-    .level2_load      (level2_load),
-    .t4_delay_load    (t4_delay_load),
-    .arr_p_valid      (arr_p_valid)
+  efu_sched #(
+    .NUM_MULTIPLIERS (NUM_MULTIPLIERS)
+  ) u_sched (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .op_valid    (op_valid),
+    .red_valid   (red_valid),
+    .op_ready_q  (op_ready_q),
+    .admit       (admit),
+    .phase       (phase),
+    .a_select    (a_select),
+    .b_select    (b_select),
+    .c_select    (c_select),
+    .hold_load   (hold_load),
+    .arr_p_valid (arr_p_valid)
   );
 
   // --------------------------------------------------------------------------
-  // Multipliers
+  // Hold clock gates
   // --------------------------------------------------------------------------
 
-  wire [63:0] mul0_y;
-  wire [63:0] mul1_y;
+  wire [LOADS-1:0] hold_clk;
 
-  reg  [55:0] t2_hold;
-  reg  [63:0] p01_hold;
-  reg  [23:0] c6_hold;
-  reg  [55:0] p23_hold;
-  reg  [63:0] p45_hold;
-  reg  [55:0] t4_hold;
-  reg  [63:0] q0_hold;
-  reg  [55:0] q1_hold;
-  reg  [55:0] t4_delay;
+  genvar load_index;
 
-  // slots: t2, p23, q0, t4
-  efu_mul #(
-    .NUM_A (4),
-    .NUM_B (3),
-    .NUM_C (2)
-  ) u_mul0 (
-    .clk      (clk),
-    .a_source ({mul0_y[63:8], p23_hold, tab_c3, red_t}),
-    .a_select (mul0_a_select),
-    .b_source ({mul0_y[63:8], t2_hold, red_t}),
-    .b_select (mul0_b_select),
-    .c_source ({p01_hold, tab_c2}),
-    .c_select (mul0_c_select),
-    .y        (mul0_y)
-  );
+  generate
+    for (load_index = 0; load_index < LOADS; load_index = load_index + 1) begin : g_hold_gate
+      efu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (hold_load[load_index]),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk[load_index])
+      );
+    end
+  endgenerate
 
-  // slots: p01, p45, q1, p
-  efu_mul #(
-    .NUM_A (4),
-    .NUM_B (3),
-    .NUM_C (4)
-  ) u_mul1 (
-    .clk      (clk),
-    .a_source ({q1_hold, c6_hold, 32'b0, tab_c5, tab_c1}),
-    .a_select (mul1_a_select),
-    .b_source ({t4_delay, t2_hold, red_t}),
-    .b_select (mul1_b_select),
-    .c_source ({q0_hold, p45_hold, tab_c4, tab_c0}),
-    .c_select (mul1_c_select),
-    .y        (mul1_y)
-  );
+  generate
+    if (NUM_MULTIPLIERS == 3) begin : g_three
 
-  assign arr_p = mul1_y;
+      // ----------------------------------------------------------------------
+      // Multipliers, period 3
+      // ----------------------------------------------------------------------
 
-  // --------------------------------------------------------------------------
-  // Hold registers
-  // --------------------------------------------------------------------------
+      wire [63:0] mul0_y;
+      wire [63:0] mul1_y;
 
-  wire level1_clk;
-  wire level1_late_clk;
-  wire t4_clk;
-  wire level2_clk;
-  wire t4_delay_clk;
+      // Unit 2 makes only multiplier operands, so its low byte is never read.
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [63:0] mul2_y;
+      /* verilator lint_on UNUSEDSIGNAL */
 
-  efu_clock_gate u_level1_gate (
-    .clk         (clk),
-    .enable      (level1_load),
-    .test_enable (scan_en),
-    .gated_clk   (level1_clk)
-  );
+      reg  [55:0] t_hold;
+      reg  [23:0] c6_hold;
+      reg  [55:0] t2_hold;
+      reg  [63:0] p01_hold;
+      reg  [55:0] p23_hold;
+      reg  [55:0] t4_hold;
+      reg  [55:0] q1_hold;
 
-  efu_clock_gate u_level1_late_gate (
-    .clk         (clk),
-    .enable      (level1_late_load),
-    .test_enable (scan_en),
-    .gated_clk   (level1_late_clk)
-  );
+      // slots: t2, p45, q0
+      efu_mul #(
+        .NUM_A (3),
+        .NUM_B (2),
+        .NUM_C (2)
+      ) u_mul0 (
+        .clk      (clk),
+        .a_source ({p23_hold, tab_c5, t_hold}),
+        .a_select (a_select[5:0]),
+        .b_source ({t2_hold, t_hold}),
+        .b_select (b_select[3:0]),
+        .c_source ({p01_hold, tab_c4}),
+        .c_select (c_select[3:0]),
+        .y        (mul0_y)
+      );
 
-  efu_clock_gate u_t4_gate (
-    .clk         (clk),
-    .enable      (t4_load),
-    .test_enable (scan_en),
-    .gated_clk   (t4_clk)
-  );
+      // Slots p01, t4, p. The addend q0 is taken straight from unit 0, whose
+      // result register still holds it in the cycle after edge 15.
+      efu_mul #(
+        .NUM_A (3),
+        .NUM_B (3),
+        .NUM_C (2)
+      ) u_mul1 (
+        .clk      (clk),
+        .a_source ({q1_hold, t2_hold, tab_c1}),
+        .a_select (a_select[11:6]),
+        .b_source ({t4_hold, t2_hold, t_hold}),
+        .b_select (b_select[9:4]),
+        .c_source ({mul0_y, tab_c0}),
+        .c_select (c_select[7:4]),
+        .y        (mul1_y)
+      );
 
-  efu_clock_gate u_level2_gate (
-    .clk         (clk),
-    .enable      (level2_load),
-    .test_enable (scan_en),
-    .gated_clk   (level2_clk)
-  );
+      // Slots p23, q1, and idle. The addend p45 is taken straight from unit 0
+      // in the cycle after edge 11.
+      efu_mul #(
+        .NUM_A (2),
+        .NUM_B (2),
+        .NUM_C (2)
+      ) u_mul2 (
+        .clk      (clk),
+        .a_source ({c6_hold, 32'b0, tab_c3}),
+        .a_select (a_select[15:12]),
+        .b_source ({t2_hold, t_hold}),
+        .b_select (b_select[13:10]),
+        .c_source ({mul0_y, tab_c2}),
+        .c_select (c_select[11:8]),
+        .y        (mul2_y)
+      );
 
-  efu_clock_gate u_t4_delay_gate (
-    .clk         (clk),
-    .enable      (t4_delay_load),
-    .test_enable (scan_en),
-    .gated_clk   (t4_delay_clk)
-  );
+      assign arr_p = mul1_y;
 
-  // edge 11: t2 and p01 from the multipliers, c6 before the tables move on
-  always @(posedge level1_clk) begin
-    t2_hold  <= mul0_y[63:8];
-    p01_hold <= mul1_y;
-    c6_hold  <= tab_c6;
-  end
+      // ----------------------------------------------------------------------
+      // Hold registers, period 3
+      // ----------------------------------------------------------------------
 
-  // edge 12
-  always @(posedge level1_late_clk) begin
-    p23_hold <= mul0_y[63:8];
-    p45_hold <= mul1_y;
-  end
+      // Edge 7. red_t is replaced at edge 8 by the next element, and p45
+      // reads t at offset 1.
+      always @(posedge hold_clk[0]) begin
+        t_hold <= red_t;
+      end
 
-  // edge 14
-  always @(posedge t4_clk) begin
-    t4_hold <= mul0_y[63:8];
-  end
+      // Edge 10, the last edge before the tables move on. q1 reads c6 at
+      // offset 4.
+      always @(posedge hold_clk[1]) begin
+        c6_hold <= tab_c6;
+      end
 
-  // edge 17
-  always @(posedge level2_clk) begin
-    q0_hold <= mul0_y;
-    q1_hold <= mul1_y[63:8];
-  end
+      // edge 11
+      always @(posedge hold_clk[2]) begin
+        t2_hold  <= mul0_y[63:8];
+        p01_hold <= mul1_y;
+        p23_hold <= mul2_y[63:8];
+      end
 
-  // t4 takes a second register at edge 18. Level 3 reads it five cycles after
-  // it is made, one cycle after the next element's t4 has replaced it.
-  always @(posedge t4_delay_clk) begin
-    t4_delay <= t4_hold;
-  end
+      // edge 15
+      always @(posedge hold_clk[3]) begin
+        t4_hold <= mul1_y[63:8];
+        q1_hold <= mul2_y[63:8];
+      end
+
+    end else begin : g_two
+
+      // ----------------------------------------------------------------------
+      // Multipliers, period 4
+      // ----------------------------------------------------------------------
+
+      wire [63:0] mul0_y;
+      wire [63:0] mul1_y;
+
+      reg  [55:0] t2_hold;
+      reg  [63:0] p01_hold;
+      reg  [23:0] c6_hold;
+      reg  [55:0] p23_hold;
+      reg  [63:0] p45_hold;
+      reg  [55:0] t4_hold;
+      reg  [63:0] q0_hold;
+      reg  [55:0] q1_hold;
+      reg  [55:0] t4_delay;
+
+      // slots: t2, p23, q0, t4
+      efu_mul #(
+        .NUM_A (4),
+        .NUM_B (3),
+        .NUM_C (2)
+      ) u_mul0 (
+        .clk      (clk),
+        .a_source ({mul0_y[63:8], p23_hold, tab_c3, red_t}),
+        .a_select (a_select[7:0]),
+        .b_source ({mul0_y[63:8], t2_hold, red_t}),
+        .b_select (b_select[5:0]),
+        .c_source ({p01_hold, tab_c2}),
+        .c_select (c_select[3:0]),
+        .y        (mul0_y)
+      );
+
+      // slots: p01, p45, q1, p
+      efu_mul #(
+        .NUM_A (4),
+        .NUM_B (3),
+        .NUM_C (4)
+      ) u_mul1 (
+        .clk      (clk),
+        .a_source ({q1_hold, c6_hold, 32'b0, tab_c5, tab_c1}),
+        .a_select (a_select[15:8]),
+        .b_source ({t4_delay, t2_hold, red_t}),
+        .b_select (b_select[11:6]),
+        .c_source ({q0_hold, p45_hold, tab_c4, tab_c0}),
+        .c_select (c_select[11:4]),
+        .y        (mul1_y)
+      );
+
+      assign arr_p = mul1_y;
+
+      // ----------------------------------------------------------------------
+      // Hold registers, period 4
+      // ----------------------------------------------------------------------
+
+      // edge 11: t2 and p01 from the multipliers, c6 before the tables move on
+      always @(posedge hold_clk[0]) begin
+        t2_hold  <= mul0_y[63:8];
+        p01_hold <= mul1_y;
+        c6_hold  <= tab_c6;
+      end
+
+      // edge 12
+      always @(posedge hold_clk[1]) begin
+        p23_hold <= mul0_y[63:8];
+        p45_hold <= mul1_y;
+      end
+
+      // edge 14
+      always @(posedge hold_clk[2]) begin
+        t4_hold <= mul0_y[63:8];
+      end
+
+      // edge 17
+      always @(posedge hold_clk[3]) begin
+        q0_hold <= mul0_y;
+        q1_hold <= mul1_y[63:8];
+      end
+
+      // t4 takes a second register at edge 18. Level 3 reads it five cycles
+      // after it is made, one cycle after the next element's t4 has replaced it.
+      always @(posedge hold_clk[4]) begin
+        t4_delay <= t4_hold;
+      end
+    end
+  endgenerate
 
 endmodule

@@ -1,14 +1,17 @@
 // ----------------------------------------------------------------------------
-// efu_recon_side.v : four-entry side-band store, edge 5 to 21
+// efu_recon_side.v : four-entry side-band store for reconstruction
 // ----------------------------------------------------------------------------
 
 `include "efu_side.vh"
 
-// Elements arrive a multiple of 4 cycles apart. An entry is written in the
-// first cycle of its element (edge 6) and copied to the output register 15
-// cycles later (edge 21), one edge before the next element to use the slot
-// writes it.
-module efu_recon_side (
+// Elements arrive a multiple of P cycles apart, and entries are taken in
+// turn by period, so an entry is next written 4P cycles after its element
+// wrote it (edge 6 + 4P). Its output register is loaded one edge earlier,
+// at edge 17 (21 with period 4), and holds it until edge 20 (25), across
+// the cycle after edge 18 (21) in which reconstruction takes it with p.
+module efu_recon_side #(
+  parameter NUM_MULTIPLIERS = 3
+) (
   input  wire                    clk,
   input  wire                    rst_n,
   input  wire                    scan_en,
@@ -17,15 +20,26 @@ module efu_recon_side (
   output wire [`EFU_SIDE_W-1:0]  side_out
 );
 
+  localparam       PERIOD     = (NUM_MULTIPLIERS == 3) ? 3 : 4;
+  localparam       LAST       = PERIOD - 1;
+  localparam [1:0] LAST_PHASE = LAST[1:0];
+
+  generate
+    if (NUM_MULTIPLIERS != 2 && NUM_MULTIPLIERS != 3) begin : g_unsupported
+      efu_recon_side_needs_two_or_three_multipliers u_unsupported ();
+    end
+  endgenerate
+
   // --------------------------------------------------------------------------
   // Slot count
   // --------------------------------------------------------------------------
 
   // The count stands at 0 until the first element after reset, which aligns
-  // its low bits with the element phase. It then runs until the next reset,
+  // its phase with the element phase. It then runs until the next reset,
   // because a pause would move the read of an element already stored.
   reg       running;
-  reg [3:0] slot_count;
+  reg [1:0] phase;
+  reg [1:0] slot;
 
   wire start;
 
@@ -33,22 +47,22 @@ module efu_recon_side (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      running    <= 1'b0;
-      slot_count <= 4'd0;
-    end else begin
-      running    <= start;
-      slot_count <= start ? slot_count + 4'd1 : slot_count;
+      running <= 1'b0;
+      phase   <= 2'd0;
+      slot    <= 2'd0;
+    end else if (start) begin
+      running <= 1'b1;
+      phase   <= (phase == LAST_PHASE) ? 2'd0 : phase + 2'd1;
+      slot    <= (phase == LAST_PHASE) ? slot + 2'd1 : slot;
     end
   end
 
   wire       period_start;
   wire       period_end;
-  wire [1:0] slot;
   wire [1:0] read_slot;
 
-  assign period_start = (slot_count[1:0] == 2'd0);
-  assign period_end   = (slot_count[1:0] == 2'd3);
-  assign slot         = slot_count[3:2];
+  assign period_start = (phase == 2'd0);
+  assign period_end   = (phase == LAST_PHASE);
 
   // The copy falls in the last cycle of the period before the element's
   // slot comes round again, while the count is still one slot behind.
@@ -116,7 +130,7 @@ module efu_recon_side (
   end
 
   // --------------------------------------------------------------------------
-  // Read port, edge 21
+  // Read port, edge 6 + 4P - 1
   // --------------------------------------------------------------------------
 
   reg [`EFU_SIDE_W-1:0] read_data;

@@ -7,7 +7,8 @@ module efu_reset_sync (
   input  wire reset_in_n,
   input  wire scan_mode,
   output wire reset_async_n,
-  output wire reset_n
+  output wire reset_n,
+  output wire reset_clocked_n
 );
 
   reg stage1;
@@ -32,7 +33,11 @@ module efu_reset_sync (
     stage3 <= stage2;
   end
 
-  assign reset_async_n = scan_mode ? reset_in_n : stage2;
-  assign reset_n       = scan_mode ? reset_in_n : stage3;
+  assign reset_async_n   = scan_mode ? reset_in_n : stage2;
+  assign reset_n         = scan_mode ? reset_in_n : stage3;
+
+  // Without the scan bypass, so that no path from the reset pin reaches
+  // the logic it gates but through a register.
+  assign reset_clocked_n = stage3;
 
 endmodule

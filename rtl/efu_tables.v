@@ -2,9 +2,12 @@
 // efu_tables.v : coefficient and constant tables with write staging
 // ----------------------------------------------------------------------------
 
-module efu_tables (
+module efu_tables #(
+  parameter NUM_MULTIPLIERS = 3
+) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        write_rst_n,
   input  wire        scan_en,
   input  wire        scan_mode,
   input  wire [1:0]  phase,
@@ -39,12 +42,26 @@ module efu_tables (
   // Element read slots
   // --------------------------------------------------------------------------
 
+  // The coefficient macros are read in the cycle that ends at edge 6 and the
+  // constant macros in the one that ends at edge 17 (20 with period 4).
+  localparam       PERIOD      = (NUM_MULTIPLIERS == 3) ? 3 : 4;
+  localparam       COEF        = 6 % PERIOD;
+  localparam [1:0] COEF_PHASE  = COEF[1:0];
+  localparam [1:0] CONST_PHASE = (NUM_MULTIPLIERS == 3) ? 2'd2 : 2'd0;
+  localparam [1:0] ISSUE_PHASE = 2'd0;
+
+  generate
+    if (NUM_MULTIPLIERS != 2 && NUM_MULTIPLIERS != 3) begin : g_unsupported
+      efu_tables_needs_two_or_three_multipliers u_unsupported ();
+    end
+  endgenerate
+
   wire coef_read;
   wire const_read;
   reg  coef_fetch;
   reg  const_fetch;
 
-  assign coef_read = red_valid & (phase == 2'd2);
+  assign coef_read = red_valid & (phase == COEF_PHASE);
 
   // constant index delay, one stage per element in flight
   reg [2:0] const_valid;
@@ -52,14 +69,16 @@ module efu_tables (
   reg [7:0] const_index_1;
   reg [7:0] const_index_2;
 
-  // red_valid is high only in the element's phase-2 cycle, so it is held
-  // here until the phase-0 shift.
+  // red_valid is high only in the element's first cycle, so it is held here
+  // until the first constant-phase shift. The stages shift at edges 8, 11
+  // and 14 (8, 12 and 16 with period 4), while the reduction still holds
+  // the index.
   reg const_start;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       const_start <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (phase == COEF_PHASE) begin
       const_start <= red_valid;
     end
   end
@@ -67,20 +86,20 @@ module efu_tables (
   always @(posedge clk) begin
     if (!rst_n) begin
       const_valid <= 3'b000;
-    end else if (phase == 2'd0) begin
+    end else if (phase == CONST_PHASE) begin
       const_valid <= {const_valid[1:0], const_start};
     end
   end
 
   always @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (phase == CONST_PHASE) begin
       const_index_0 <= red_const_index;
       const_index_1 <= const_index_0;
       const_index_2 <= const_index_1;
     end
   end
 
-  assign const_read = const_valid[2] & (phase == 2'd0);
+  assign const_read = const_valid[2] & (phase == CONST_PHASE);
 
   // capture only after an enabled read
   always @(posedge clk) begin
@@ -133,7 +152,7 @@ module efu_tables (
 
   // Accesses are issued at the end of a phase-0 cycle so that the macros see
   // them in the phase-1 cycle, which no element uses.
-  assign port_issue = acc_valid & rst_n & (phase == 2'd0);
+  assign port_issue = acc_valid & rst_n & (phase == ISSUE_PHASE);
 
   // --------------------------------------------------------------------------
   // Staging register
@@ -205,9 +224,11 @@ module efu_tables (
     port_staged <= stage_valid;
   end
 
-  // Writes need the synchronous reset high as well, so that leaving scan or
-  // reset never writes a word loaded by the scan chains.
-  assign write_allowed = port_write & rst_n & ~scan_mode;
+  // Writes need the core reset released as well, so that leaving scan or
+  // reset never writes a word loaded by the scan chains. The reset here has
+  // no scan bypass, so an asynchronous reset edge reaches the macro only
+  // through a register.
+  assign write_allowed = port_write & write_rst_n & ~scan_mode;
 
   // --------------------------------------------------------------------------
   // Table macros

@@ -4,10 +4,14 @@
 
 `timescale 1ns / 1ps
 
-module tb_efu_array;
+module tb_efu_array #(
+  parameter NUM_MULTIPLIERS = 3
+);
 
+  localparam PERIOD       = (NUM_MULTIPLIERS == 3) ? 3 : 4;
+  localparam P_EDGE       = (NUM_MULTIPLIERS == 3) ? 18 : 21;
+  localparam LIVE_CYCLES  = P_EDGE + 1;
   localparam MAX_ELEMENTS = 4096;
-  localparam LIVE_CYCLES  = 22;
   localparam MAX_VECTORS  = 4096;
 
   reg clk = 1'b0;
@@ -32,7 +36,7 @@ module tb_efu_array;
   wire [63:0] arr_p;
 
   efu_array #(
-    .NUM_MULTIPLIERS (2)
+    .NUM_MULTIPLIERS (NUM_MULTIPLIERS)
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -85,9 +89,9 @@ module tb_efu_array;
   // Stand-in for reduction and tables
   // ---------------------------------------------------------------------------
 
-  // t is held from edge 5 to edge 9 and the coefficients from edge 7 to
-  // edge 11. Outside those windows the inputs carry noise, which turns any
-  // read outside them into a wrong p. The valid is held with t for even
+  // t is held from edge 5 to edge 5 + P and the coefficients from edge 7 to
+  // edge 7 + P. Outside those windows the inputs carry noise, which turns
+  // any read outside them into a wrong p. The valid is held with t for even
   // elements and is high only in the cycle after edge 5 for odd ones.
   task automatic drive_inputs;
     integer element;
@@ -103,13 +107,13 @@ module tb_efu_array;
         offset = cycle - admit_edge[element];
         vector = vector_of(element);
 
-        if (offset >= 5 && offset <= 8) begin
+        if (offset >= 5 && offset <= 4 + PERIOD) begin
           red_held  = 1'b1;
           red_valid <= (offset == 5) || (element % 2 == 0);
           red_t     <= vector[503:448];
         end
 
-        if (offset >= 7 && offset <= 10) begin
+        if (offset >= 7 && offset <= 6 + PERIOD) begin
           tab_held = 1'b1;
           tab_c0   <= vector[447:384];
           tab_c1   <= vector[383:328];
@@ -172,7 +176,7 @@ module tb_efu_array;
           fail($sformatf("p %h, expected %h", arr_p, expect_p));
       end
 
-      if (reset_seen && cycle - reset_edge >= 2 && phase !== last_phase + 2'd1)
+      if (reset_seen && cycle - reset_edge >= 2 && phase !== ((last_phase == PERIOD - 1) ? 2'd0 : last_phase + 2'd1))
         fail($sformatf("phase %0d follows phase %0d", phase, last_phase));
       last_phase = phase;
 
@@ -264,7 +268,7 @@ module tb_efu_array;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
 
-    // back to back, one element every 4 cycles
+    // back to back, one element every period
     run(600, 100);
 
     // reset in mid-traffic, then an operand offered in the first cycle after

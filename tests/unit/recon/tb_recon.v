@@ -8,7 +8,9 @@
 //   [7:0] tag, [11:8] out-of-range, [19:12] flags, [83:20] result,
 //   [147:84] constant low, [211:148] constant high, [275:212] p,
 //   then the side-band.
-module tb_recon;
+module tb_recon #(
+  parameter NUM_MULTIPLIERS = 3
+);
 
   localparam SIDE_W      = `EFU_SIDE_W;
   localparam VECTOR_W    = ((276 + SIDE_W + 3) / 4) * 4;
@@ -16,8 +18,19 @@ module tb_recon;
   localparam RING        = 32;
 
   // side-band load edge to p load edge, and to result edge
-  localparam P_DELAY      = 16;
-  localparam RESULT_DELAY = 21;
+  localparam PERIOD       = (NUM_MULTIPLIERS == 3) ? 3 : 4;
+  localparam P_DELAY      = (NUM_MULTIPLIERS == 3) ? 13 : 16;
+  localparam RESULT_DELAY = P_DELAY + 5;
+
+  // Admission pattern of the pattern pass, one bit per period: a binary de
+  // Bruijn sequence of order 5, its first four bits again and one empty
+  // period. Each round holds every pattern of five periods, and the 37
+  // periods of a round move the entry alignment by one, so four rounds give
+  // every pattern at each of the four side-band entries. Only an element
+  // four periods later can overwrite an element's entry, so these windows
+  // cover every case.
+  localparam [36:0] PATTERN        = {32'h04653ADF, 5'b00000};
+  localparam        PATTERN_ROUNDS = 4;
 
   // --------------------------------------------------------------------------
   // Clock and device under test
@@ -44,7 +57,9 @@ module tb_recon;
   wire [4:0]        res_flags;
   wire [7:0]        res_tag;
 
-  efu_recon dut (
+  efu_recon #(
+    .NUM_MULTIPLIERS (NUM_MULTIPLIERS)
+  ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -103,11 +118,13 @@ module tb_recon;
   // Schedule
   // --------------------------------------------------------------------------
 
-  // Pass 0 admits back to back with red_valid held for the 4 cycles, pass 1
-  // spaces elements by random multiples of 4 with red_valid held or pulsed,
-  // and pass 2 adds core resets in mid-traffic and restarts at a random
-  // phase. Every pass runs through every vector.
+  // Pass 0 admits back to back with red_valid held for the period, pass 1
+  // follows the admission pattern with red_valid pulsed, pass 2 spaces
+  // elements by random multiples of the period with red_valid held or
+  // pulsed, and pass 3 adds core resets in mid-traffic and restarts at a
+  // random phase. Passes 0, 2 and 3 run through every vector.
   integer pass;
+  integer pattern_slot;
   integer next_vector;
   integer gap;
   integer hold;
@@ -160,14 +177,14 @@ module tb_recon;
     begin
       choice = random_below(8);
       case (choice)
-        0:       random_gap = 4;
-        1:       random_gap = 8;
-        2:       random_gap = 12;
-        3:       random_gap = 16;
-        4:       random_gap = 20;
-        5:       random_gap = 4;
-        6:       random_gap = 32;
-        default: random_gap = 4 * (1 + random_below(12));
+        0:       random_gap = PERIOD;
+        1:       random_gap = 2 * PERIOD;
+        2:       random_gap = 3 * PERIOD;
+        3:       random_gap = 4 * PERIOD;
+        4:       random_gap = 5 * PERIOD;
+        5:       random_gap = PERIOD;
+        6:       random_gap = 8 * PERIOD;
+        default: random_gap = PERIOD * (1 + random_below(12));
       endcase
     end
   endfunction
@@ -195,6 +212,7 @@ module tb_recon;
     tab_const_hi = 64'd0;
     tab_const_lo = 64'd0;
     pass         = 0;
+    pattern_slot = 0;
     next_vector  = 0;
     gap          = 7;
     hold         = 0;
@@ -217,7 +235,7 @@ module tb_recon;
     if (reset_left > 0) begin
       reset_left = reset_left - 1;
       rst_n     <= (reset_left == 0) ? 1'b1 : 1'b0;
-    end else if (pass == 2 && done == 0 && random_below(700) == 0) begin
+    end else if (pass == 3 && done == 0 && random_below(700) == 0) begin
       reset_left = 1 + random_below(4);
       rst_n     <= 1'b0;
     end
@@ -236,7 +254,7 @@ module tb_recon;
       if (hold == 0) begin
         red_valid <= 1'b0;
         red_side  <= random_side(0);
-      end else if (pass == 1 && random_below(2) == 0) begin
+      end else if (pass == 1 || (pass == 2 && random_below(2) == 0)) begin
         red_valid <= 1'b0;
       end
     end
@@ -245,18 +263,31 @@ module tb_recon;
       gap = gap - 1;
     end
 
-    if (gap == 0 && done == 0 && reset_left == 0 && rst_n == 1'b1) begin
+    if (gap == 0 && done == 0 && reset_left == 0 && rst_n == 1'b1 && pass == 1 &&
+        PATTERN[36 - pattern_slot % 37] == 1'b0) begin
+      gap          = PERIOD;
+      pattern_slot = pattern_slot + 1;
+    end else if (gap == 0 && done == 0 && reset_left == 0 && rst_n == 1'b1) begin
       red_valid <= 1'b1;
       red_side  <= vector_side(next_vector);
-      hold       = 4;
+      hold       = PERIOD;
       p_index[(edge_count + P_DELAY) % RING]           = next_vector;
       result_index[(edge_count + RESULT_DELAY) % RING] = next_vector;
       issued     = issued + 1;
       next_vector = next_vector + 1;
-      gap = (pass == 0) ? 4 : random_gap(0);
       if (next_vector == vector_count) begin
         next_vector = 0;
-        if (pass == 2) begin
+      end
+      if (pass == 0) begin
+        gap = PERIOD;
+      end else if (pass == 1) begin
+        gap          = PERIOD;
+        pattern_slot = pattern_slot + 1;
+      end else begin
+        gap = random_gap(0);
+      end
+      if (pass != 1 && next_vector == 0) begin
+        if (pass == 3) begin
           done = 1;
         end else begin
           pass = pass + 1;
@@ -264,7 +295,12 @@ module tb_recon;
       end
     end
 
-    // p and constants, edge 21
+    if (pass == 1 && pattern_slot == 37 * PATTERN_ROUNDS) begin
+      next_vector = 0;
+      pass        = 2;
+    end
+
+    // p and constants, edge 5 + P_DELAY
     slot = edge_count % RING;
     if (p_index[slot] >= 0) begin
       arr_p_valid  <= 1'b1;

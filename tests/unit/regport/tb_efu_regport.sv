@@ -6,6 +6,10 @@
 
 module tb_efu_regport;
 
+  parameter  int NUM_MULTIPLIERS = 3;
+  localparam int PERIOD         = (NUM_MULTIPLIERS == 3) ? 3 : 4;
+  localparam int COEF_PHASE     = 6 % PERIOD;
+  localparam int CONST_DELAY    = (NUM_MULTIPLIERS == 3) ? 11 : 14;
   parameter  int CLK_HALF_LOW   = 555;
   parameter  int CLK_HALF_HIGH  = 556;
   localparam int REG_CLK_HALF   = 2500;
@@ -97,7 +101,9 @@ module tb_efu_regport;
     .reset_n       (reg_rst_sync_n)
   );
 
-  efu_tables u_tables (
+  efu_tables #(
+    .NUM_MULTIPLIERS (NUM_MULTIPLIERS)
+  ) u_tables (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -154,8 +160,9 @@ module tb_efu_regport;
   // Scheduler phase and reduction stand-in
   // --------------------------------------------------------------------------
 
-  // Phase p is the cycle that ends at an edge n with n mod 4 = p, counted
-  // from a capture edge. The reduction loads its indexes at edge 5.
+  // Phase p is the cycle that ends at an edge n with n mod P = p, counted
+  // from a capture edge. The reduction loads its indexes at edge 5, and the
+  // coefficient read falls in the cycle that ends at edge 6.
   logic elements_on = 1'b0;
 
   always @(posedge clk) begin
@@ -163,11 +170,13 @@ module tb_efu_regport;
       phase     <= 2'd0;
       red_valid <= 1'b0;
     end else begin
-      phase <= phase + 2'd1;
-      if (phase == 2'd1) begin
+      phase <= (phase == 2'(PERIOD - 1)) ? 2'd0 : phase + 2'd1;
+      if (phase == 2'((COEF_PHASE + PERIOD - 1) % PERIOD)) begin
         red_valid       <= elements_on && ($urandom_range(0, 9) < 8);
         red_coef_index  <= 8'($urandom_range(0, 127));
         red_const_index <= 8'($urandom_range(0, 127));
+      end else if (NUM_MULTIPLIERS == 3) begin
+        red_valid <= 1'b0;
       end
     end
   end
@@ -464,7 +473,7 @@ module tb_efu_regport;
     logic [63:0] previous_const_hi;
 
     edge_count++;
-    coef_expected  = red_valid && phase == 2'd2;
+    coef_expected  = red_valid && phase == 2'(COEF_PHASE);
     const_expected = 1'b0;
     if (const_due_edge.size() > 0 && const_due_edge[0] == edge_count) begin
       const_expected       = 1'b1;
@@ -473,7 +482,7 @@ module tb_efu_regport;
       void'(const_due_index.pop_front());
     end
     if (coef_expected) begin
-      const_due_edge.push_back(edge_count + 14);
+      const_due_edge.push_back(edge_count + CONST_DELAY);
       const_due_index.push_back(red_const_index);
     end
 
