@@ -61,16 +61,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=exp",
-      "+test=log",
-      "+test=sin",
-      "+test=cos",
-      "+test=special",
-      "+test=tables",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=scan_exit",
-      "+test=workload"
+      "+test=exp +seed=1 +reg_phase_ps=1237",
+      "+test=log +seed=2 +reg_phase_ps=2291",
+      "+test=sin +seed=3 +reg_phase_ps=3373",
+      "+test=cos +seed=4 +reg_phase_ps=4451",
+      "+test=special +seed=5 +reg_phase_ps=1719",
+      "+test=tables +seed=6 +reg_phase_ps=2843",
+      "+test=core_reset +seed=7 +reg_phase_ps=3907",
+      "+test=reg_reset +seed=8 +reg_phase_ps=617",
+      "+test=scan_exit +seed=9 +reg_phase_ps=4129",
+      "+test=workload +seed=10 +reg_phase_ps=1511"
     ]
   },
   "spec": "doc/specification.rst",
