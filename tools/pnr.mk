@@ -47,13 +47,20 @@ $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
 	echo "write_def $@" >> $(PNR_WORK)/write_def.tcl
 	$(PNR_EXE) -no_splash -exit $(PNR_WORK)/write_def.tcl
 
+# The placed netlist, with scan flops swapped and chains stitched, for the
+# equivalence check.
+$(PNR_RESULTS)/%.v: $(PNR_RESULTS)/%.odb
+	echo "read_db $<" > $(PNR_WORK)/write_netlist.tcl
+	echo "write_verilog $@" >> $(PNR_WORK)/write_netlist.tcl
+	$(PNR_EXE) -no_splash -exit $(PNR_WORK)/write_netlist.tcl
+
 pnr-floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_FLOW) floorplan
 	$(MAKE) -f $(PNR_MAKEFILE) $(PNR_RESULTS)/2_floorplan.def
 
 pnr-place: pnr-floorplan
 	$(PNR_FLOW) place
-	$(MAKE) -f $(PNR_MAKEFILE) $(PNR_RESULTS)/3_place.def
+	$(MAKE) -f $(PNR_MAKEFILE) $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/3_place.v
 
 # Placement again on the saved floorplan, after a change to its hooks.
 pnr-replace:

@@ -102,3 +102,7 @@ eqcheck: $(EQCHECK_NETLIST)
 	sed "s|@LIBS@|$(EQCHECK_LIB_LIST)|" $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
+
+# The name that the rest of the project uses for this step.
+.PHONY: equivalence
+equivalence: eqcheck
