@@ -48,20 +48,10 @@ set_input_delay  {*}$register_clock -min 0    $register_inputs
 set_output_delay {*}$register_clock -max 2250 $register_outputs
 set_output_delay {*}$register_clock -min 0    $register_outputs
 
-# The chains carry no data in this mode. Their ends take the operand
-# budget so that no chain endpoint is left unconstrained after stitching.
-set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-
-set_input_delay  {*}$core_clock -max 720 $core_scan_inputs
-set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
-set_output_delay {*}$core_clock -max 720 $core_scan_outputs
-set_output_delay {*}$core_clock -min 0   $core_scan_outputs
-
-set_input_delay  {*}$register_clock -max 720 [get_ports {scan_in[8]}]
-set_input_delay  {*}$register_clock -min 0   [get_ports {scan_in[8]}]
-set_output_delay {*}$register_clock -max 720 [get_ports {scan_out[8]}]
-set_output_delay {*}$register_clock -min 0   [get_ports {scan_out[8]}]
+# Scan inputs carry no data in this mode, because scan_en holds every
+# chain's scan input off, so they are held too and get no budget. The
+# scan outputs are held at 0 by scan_mode.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # ------------------------------------------------------------------
 # Asynchronous resets

@@ -17,7 +17,7 @@ zone.
 The layout scripts are in ``flow/``. They find every object by query: the
 macros by master type and by the table number in their instance names,
 the ports by name and the flops by master. The numbers below are those of
-the first full netlist of the RTL.
+the three-unit netlist (run place-02).
 
 2. Outline
 ==========
@@ -35,20 +35,19 @@ is made at the floorplan. The contributions are listed below.
    ================================================== ============
    Item                                               Area (um2)
    ================================================== ============
-   Synthesized standard cells                              4,618
-   Sizing at the floorplan                                   122
-   Scan swap, 4,943 flops at 0.073 um2 each                  361
-   Tap and end cells, 3,430 at 0.029 um2                     100
-   Spare groups, 107 at 1.269 um2                            136
+   Logic cells, 32,071 after sizing at the floorplan       3,966
+   Scan flops, 5,587 after the swap                        2,037
+   Tap and end cells, 4,031                                  118
+   Spare groups, 126 at 1.268 um2                            160
    Macros, eight 256x64 and one 256x32                     5,969
-   Total                                                  11,306
+   Total                                                  12,250
    ================================================== ============
 
 2.2 Core and die
 ----------------
 
-At 50% the total asks for a core of 22,612 um2, which at 1.3:1 is
-171.45 um by 131.93 um. The core is rounded to whole sites (0.054 um) and
+At 50% the total asks for a core of 24,500 um2, which at 1.3:1 is
+178.5 um by 137.3 um. The core is rounded to whole sites (0.054 um) and
 rows (0.27 um), and the die adds 2.16 um on every side for pin access.
 
 .. table:: Outline
@@ -56,8 +55,8 @@ rows (0.27 um), and the die adds 2.16 um on every side for pin access.
    ========== =================== ============== ==============
    Outline    Size (um)           Grid           Area (um2)
    ========== =================== ============== ==============
-   Core       171.396 x 131.760   3,174 x 488     22,583
-   Die        175.716 x 136.080                   23,911
+   Core       178.416 x 137.160   3,304 x 508     24,472
+   Die        182.736 x 141.480                   25,854
    ========== =================== ============== ==============
 
 The resulting utilization is 50.1% and the aspect ratio is 1.30.
@@ -212,12 +211,12 @@ constant that the RTL drives there.
    ======= ========== =============== =======================
    Chain   Clock      Flops           Output
    ======= ========== =============== =======================
-   0, 1    clk        621 each        scan_out[0], [1]
-   2 to 7  clk        620 each        scan_out[2] to [7]
+   0       clk        704             scan_out[0]
+   1 to 7  clk        703 each        scan_out[1] to [7]
    8       reg_clk    88              scan_out[8]
    ======= ========== =============== =======================
 
-The 5,050 scan flops include the 107 spare flops.
+The 5,713 scan flops include the 126 spare flops.
 
 7. Spare cells
 ==============
@@ -245,14 +244,14 @@ it, and it sits on the ungated ``clk`` net and in a core chain.
    ============ ======= ============
 
 The area share, not the reach, sets the pitch. A share of 2.5% of the
-5,222 um2 of cells at global placement asks for 103 groups. The grid
+6,133 um2 of cells at global placement asks for 121 groups. The grid
 spans the whole core, and a grid point on a macro moves to the macro's
 nearest edge outside its keep-out, so that cells beside the macros keep a
-group within reach. Starting from the pitch that spreads 103 groups over
-the core (14.8 um), the pitch shrinks in steps of 1% until the grid holds
-enough groups. This gives a pitch of 12.2 um and 107 groups, which are
-2.59% of the placed cell area. The farthest cell lies 12.5 um from a group,
-within the 20 um reach.
+group within reach. Starting from the pitch that spreads the groups over
+the core, the pitch shrinks in steps of 1% until the grid holds enough
+groups. This gives a pitch of 11.9 um and 126 groups, which are 2.60% of
+the placed cell area. The farthest cell lies 11.1 um from a group, within
+the 20 um reach.
 
 8. Clocking
 ===========
@@ -278,22 +277,18 @@ corner for setup and the fast corner for hold, with ideal clocks.
    ======================================= =====================
    Figure                                  Value
    ======================================= =====================
-   Standard cells (no taps or end cells)   34,836
-   Standard cell area                      5,384 um2
-   Utilization, cells and macros           51%
-   SLVT share of cells                     5.3%
-   Setup WNS, TNS at SS                    -4.9 ps, -5.0 ps
-   Hold WNS, TNS                           -2.4 ps, -3.6 ps
-   Operand and result ports, worst slack   159.1 ps (op_ready)
-   Table capture to array, worst slack     87.1 ps
+   Standard cells (no taps or end cells)   40,990
+   Standard cell area                      6,317 um2
+   SLVT share of cells                     5.4%
+   Setup WNS, TNS at SS                    -27.0 ps, -540 ps
+   Hold WNS, TNS                           -7.6 ps, -57 ps
    ======================================= =====================
 
-The worst setup path ends at ``u_reduce.stage2_exp_quotient[8]``, on a
-carry chain of the exponent quotient, and starts at an SDFHx1 scan flop
-whose clock-to-output is 133 ps into 14.6 fF. The hold misses are the write
-data of the constant high macro, which needs 58 ps. Both are left to the
-repair after the clock tree. The scan flops can only be upsized there if
-the SDFH cells are taken off the list of cells that repair may not use.
+The worst setup paths end at ``u_reduce.stage2_exp_quotient`` and
+``u_reduce.stage3_remainder``, the constant products of the exp and
+sin/cos reductions, and start at SDFHx1 scan flops whose clock-to-output
+is about 135 ps. The hold misses are left to the repair after the clock
+tree. The figures come from run place-02 (runs/place-02.rst).
 
 9.2 Checks
 ----------

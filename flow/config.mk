@@ -30,10 +30,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------
 
-# Core of 3174 sites by 488 rows (171.40 um by 131.76 um), 2.16 um inside
+# Core of 3304 sites by 508 rows (178.42 um by 137.16 um), 2.16 um inside
 # the die on every side.
-export DIE_AREA  ?= 0 0 175.716 136.080
-export CORE_AREA ?= 2.16 2.16 173.556 133.920
+export DIE_AREA  ?= 0 0 182.736 141.480
+export CORE_AREA ?= 2.16 2.16 180.576 139.320
 
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins.tcl

@@ -1,0 +1,85 @@
+# ------------------------------------------------------------------
+# Makefile : build, check and sign-off targets of the efu block
+# ------------------------------------------------------------------
+
+PYTHON ?= python3
+BUILD  ?= build
+
+include tools/tools.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+.PHONY: test ci lint vectors sweep check-vectors signoff-function early check-floorplan check-placed reset-paths picture
+
+# ------------------------------------------------------------------
+# Model, tables and vectors
+# ------------------------------------------------------------------
+
+vectors:
+	$(PYTHON) model/gen.py
+
+sweep:
+	$(PYTHON) model/sweep.py --count 100000
+
+# The committed tables and vectors must be what the model generates.
+check-vectors:
+	rm -rf $(BUILD)/vectors
+	mkdir -p $(BUILD)/vectors
+	$(PYTHON) model/gen.py --out $(BUILD)/vectors
+	diff -r -x '*.txt' tests/cases $(BUILD)/vectors
+
+# ------------------------------------------------------------------
+# RTL
+# ------------------------------------------------------------------
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The cell models are the bench's own and are read for their ports only.
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-LATCH -Irtl --top-module efu \
+	    scripts/lint.vlt tb/models/*.v $(RTL_FILES)
+
+# ------------------------------------------------------------------
+# Sign-off checks on the sources
+# ------------------------------------------------------------------
+
+signoff-function:
+	signoff run signoff/efu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# ------------------------------------------------------------------
+# Checks on the synthesized netlist
+# ------------------------------------------------------------------
+
+# No path from a reset pin into a table macro but through a register.
+reset-paths: $(SYNTH_NETLIST)
+	NETLIST=$(SYNTH_NETLIST) sta -no_splash -exit scripts/check_reset_paths.tcl
+
+# ------------------------------------------------------------------
+# Checks on the placed design
+# ------------------------------------------------------------------
+
+PLACED_DEF = $(PNR_RESULTS)/3_place.def
+
+early: $(PLACED_DEF)
+	signoff run signoff/efu.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+check-floorplan: $(PLACED_DEF)
+	openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+check-placed: $(PLACED_DEF)
+	openroad -no_splash -exit -threads 4 scripts/check_placed.tcl
+
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+ci: lint check-vectors signoff-function synth reset-paths pnr-place equivalence-placed early check-floorplan check-placed
+
+# The netlist proved in CI is the placed one, with scan swapped and stitched.
+equivalence-placed: $(PNR_RESULTS)/3_place.v
+	$(MAKE) equivalence EQCHECK_NETLIST=$(PNR_RESULTS)/3_place.v
+
+test: ci
