@@ -39,4 +39,5 @@ foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
   lappend options -display_option [list $control false]
 }
 
-save_image -width 800 {*}$options $png_file
+set width [expr { [info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800 }]
+save_image -width $width {*}$options $png_file
