@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: test ci lint vectors sweep check-vectors signoff-function early check-floorplan check-placed reset-paths picture
+.PHONY: test ci lint vectors sweep check-vectors signoff-function early check-floorplan check-placed check-targets reset-paths picture
 
 # ------------------------------------------------------------------
 # Model, tables and vectors
@@ -69,6 +69,10 @@ check-floorplan: $(PLACED_DEF)
 check-placed: $(PLACED_DEF)
 	openroad -no_splash -exit -threads 4 scripts/check_placed.tcl
 
+# SLVT share and aspect ratio
+check-targets: $(PLACED_DEF)
+	openroad -no_splash -exit -threads 4 scripts/check_targets.tcl
+
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
@@ -76,7 +80,8 @@ picture: $(PLACED_DEF)
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: lint check-vectors signoff-function synth reset-paths pnr-place equivalence-placed early check-floorplan check-placed
+ci: lint check-vectors signoff-function synth reset-paths pnr-place equivalence-placed early \
+    check-floorplan check-placed check-targets scan-shift xprop
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.
 equivalence-placed: $(PNR_RESULTS)/3_place.v

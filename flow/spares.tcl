@@ -171,7 +171,7 @@ foreach spot $spots {
   set y [expr { $core_bottom + round(($y - $core_bottom) / $row_height) * $row_height }]
 
   set prefix [format "spare_%03d" $count]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   dict for {role master} $masters {
     set inst [odb::dbInst_create $block $master ${prefix}_$role]
     $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
