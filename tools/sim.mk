@@ -35,3 +35,35 @@ unit-recon:
 	$(PYTHON) tests/unit/recon/gen_vectors.py --out $(BUILD)/recon
 	cd $(BUILD)/recon && $(POPPY) sim -F $(CURDIR)/tests/unit/recon/files.f $(ICG_MODEL) \
 	    --top tb_recon --timescale 1ns/1ps --seed $(UNIT_SEED) +seed=$(UNIT_SEED)
+
+# ------------------------------------------------------------------
+# Scan shift and four-state reset
+# ------------------------------------------------------------------
+
+SCAN_NETLIST  ?= $(PNR_RESULTS)/3_place.v
+SCAN_FLAGS    ?=
+XPROP_NETLIST ?= $(SCAN_NETLIST)
+XPROP_BENCH    = $(CURDIR)/tests/xprop/xprop_tb.sv
+XPROP_RUN      = $(POPPY) sim --top xprop_tb --timescale 1ns/1ps -nospecify --threads 1
+
+.PHONY: scan-shift xprop xprop-rtl xprop-netlist
+
+# Chains traced from the netlist and shifted in the four-state simulator.
+# SCAN_FLAGS=--verilator adds a Verilator run (about two minutes to build).
+scan-shift: $(SCAN_NETLIST)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --out $(BUILD)/scan \
+	    --simulate tools/simulate.sh $(SCAN_FLAGS)
+
+xprop: xprop-rtl xprop-netlist
+
+# Poppy exits 1 on $error, and a run without the verdict line fails too.
+xprop-rtl:
+	mkdir -p $(BUILD)/xprop/rtl
+	cd $(BUILD)/xprop/rtl && $(XPROP_RUN) +incdir+$(CURDIR)/rtl $(abspath $(SYNTH_SOURCES)) \
+	    $(CURDIR)/tb/models/*.v $(XPROP_BENCH) > run.log 2>&1; \
+	  status=$$?; cat run.log; test $$status -eq 0 && grep -q '^XPROP PASS' run.log
+
+xprop-netlist: $(XPROP_NETLIST)
+	$(PYTHON) scripts/check_scan_shift.py --files-only --netlist $(XPROP_NETLIST) --out $(BUILD)/xprop/netlist
+	cd $(BUILD)/xprop/netlist && $(XPROP_RUN) -f netlist.f $(XPROP_BENCH) > run.log 2>&1; \
+	  status=$$?; cat run.log; test $$status -eq 0 && grep -q '^XPROP PASS' run.log
