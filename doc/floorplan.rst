@@ -216,7 +216,9 @@ constant that the RTL drives there.
    8       reg_clk    88              scan_out[8]
    ======= ========== =============== =======================
 
-The 5,713 scan flops include the 126 spare flops.
+The 5,713 scan flops include the 126 spare flops. The chains are traced
+from the netlist and shifted through in simulation by ``make scan-shift``,
+which measures each chain's length and inversion.
 
 7. Spare cells
 ==============
