@@ -120,11 +120,14 @@ The register port is a four-phase request and acknowledge handshake on
 4. The unit lowers ``reg_ack`` at the first ``reg_clk`` edge that samples
    ``reg_req`` low. A new request may be raised in the cycle after
    ``reg_ack`` is seen low. ``reg_rdata`` is 0 while ``reg_ack`` is low.
+   While ``reg_ack`` is high for a write, ``reg_rdata`` repeats the word
+   returned by the last read that the core carried out.
 
 The request crosses into the core through a two-stage synchronizer, the
 access waits for the next phase-1 core cycle, and the acknowledge crosses
-back through a two-stage synchronizer. ``reg_ack`` rises three ``reg_clk``
-cycles after the edge that samples ``reg_req`` high, or up to seven when a
+back through a two-stage synchronizer. ``reg_ack`` rises three or four
+``reg_clk`` cycles after the edge that samples ``reg_req`` high, depending
+on the phase of the two clocks, or up to seven when a
 request follows straight on the previous one, because a new request waits
 until the core's acknowledge of the last one has returned low. Table
 accesses never hold off an operand.
@@ -288,7 +291,10 @@ results are not affected.
                                ``reg_rst_n`` falls
    ``STATUS``                  kept
    release                     a request raised in the first ``reg_clk`` cycle after release is
-                               carried out normally
+                               carried out normally; the port takes no request until it has seen
+                               the crossed acknowledge low, so ``reg_ack`` of the first request
+                               after release rises at the eighth ``reg_clk`` edge at the earliest,
+                               edge 1 being the first that samples ``reg_rst_n`` high
    =========================== ======================================================================
 
 7. Scan

@@ -2,6 +2,7 @@
 # operands.py : directed, hard and random operand lists
 # ----------------------------------------------------------------------------
 
+import functools
 import random
 import struct
 
@@ -45,6 +46,26 @@ def nearest_half_pi_multiples(limit_k=667544):
         found.append((distance * (1 << 53) // value, k, mantissa, shift))
     found.sort()
     return [bits(mantissa * 2.0 ** (shift - 201)) for _, _, mantissa, shift in found]
+
+
+@functools.lru_cache(maxsize=None)
+def smallest_remainders(count=8, limit_k=667544):
+    """Doubles below 2^20 with the smallest |x - k pi/2|, smallest first.
+
+    The first four reach the binades 60 to 57 of |r|, the deepest there are.
+    """
+    pi = model.PI_200
+    found = []
+    for k in range(1, limit_k + 1):
+        value = k * pi
+        shift = value.bit_length() - 53
+        mantissa = (value + (1 << (shift - 1))) >> shift
+        if mantissa >> 53:
+            mantissa >>= 1
+            shift += 1
+        found.append((abs((mantissa << shift) - value), k, mantissa, shift))
+    found.sort()
+    return tuple(bits(mantissa * 2.0 ** (shift - 201)) for _, _, mantissa, shift in found[:count])
 
 
 # ----------------------------------------------------------------------------
@@ -92,6 +113,8 @@ def trig_directed(worst):
     for x in worst[:12]:
         words += neighbours(x, 1)
         words += [w | (1 << 63) for w in neighbours(x, 1)]
+    for x in smallest_remainders(4):
+        words += [x, x | (1 << 63)]
     for segment in range(0, 27):
         words += neighbours(bits(segment / 32.0), 1)
     for exponent in range(2, 62, 3):

@@ -25,6 +25,8 @@ module efu_tb;
   localparam int          IDLE_LIMIT       = 5000;
   localparam int          MAX_ERRORS       = 20;
   localparam int          WORKLOAD_WINDOW  = 1000;
+  localparam int          BURST_OPERANDS   = 30;
+  localparam int          FIRST_ACK_EDGE   = 8;
 
   localparam logic [15:0] STATUS_ADDRESS   = 16'h0000;
   localparam logic [15:0] TABLE_BASE       = 16'h2000;
@@ -340,6 +342,7 @@ module efu_tb;
     logic        check_data;
     logic        may_drop;
     logic [63:0] cut_edge;
+    logic        in_burst;
   } element_t;
 
   element_t    in_flight [$];
@@ -366,6 +369,9 @@ module efu_tb;
   int          window_results   = 0;
   longint      window_first     = 0;
   longint      window_last      = 0;
+  logic        burst_active     = 1'b0;
+  longint      burst_captures [$];
+  longint      burst_results [$];
 
   task automatic capture(input longint sample_edge);
     element_t element;
@@ -375,9 +381,12 @@ module efu_tb;
     element.check_data  = vector_known[offer_vector] && !data_unchecked;
     element.may_drop    = 1'b0;
     element.cut_edge    = 0;
+    element.in_burst    = burst_active;
     if (op_func !== vector_func(offer_vector) || op_data !== vector_operand(offer_vector))
       fail("bench fault: the offered operand is not the vector's");
     in_flight.push_back(element);
+    if (burst_active)
+      burst_captures.push_back(sample_edge);
     offer_taken = 1'b1;
     capture_count++;
     idle_cycles = 0;
@@ -438,6 +447,8 @@ module efu_tb;
       latency_max = latency;
     result_count++;
     idle_cycles = 0;
+    if (element.in_burst)
+      burst_results.push_back(sample_edge);
     if (window_active) begin
       if (window_results == 0)
         window_first = sample_edge;
@@ -536,6 +547,29 @@ module efu_tb;
   int          reg_reset_samples  = 0;
   int          core_reset_samples = 0;
   logic        reg_ack_before     = 1'b0;
+  longint      port_release_edge  = -1;
+  logic        awaiting_first_ack = 1'b1;
+  int          first_acks         = 0;
+  longint      first_ack_earliest = 0;
+  logic        last_read_known    = 1'b0;
+  logic [31:0] last_read_word     = 32'b0;
+  int          write_data_checks  = 0;
+
+  // Until the port has seen the crossed acknowledge low after its reset, it
+  // takes no request, so the first reg_ack comes at the eighth reg_clk edge
+  // at the earliest, edge 1 being the first that samples reg_rst_n high.
+  task automatic check_first_acknowledge();
+    longint ack_edge = reg_edge_count - port_release_edge + 1;
+    if (!awaiting_first_ack || port_release_edge < 0)
+      return;
+    awaiting_first_ack = 1'b0;
+    first_acks++;
+    if (first_acks == 1 || ack_edge < first_ack_earliest)
+      first_ack_earliest = ack_edge;
+    if (ack_edge < FIRST_ACK_EDGE)
+      fail($sformatf("first reg_ack after a register-port reset rose at reg_clk edge %0d, not %0d or later",
+                     ack_edge, FIRST_ACK_EDGE));
+  endtask
 
   always @(posedge reg_sample) begin
     if (bench_active && scan_mode === 1'b0) begin
@@ -547,12 +581,17 @@ module efu_tb;
         reg_reset_samples++;
       end else begin
         reg_reset_samples = 0;
+        if (port_release_edge < 0)
+          port_release_edge = reg_edge_count + 1;
         if (core_reset_samples >= 3 && reg_ack !== 1'b0)
           fail("reg_ack is high while the core is in reset");
-        if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+        if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
           fail("reg_ack is unknown");
-        else if (reg_ack && !reg_ack_before && reg_req !== 1'b1)
-          fail("reg_ack rose without a request");
+        end else if (reg_ack && !reg_ack_before) begin
+          if (reg_req !== 1'b1)
+            fail("reg_ack rose without a request");
+          check_first_acknowledge();
+        end
       end
     end
     reg_ack_before     = reg_ack;
@@ -565,10 +604,14 @@ module efu_tb;
       fail("reg_ack changed between reg_clk edges");
   end
 
-  // The master is reset with the port and abandons its request.
+  // The master is reset with the port and abandons its request. An
+  // abandoned read may still have reached the core's holding register.
   always @(negedge reg_rst_n) begin
     reg_req            = 1'b0;
     register_abandoned = 1'b1;
+    port_release_edge  = -1;
+    awaiting_first_ack = 1'b1;
+    last_read_known    = 1'b0;
     if (bench_active) begin
       #(5ps);
       if (scan_mode === 1'b0 && reg_ack !== 1'b0)
@@ -612,6 +655,15 @@ module efu_tb;
     end while (reg_ack !== 1'b1);
     read_data         = reg_rdata;
     register_ack_time = $realtime;
+    if (!write) begin
+      last_read_word  = read_data;
+      last_read_known = 1'b1;
+    end else if (last_read_known) begin
+      write_data_checks++;
+      if (reg_rdata !== last_read_word)
+        fail($sformatf("reg_rdata %h while the write to %h was acknowledged, expected %h from the last read",
+                       reg_rdata, address, last_read_word));
+    end
     idle_cycles       = 0;
     register_accesses++;
 
@@ -931,6 +983,71 @@ module efu_tb;
     load_vector_set(name, first, count);
     load_tables_for(first, count);
     run_vectors(first, count, MIXED);
+    if (name == "exp")
+      run_admission(first, count);
+  endtask
+
+  // Design review case D1. op_valid rises 1 to 2P + 1 cycles after a lone
+  // capture and stays high for a burst. The burst's first capture must fall
+  // in the next ready cycle, each later one P cycles after the last, and the
+  // results must leave P cycles apart.
+  task automatic run_admission(input int first, input int count);
+    int     v      = first;
+    int     passed = 0;
+    longint lead_edge;
+    longint expected;
+    int     errors;
+    string  verdict;
+
+    for (int offset = 1; offset <= 2 * READY_SPACING + 1; offset++) begin
+      errors = error_count;
+
+      // lone element
+      @(posedge clk_drive);
+      present(v);
+      v = first + (v - first + 1) % count;
+      do @(posedge clk_drive); while (!offer_taken);
+      lead_edge = last_ready_edge;
+      idle_operand();
+
+      // burst
+      repeat (offset - 1) @(posedge clk_drive);
+      burst_captures.delete();
+      burst_results.delete();
+      burst_active = 1'b1;
+      for (int i = 0; i < BURST_OPERANDS; i++) begin
+        present(v);
+        v = first + (v - first + 1) % count;
+        do @(posedge clk_drive); while (!offer_taken);
+      end
+      idle_operand();
+      burst_active = 1'b0;
+      wait_for_results();
+
+      expected = lead_edge + READY_SPACING * ((offset + READY_SPACING - 1) / READY_SPACING);
+      if (burst_captures.size() != BURST_OPERANDS || burst_results.size() != BURST_OPERANDS) begin
+        fail($sformatf("D1 offset %0d: %0d captures and %0d results of %0d", offset,
+                       burst_captures.size(), burst_results.size(), BURST_OPERANDS));
+      end else begin
+        if (burst_captures[0] != expected)
+          fail($sformatf("D1 offset %0d: first capture %0d cycles after the lone element, not %0d",
+                         offset, burst_captures[0] - lead_edge, expected - lead_edge));
+        for (int i = 1; i < BURST_OPERANDS; i++) begin
+          if (burst_captures[i] - burst_captures[i-1] != READY_SPACING)
+            fail($sformatf("D1 offset %0d: operand %0d captured %0d cycles after the previous, not %0d",
+                           offset, i, burst_captures[i] - burst_captures[i-1], READY_SPACING));
+          if (burst_results[i] - burst_results[i-1] != READY_SPACING)
+            fail($sformatf("D1 offset %0d: result %0d left %0d cycles after the previous, not %0d",
+                           offset, i, burst_results[i] - burst_results[i-1], READY_SPACING));
+        end
+      end
+      verdict = error_count == errors ? "pass" : "FAIL";
+      if (error_count == errors)
+        passed++;
+      $display("CHECK D1 admission, op_valid raised %0d cycles after a capture, %0d operands %0d cycles apart: %s",
+               offset, BURST_OPERANDS, READY_SPACING, verdict);
+    end
+    $display("CHECK D1 admission: %0d of %0d offsets pass", passed, 2 * READY_SPACING + 1);
   endtask
 
   // Reserved codes and out-of-range operands follow from the interface
@@ -1350,12 +1467,13 @@ module efu_tb;
 
     // shift
     @(posedge clk_drive);
-    result_checks = 1'b0;
-    scan_mode     = 1'b1;
-    scan_en       = 1'b1;
-    scan_in       = 9'h1FF;
-    clk_period_ps = SHIFT_PERIOD_PS;
-    reg_period_ps = SHIFT_PERIOD_PS;
+    result_checks   = 1'b0;
+    last_read_known = 1'b0;
+    scan_mode       = 1'b1;
+    scan_en         = 1'b1;
+    scan_in         = 9'h1FF;
+    clk_period_ps   = SHIFT_PERIOD_PS;
+    reg_period_ps   = SHIFT_PERIOD_PS;
     repeat (SHIFT_CYCLES) @(posedge clk_drive);
 
     // exit under reset
@@ -1442,6 +1560,8 @@ module efu_tb;
     end
     $display("captured %0d, returned %0d, dropped by core reset %0d, register accesses %0d",
              capture_count, result_count, dropped_count, register_accesses);
+    $display("writes with reg_rdata checked %0d, first acknowledges after a port reset %0d (earliest at edge %0d)",
+             write_data_checks, first_acks, first_ack_earliest);
     if (error_count == 0)
       $display("BENCH PASS");
     else
