@@ -44,7 +44,7 @@ lint:
 # ------------------------------------------------------------------
 
 signoff-function:
-	signoff run signoff/efu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/efu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # ------------------------------------------------------------------
 # Checks on the synthesized netlist

@@ -13,6 +13,10 @@ port with no backpressure. The unit accepts one operand every 3 cycles. A
 200 MHz register port, asynchronous to the core clock, loads the coefficient
 tables at boot and reads status.
 
+The RTL is frozen at commit 39f5df6. From there on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in
+runs/.
+
 The ports, the register map and the behaviour seen at them are specified in
 the interface description (doc/interface.rst). This document specifies the
 units, the numeric method, the pipeline, the memories, clocking and resets,
