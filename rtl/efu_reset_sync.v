@@ -33,8 +33,31 @@ module efu_reset_sync (
     stage3 <= stage2;
   end
 
-  assign reset_async_n   = scan_mode ? reset_in_n : stage2;
-  assign reset_n         = scan_mode ? reset_in_n : stage3;
+  // Scan bypass on fixed cells. Synthesis built the multiplexer with a
+  // consensus term, which left a structural path from the raw reset pin
+  // into the logic that case analysis on scan_mode cannot cut.
+  wire scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_async_select (
+    .A1 (scan_mode),
+    .A2 (reset_in_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2),
+    .Y  (reset_async_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_sync_select (
+    .A1 (scan_mode),
+    .A2 (reset_in_n),
+    .B1 (scan_mode_n),
+    .B2 (stage3),
+    .Y  (reset_n)
+  );
 
   // Without the scan bypass, so that no path from the reset pin reaches
   // the logic it gates but through a register.
