@@ -92,6 +92,14 @@ if {[llength $threshold_cells] != 11} {
 set_dont_touch $threshold_cells
 set_dont_touch [get_nets oor_threshold*]
 
+# The scan bypass of each reset synchronizer stays on its own cells, so
+# that case analysis on scan_mode cuts the raw reset pin off the logic.
+set bypass_cells [get_cells {u_core_reset_sync/u_* u_reg_reset_sync/u_*}]
+if {[llength $bypass_cells] != 6} {
+    error "expected 6 reset bypass cells, found [llength $bypass_cells]"
+}
+set_dont_touch $bypass_cells
+
 # A clock gate whose enable is constant would otherwise be dropped.
 set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
 set_dont_touch $clock_gates
