@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: test ci lint vectors sweep check-vectors signoff-function early check-floorplan check-placed check-targets reset-paths picture
+.PHONY: test ci signoff lint vectors sweep check-vectors signoff-function early check-floorplan check-placed check-targets reset-paths picture
 
 # ------------------------------------------------------------------
 # Model, tables and vectors
@@ -75,6 +75,27 @@ check-targets: $(PLACED_DEF)
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+
+# ------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ------------------------------------------------------------------
+
+FINAL_DEF     = $(BUILD)/final/efu.def
+FINAL_NETLIST = $(BUILD)/final/efu.v
+
+# The whole flow to GDS and the hand-off views, the sign-off command, and
+# the project's own checks on the final layout. Every step runs, and the
+# target fails at the end if any of them failed.
+signoff: synth
+	$(MAKE) pnr-all
+	status=0; \
+	signoff run signoff/efu.toml --out $(BUILD)/signoff/efu || status=1; \
+	$(MAKE) reset-paths || status=1; \
+	CHECK_DEF=$(FINAL_DEF) openroad -no_splash -exit -threads 4 scripts/check_targets.tcl || status=1; \
+	openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) xprop XPROP_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -258,11 +258,80 @@ the 20 um reach.
 8. Clocking
 ===========
 
-``clk`` enters at the middle of the west edge (y = 69.3 um), close to the
-port registers and to the west zone, and about midway between the macro rows.
-``reg_clk`` enters at the west end of the north edge, beside the register
-port. Placement runs with ideal clocks. The tree is built at the clock
-tree step, where the macros' clock pins join the register tree.
+8.1 Clock entry
+---------------
+
+``clk`` enters near the middle of the west edge (y = 72.0 um), close to the
+port registers and to the west zone, and about midway between the macro
+rows. ``reg_clk`` enters at the west end of the north edge, beside the
+register port. Placement runs with ideal clocks.
+
+8.2 Trees
+---------
+
+Both trees are built after placement of LVT buffers alone (BUFx4, BUFx6f,
+BUFx8 and BUFx12f, with a BUFx16f at the root). No inverter is used, so
+every leaf has the polarity of its port. Skew is bounded to 30 ps, the
+spread about the mean arrival that sign-off allows the port registers.
+Clock wires are estimated as M5 wires (19 ohm/um) in place of the
+platform's average of 51 ohm/um, and are routed on M4 to M7. The trees
+of the routed layout (run route-05) are listed below, at the slow corner.
+
+.. table:: Clock trees
+
+   ========= ====== ======= ======= ======= ============== ======
+   Clock     Sinks  Buffers Leaves  Depth   Latency (ps)   Skew
+   ========= ====== ======= ======= ======= ============== ======
+   clk       5,628  339     291     4 to 6  186 to 208     22 ps
+   reg_clk   91     7       5       3       108 to 112     4 ps
+   ========= ====== ======= ======= ======= ============== ======
+
+The nine macro drivers of section 8.3 come on top of these buffers. The
+27 clock gates of the RTL are sinks of their trees, and their gated
+branches are balanced against the rest. Every register reached by a gate
+is clocked up to 135 ps after the gate (``clk``) and 58 ps
+(``reg_clk``), which the tree reports as skew but which the enable paths
+of the gates can afford. The 126 spare flops are on the ungated ``clk``
+net from placement and are leaves of the ``clk`` tree like any register.
+
+8.3 Macro clocks
+----------------
+
+The tree builder would give the nine table macros a tree of their own,
+clocked well ahead of the registers that read and write them. Their clock
+pins are disconnected before the tree is built. Afterwards each macro
+gets a BUFx12f of its own, placed at its clock pin just outside the
+keep-out and driven from the input net of the ``clk`` leaf with a
+register or driver nearest that pin. The macro is then clocked one buffer
+below the same branch as the registers beside it. A leaf qualifies only
+if it reaches ``clk`` through buffers alone, so no macro is gated or
+inverted. The macro needs a driver of its own because its clock pin takes
+25 fF, about fifty register clock pins. The choice is listed below.
+
+.. table:: Macro clock drivers
+
+   =============================== ======================= ===================
+   Tables                          Branch                  Nearest cell (um)
+   =============================== ======================= ===================
+   constant high, constant low     one leaf's input net    14.6, 17.6
+   c0, c1                          one leaf's input net    14.3, 18.5
+   c2 to c6                        a leaf's input net each 2.3 to 8.4
+   =============================== ======================= ===================
+
+The macros then take about the latency of the register leaves, so their
+hold needs (about 50 ps at every input) are met by the repair with delay
+on the data side.
+
+8.4 Repair after the tree
+-------------------------
+
+Port budgets count from the mean clock arrival at the registers, which
+exists only once the tree is built. The flow therefore skips its own
+repair at the tree step. The hook of that step sets ``clock_tree_built``,
+reads ``constraints/efu_func.sdc`` again, repairs setup and hold at the
+slow and fast corners together with a hold margin of 10 ps, and legalizes.
+After the tree, setup at SS went from -52.4 ps to +25.5 ps and hold from
+-24.3 ps to +10.0 ps, with 479 hold buffers.
 
 9. Placement
 ============
@@ -304,3 +373,95 @@ section 9.1. It fails on a copy with one pin moved to the north edge, on a
 copy with one macro turned by 180 degrees, on the layout placed before the
 port registers were moved (43 registers beyond 15 um) and on a missing
 DEF. dont_touch does not survive in DEF, so it is not checked there.
+
+10. Routing
+===========
+
+10.1 Layers and stages
+----------------------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Supply wires use
+M1, M2, M5, M6, M8 and M9 (section 5). Before the clock tree, every scan
+port gets a buffer at its pin, because the placement repair skips ports
+that the functional SDC holds by case analysis. The stages and their
+saved databases are listed below. Each make target starts from the
+database of the stage before it.
+
+.. table:: Stages from the clock tree to the GDS
+
+   ================ ========================= ==================================
+   Target           Database written          Step
+   ================ ========================= ==================================
+   ``pnr-cts``      ``4_cts.odb``             port buffers, trees, repair
+   ``pnr-grt``      ``5_1_grt.odb``           global route, repair, antennas
+   ``pnr-route``    ``5_2_route_drt.odb``     detailed route
+   ``pnr-eco``      ``5_2_route.odb``         shift and functional repair
+   ``pnr-fill``     ``5_route.odb``           filler and decap cells
+   ``pnr-final``    ``6_final.odb``, DEF, v   extraction, final report
+   ``pnr-gds``      ``6_final.gds``           GDS merge
+   ``final-copies`` ``build/final/efu.*``     copies named by ``signoff/efu.toml``
+   ``pnr-views``    ``build/final/views/``    LEF, Liberty, SPEF, SDC, netlist
+   ================ ========================= ==================================
+
+10.2 Global and detailed routing
+--------------------------------
+
+The first global routes overflow by 5,622 tracks, mostly along the M4
+pins of the south pin channels and across the array band. The router's
+own passes take that to three gcell edges, each one track over its
+adjusted capacity (75% of the tracks) and each with free tracks. They lie
+at y = 67.8 to 70.1 um (x = 99.2, 110.0 and 120.8 um), under the M8 strap
+pair at y = 68.2 to 72.3 um and at the height where ``clk`` enters. On
+the netlist before, a trial with the via stacks under that pair cut to
+six rows left the same edges, and a tree without non-default rules left
+one, so neither is their cause. Detailed routing ends with no violation and
+398,000 um of wire. The usage of each layer is listed below.
+
+.. table:: Global route usage
+
+   ====== =========== ======
+   Layer  Direction   Usage
+   ====== =========== ======
+   M2     horizontal  12.3%
+   M3     vertical    26.7%
+   M4     horizontal  25.0%
+   M5     vertical    20.6%
+   M6     horizontal  22.3%
+   M7     vertical    25.4%
+   ====== =========== ======
+
+ASAP7 has no antenna rules, so the antenna repair after global routing
+finds nothing. Rows are filled with filler and decap cells. The platform
+has no metal fill rules, so no metal fill is added. The fakeram macros have
+no layout and stay black boxes in the GDS.
+
+10.3 Repair on the routed layout
+--------------------------------
+
+The flow before routing times the functional mode alone. The ECO stage
+(``flow/eco.tcl``) therefore repairs the routed layout twice on extracted
+parasitics, first with the shift SDC and then with the functional one.
+Each round notes the place and master of every cell, repairs setup and
+hold with the flow's margins, legalizes, and routes again the nets of
+every new, moved or resized cell. The shift round pads the scan inputs
+and the short chain links (375 hold buffers) and delays the reset release
+at the core reset synchronizer for removal. The functional round finds no
+violation but pads 64 narrow hold endpoints with 31 buffers.
+The routed results of run route-05 are listed below, as timed by
+sign-off with its own extraction.
+
+.. table:: Routed timing (ps)
+
+   ====== ========== ========== ========== ==========
+   Mode   Setup SS   Hold SS    Hold TT    Hold FF
+   ====== ========== ========== ========== ==========
+   func   +46.0      +33.3      +21.6      +12.9
+   shift  +3,525     +32.6      +21.6      +12.9
+   ====== ========== ========== ========== ==========
+
+No endpoint misses in either mode, so the total negative slack is 0. The
+routed block has 43,706 standard cells (6,545 um2), 7.0% of them SLVT.
+The hand-off views are written from the final database, each corner in a
+session of its own and from the final SDC without its
+``set_driving_cell`` lines, so that the model does not count the clock
+port's driver into its arcs.

@@ -58,3 +58,48 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place.tcl
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The flow unsets SDC_FILE before the tree, so the repair hook finds the
+# functional SDC under a name of its own.
+export EFU_SDC_FILE := $(abspath $(FLOW_SCRIPTS)/../constraints/efu_func.sdc)
+
+# The tree is built of LVT buffers alone, so that no leaf is inverted and
+# a macro can be clocked beside any leaf. CTS_SKEW_ARGS, from the make
+# include of the router, bounds skew to the 30 ps that port registers may
+# stray from the mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L $(CTS_SKEW_ARGS)
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+
+# Port budgets follow the built tree, so repair waits for the hook, where
+# the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# The platform's LEF has no antenna rules, so this repair finds nothing
+# on ASAP7 and stays for a change of kit.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ------------------------------------------------------------------
+# Fill, final report and GDS
+# ------------------------------------------------------------------
+
+# The platform has no metal fill rules, so rows are filled with filler
+# and decap cells alone.
+export USE_FILL              = 0
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
+
+# The table macros have no layout and stay black boxes in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -16,6 +16,11 @@ Figures that rest on the typical-only SRAM views are estimates.
    place-01   f4020fb  placement   −4.9     −5.0      −2.4   .        .     34,836    5,384     outline from area at 50%
    synth-02   39f5df6  synthesis   0 [2]    .         .      .        .     37,625    5,594     .
    place-02   c42bf4d  placement   −27.0    −540      −7.6   .        .     40,990    6,317     placed WNS within 5%
+   route-01   c42bf4d  GDS         +29.0    0         −31.8  1        0     43,976    6,566     scan port buffers, routed ECO
+   route-02   c42bf4d  GDS         +35.7    0         +13.6  1        0 [3] 44,780    6,636     own driver for each macro clock
+   route-03   c42bf4d  GDS         +34.7    0         +13.4  4        0 [3] 44,440    6,608     ECO in common commands
+   route-04   c42bf4d  GDS         +34.7    0         +13.4  4        0 [3] 44,528    6,615     flow unchanged for new RTL
+   route-05   8fe8ad5  GDS         +46.0    0         +12.9  3        0 [3] 43,706    6,545     hand-off layout
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -26,3 +31,13 @@ of the layout meets 1111 ps with 4 ps to spare.
 Placement rows are at the slow corner with placement parasitics and ideal
 clocks; hold is the fast corner's worst slack. Synthesis areas are
 Liberty areas, placement areas are LEF areas.
+
+Layout rows are timed by sign-off on the extracted layout. Hold is the
+worst over both modes and all corners (route-01: the shift mode at SS).
+Overflow counts the gcell edges that global routing leaves over their
+adjusted capacity, all with free tracks. DRC is the router's count after
+detailed routing.
+
+[3] The sign-off deck found 117 markers of M6.W.2 and 12 of V7.M7.EN.1
+in the supply via stacks from M5 to M8 in route-02 to route-04
+(signoff-01, signoff-02), and 111 and 10 in route-05 (signoff-03).

@@ -1,0 +1,140 @@
+# ------------------------------------------------------------------
+# clock_repair.tcl : macro clock drivers, then setup and hold repair
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] zones.tcl]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Macro clock drivers
+# ------------------------------------------------------------------
+
+# A leaf is a buffer output that drives register clock pins and reaches
+# its clock port through buffers alone, so it is neither gated nor
+# inverted. Each macro is clocked beside the leaf with a cell nearest its
+# clock pin, which keeps the added wire short.
+proc clock_leaf_root { net } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == {} || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net == "NULL" } {
+      return {}
+    }
+  }
+  return {}
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [[$iterm getMTerm] getName] == "CLK" && [is_register [$iterm getInst]] } {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if { $sinks == {} || $driver == {} || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+    continue
+  }
+  set root [clock_leaf_root $net]
+  if { $root != {} } {
+    lappend leaves [list $net [concat [list $driver] $sinks] $root]
+  }
+}
+
+set dbu     [$block getDbUnitsPerMicron]
+set keepout [expr { round($::macro_keepout * $dbu) }]
+set macro_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name net_name
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm clk]
+  set port  [[lindex [[$block findNet $net_name] getBTerms] 0] getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net members root
+    if { $root != $port } {
+      continue
+    }
+    foreach member $members {
+      lassign [$member getLocation] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 963 "No $port leaf for the clock pin of $inst_name."
+  }
+
+  # The macro gets a driver of its own beside the leaf's buffer, on the
+  # leaf's input net. Its clock pin takes 25 fF, which on the leaf itself
+  # slowed the register clocks there past the 60 ps slew limit.
+  set leaf_buffer [lindex $best 1 0]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set table  [table_number $inst_name]
+  set driver [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$table]
+  set clock_net [odb::dbNet_create $block clknet_macro_$table]
+  $clock_net setSigType CLOCK
+  [$driver findITerm A] connect $parent
+  [$driver findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+
+  set box [$inst getBBox]
+  set width [$macro_clock_master getWidth]
+  if { [$inst getOrient] == "R0" } {
+    set x [expr { [$box xMin] - $keepout - $width }]
+  } else {
+    set x [expr { [$box xMax] + $keepout }]
+  }
+  $driver setLocation $x [expr { int($pin_y) }]
+  $driver setPlacementStatus PLACED
+  utl::info FLW 964 [format "%s clock from %s, beside %s, %.1f um from its nearest cell." \
+    $inst_name [$parent getName] [$leaf_buffer getName] [expr { $best_distance / double($dbu) }]]
+}
+
+global_connect
+
+# ------------------------------------------------------------------
+# Port budgets against the built tree
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(EFU_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Setup and hold at both corners
+# ------------------------------------------------------------------
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew
