@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pnr.mk : layout flow through placement on laypnr
+# pnr.mk : layout flow, hand-off views and copies on laypnr
 # ------------------------------------------------------------------
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -17,8 +17,13 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The netlist and SDC are put in place by hand and named with -o, so that
 # the flow never runs its own synthesis.
+# The tree builder spends skew on timing unless it is bounded. The bound
+# is its own option, so it is kept here.
+PNR_SKEW_ARGS = -max_skew 30
+
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  CTS_SKEW_ARGS='$(PNR_SKEW_ARGS)' \
   WORK_HOME=$(PNR_WORK) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(PNR_CORES) \
@@ -28,7 +33,8 @@ PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(PNR_RESULTS)/1_2_yosys.v \
   -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-floorplan pnr-place pnr-replace pnr-report pnr-clean
+.PHONY: pnr-floorplan pnr-place pnr-replace pnr-report pnr-clean \
+  pnr-cts pnr-grt pnr-route pnr-eco pnr-fill pnr-final pnr-gds final-copies pnr-views pnr-all
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	mkdir -p $(PNR_RESULTS)
@@ -72,3 +78,87 @@ pnr-report:
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
+
+# ------------------------------------------------------------------
+# Clock tree to GDS
+# ------------------------------------------------------------------
+
+# Each stage starts from the database that the stage before it saved, so
+# that a changed hook reruns only its own stage and those after it.
+pnr-cts:
+	$(PNR_FLOW) do-cts
+
+pnr-grt:
+	$(PNR_FLOW) do-grt
+
+# The router's own database is kept as 5_2_route_drt.odb. The ECO stage
+# reads it and writes 5_2_route.odb, which fill then takes, so the ECO
+# can run again without routing again.
+pnr-route:
+	$(PNR_FLOW) do-5_2_route
+	cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_drt.odb
+
+# Outputs are removed first and looked for after, so that a database of
+# an earlier run never stands in for one that this run did not write.
+pnr-eco:
+	rm -f $(PNR_RESULTS)/5_2_eco_shift.odb $(PNR_RESULTS)/5_2_route.odb
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/efu_shift.sdc \
+	  > $(PNR_RESULTS)/5_2_eco_shift.sdc
+	$(PNR_FLOW) run ECO_INPUT=5_2_route_drt.odb ECO_SDC=5_2_eco_shift.sdc \
+	  ECO_OUTPUT=5_2_eco_shift.odb RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift
+	test -s $(PNR_RESULTS)/5_2_eco_shift.odb
+	$(PNR_FLOW) run ECO_INPUT=5_2_eco_shift.odb ECO_SDC=5_1_grt.sdc \
+	  ECO_OUTPUT=5_2_route.odb RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func
+	test -s $(PNR_RESULTS)/5_2_route.odb
+
+pnr-fill:
+	$(PNR_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+pnr-final:
+	$(PNR_FLOW) do-finish
+
+pnr-gds:
+	$(PNR_FLOW) do-gds
+
+# ------------------------------------------------------------------
+# Stable copies for sign-off
+# ------------------------------------------------------------------
+
+FINAL_DIR = $(CURDIR)/build/final
+
+final-copies:
+	mkdir -p $(FINAL_DIR)
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DIR)/efu.def
+	cp $(PNR_RESULTS)/6_final.gds $(FINAL_DIR)/efu.gds
+	cp $(PNR_RESULTS)/6_final.v   $(FINAL_DIR)/efu.v
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Each corner is written in a session of its own, with that corner alone
+# loaded.
+VIEWS_DIR = $(FINAL_DIR)/views
+
+VIEWS = efu_slow.lib efu_fast.lib efu_slow.spef efu_fast.spef efu.lef efu.v efu.sdc
+
+pnr-views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(PNR_RESULTS)/6_final_views.sdc
+	cp $(PNR_RESULTS)/6_final_views.sdc $(VIEWS_DIR)/efu.sdc
+	$(PNR_FLOW) run CORNERS=slow VIEWS_DIR=$(VIEWS_DIR) \
+	  RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow
+	$(PNR_FLOW) run CORNERS=fast VIEWS_DIR=$(VIEWS_DIR) \
+	  RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast
+	for view in $(VIEWS); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "missing view $$view"; exit 1; }; done
+
+# ------------------------------------------------------------------
+# Whole flow
+# ------------------------------------------------------------------
+
+PNR_STAGES = pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-fill pnr-final pnr-gds final-copies pnr-views
+
+pnr-all:
+	for stage in $(PNR_STAGES); do $(MAKE) -f $(PNR_MAKEFILE) $$stage || exit 1; done
