@@ -1,6 +1,6 @@
-==========================================
+===========================================
 place-02: placement of the three-unit block
-==========================================
+===========================================
 
 The netlist of synth-02 was placed on a core of 178.4 x 137.2 um (3,304
 sites by 508 rows), derived from its area for 50% starting utilization

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 synth-01: trial synthesis and the multiplier count
-=================================================
+==================================================
 
 The first synthesis of the full RTL (commit f4020fb, two multiply-add
 units) at the slow corner with LVT and RVT cells gave the counts below

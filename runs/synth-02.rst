@@ -7,17 +7,17 @@ same script as synth-01 (``make synth``).
 
 .. table:: Cells by unit, three multiply-add units
 
-   ================ ======= ==========
-   Instance         Cells   Area (um2)
-   ================ ======= ==========
-   u_array          19,150  2,919
-   of it each mul   6,109 to 6,168  920 to 930
-   u_reduce         11,872  1,617
-   u_recon          5,097   758
-   u_tables         871     85 (and the macros)
-   u_regport        456     81
-   total            37,625  5,594 (and 9 macros)
-   ================ ======= ==========
+   ================ ================ ==================
+   Instance         Cells            Area (um2)
+   ================ ================ ==================
+   u_array          19,150           2,919
+   of it each mul   6,109 to 6,168   920 to 930
+   u_reduce         11,872           1,617
+   u_recon          5,097            758
+   u_tables         871              85 (and the macros)
+   u_regport        456              81
+   total            37,625           5,594 (and 9 macros)
+   ================ ================ ==================
 
 The estimate of synth-01 (about 38,600 cells) held within 3%. Of the cells,
 5,593 are registers. No SLVT cell is used by synthesis, and the estimate
