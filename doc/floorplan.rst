@@ -167,17 +167,23 @@ below.
    ====== =========== ========= ============= =========== ============ =============================
    M1     vertical    0.018     rails         0.54        0            M2
    M2     horizontal  0.018     rails         0.54        0            M5
-   M5     vertical    0.120     0.072         5.4         0.3          M6, M8 (cut pitch 0.078)
+   M5     vertical    0.120     0.072         5.4         0.3          M6, M8 (cut pitch 0.078,
+                                                                       six rows)
    M6     horizontal  0.288     0.096         5.4         0.513        M5
-   M8     horizontal  1.6       1.0           21.6        2.0          M9 (cut pitch 0.114)
-   M9     vertical    1.6       1.0           21.6        2.0          block pins
-   M5     vertical    0.120     0.072         4.0         2.0 (macro)  macro M4 bars, M6
+   M8     horizontal  1.6       1.0           10.8        2.0          M9 (cut pitch 0.114)
+   M9     vertical    1.6       1.0           10.8        2.0          block pins
+   M5     vertical    0.216     0.072         2.0         2.0 (macro)  macro M4 bars, M6, M8
+                                                                       (six rows)
    ====== =========== ========= ============= =========== ============ =============================
 
 Widths, spacings, pitches and offsets are in um. The cut pitches keep the
-V6, V7 and V8 arrays at the spacing of the design rules. Both nets pass
-the connectivity check of the grid generator. Static IR drop has not been
-analyzed at this stage.
+V6, V7 and V8 arrays at the spacing of the design rules, and six rows of
+cuts keep the M6 and M7 landings of the stacks from M5 to M8 inside the
+width rule of M6. Each net has 17 pin shapes on M9. The macro straps join
+M8 directly, because each macro draws 1.5 mW (0.9 mW for c6) through
+them. With these, the static drop is 0.48% on each rail at sign-off
+(run signoff-04), against 3.91% with a 21.6 um mesh and macro straps
+that reached it only through the core straps (signoff-03).
 
 6. Scan
 =======

@@ -2,16 +2,16 @@ name,figure,value
 efu,bench_cycles_per_result,3
 efu,bench_cycles_per_result_with_read,3
 efu,bench_latency_cycles,23
-efu,cell_area_um2,6545.4
+efu,cell_area_um2,6534.07
 efu,core_area_um2,24471.5
 efu,die_area_um2,25853.5
 efu,excepted_endpoints,680
 efu,exceptions,11
-efu,hold_slack_ns,0.012942
+efu,hold_slack_ns,0.011603
 efu,max_delays_ns,11.111
 efu,period_ns,1.111
-efu,power_mw,41.3898
-efu,setup_slack_ns,0.045972
+efu,power_mw,41.3707
+efu,setup_slack_ns,0.033584
 efu,synth_cells,37744
 efu,timed_endpoints,24145
-efu,wire_length_um,398193
+efu,wire_length_um,398004
