@@ -70,7 +70,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # eqcheck refuses paths through a link and inputs in its working folder,
 # so it runs in the real build folder with its inputs one level below.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_NETLIST     ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_DIR     := $(BUILD)/eqcheck
 EQCHECK_JOB     := tools/eqcheck/efu.yaml
 
