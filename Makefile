@@ -106,6 +106,6 @@ ci: lint check-vectors signoff-function synth reset-paths pnr-place equivalence-
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.
 equivalence-placed: $(PNR_RESULTS)/3_place.v
-	$(MAKE) equivalence EQCHECK_NETLIST=$(PNR_RESULTS)/3_place.v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PNR_RESULTS)/3_place.v
 
 test: ci
