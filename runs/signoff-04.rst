@@ -76,3 +76,10 @@ included, aspect 1.301:1), the scan shift through all nine chains of the
 final netlist and the four-state reset check of the RTL and the final
 netlist all passed. The reset-path check passes on the netlist of
 commit 8fe8ad5.
+
+``make signoff`` was then run from a clean clone of commit b26b1f4, with
+an empty build folder: synthesis, the layout flow to GDS and the views,
+the whole sign-off and the project's own checks took 30 minutes. It gave
+the same figures (setup +33.6 ps, hold +11.6 ps, 0.48% drop) and ended
+``SIGNOFF PASS efu: 29 passed``, with the record check now comparing the
+figures against runs/signoff.csv, and every own check passed.
