@@ -63,11 +63,16 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Throughput and latency
+# Throughput and latency, three multiply-add units
 [[goal]]
 figure = "bench_cycles_per_result"
-max    = 4.0
+max    = 3.0
 
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 32
+
+# Outline at RTL freeze, 50% utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max    = 25900
