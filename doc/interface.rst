@@ -97,10 +97,22 @@ operands, exceptions and flags are listed in the numeric description.
 -------------------------
 
 ``res_oor`` is high for a sin or cos operand that is finite and whose
-magnitude is at or above the threshold, which is 2^20 in stepping A. The
-compare uses the biased exponent only (at or above 1043). Such a result is
-replaced by microcode. ``res_data`` then holds the operand unchanged and
-``res_flags`` is 0. Infinities and NaNs never set ``res_oor``.
+magnitude is at or above the threshold. The compare uses the biased
+exponent only. The threshold differs between the steppings, as given below.
+
+.. table:: Out-of-range threshold
+
+   ======== =========== ========================
+   Stepping Threshold   Biased exponent at or above
+   ======== =========== ========================
+   A        2^20        1043
+   B        2^17        1040
+   ======== =========== ========================
+
+Such a result is replaced by microcode. ``res_data`` then holds the operand
+unchanged and ``res_flags`` is 0. Infinities and NaNs never set
+``res_oor``. In stepping B every result that leaves with ``res_oor`` high
+also sets ``OOR_STICKY`` (section 4.6).
 
 4. Register port
 ================
@@ -175,8 +187,8 @@ The ``STATUS`` bits are listed below. Bits not listed read 0.
    ===== ================ ====== ==========================================================
    0     ``STAGE_ERROR``  W1C    a high-half write without a matching staged low half was
                                  dropped
-   1     ``OOR_STICKY``   W1C    reserved in stepping A, reads 0 and ignores writes; in
-                                 stepping B set by every result with ``res_oor`` high
+   1     ``OOR_STICKY``   W1C    stepping B: a result has left with ``res_oor`` high
+                                 (section 4.6); stepping A: reads 0 and ignores writes
    2     ``STAGED``       R      a low half is staged and waits for its high half
    ===== ================ ====== ==========================================================
 
@@ -225,6 +237,49 @@ meet on a macro port. Their order is defined as follows:
 The outcome of a register access cut by a reset of either domain is given
 in section 6.
 
+4.6 Out-of-range sticky bit (stepping B)
+----------------------------------------
+
+``OOR_STICKY`` is a core-side register bit. In the rules below, edge n is
+the ``clk`` edge that presents a result, and the core cycle that serves a
+register access is the phase-1 cycle in which the core carries it out,
+between the edge that the synchronized request reaches and the edge that
+starts the acknowledge back. The master cannot see which core cycle that
+is, only that it lies between the ``reg_clk`` edge that samples ``reg_req``
+high and the edge that raises ``reg_ack``.
+
+.. table:: Events that meet on OOR_STICKY
+
+   ============================================ ==========================================================
+   Case                                         Outcome
+   ============================================ ==========================================================
+   result with ``res_valid`` and ``res_oor``    the bit is set at edge n + 1
+   high at edge n
+   result with ``res_oor`` high and             never sets the bit; ``res_oor`` keeps the value of the last
+   ``res_valid`` low                            result between results
+   write of ``STATUS`` with bit 1 set, served   the bit is cleared at the edge that ends that cycle
+   in the core cycle from edge m to m + 1
+   that write and a result at edge m            the bit stays set: a set wins over a clear in the same
+                                                cycle, so a result at edge m or later is never lost, and
+                                                one at edge m - 1 or earlier is cleared
+   write of ``STATUS`` with bit 1 clear         the bit is unchanged
+   read of ``STATUS`` served in the core cycle  returns the bit as it stands in that cycle, which counts
+   from edge k to k + 1                         results up to edge k - 1; a result at edge k is seen by
+                                                the next read
+   core reset (``rst_n``) alone                 the bit is cleared at the second ``clk`` edge after
+                                                ``rst_n`` falls and stays clear during reset; results that
+                                                leave after the first edge do not set it
+   register-port reset (``reg_rst_n``) alone    the bit is kept, and results go on setting it
+   first access after a core reset ends         a read returns 0 unless a result with ``res_oor`` has left
+                                                since the release
+   first access after a register-port reset     a read returns the kept bit, with any results that left
+   ends                                         during the port reset
+   ============================================ ==========================================================
+
+The bit's reset is taken from the core reset synchronizer, because the
+spare flop that holds it has no reset pin. Like every other core register
+it is in a core scan chain.
+
 5. Clocks
 =========
 
@@ -254,7 +309,7 @@ synchronizer on ``clk``. The register port keeps running.
    ``res_valid``               low from the second ``clk`` edge after ``rst_n`` falls until the
                                first new result
    staging register            cleared
-   ``STATUS``                  bits cleared
+   ``STATUS``                  bits cleared (``OOR_STICKY`` in stepping B too)
    table contents              kept
    register access in flight   if the core had completed it, ``reg_ack`` rises once the core has
                                left reset and a read returns the word; otherwise the core carries
@@ -289,7 +344,7 @@ results are not affected.
    register access in flight   abandoned; a write may or may not have reached the tables
    staging register            cleared within one ``reg_clk`` cycle and three ``clk`` cycles after
                                ``reg_rst_n`` falls
-   ``STATUS``                  kept
+   ``STATUS``                  kept (``OOR_STICKY`` in stepping B too)
    release                     a request raised in the first ``reg_clk`` cycle after release is
                                carried out normally; the port takes no request until it has seen
                                the crossed acknowledge low, so ``reg_ack`` of the first request
