@@ -13,8 +13,11 @@ BUILD     ?= build
 # ------------------------------------------------------------------
 
 # design.json names the sources once it exists; until then rtl/ does.
-ifneq ($(wildcard design.json),)
-design_key      = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value or "")')
+# Stepping B names its patched copy.
+DESIGN_JSON ?= design.json
+
+ifneq ($(wildcard $(DESIGN_JSON)),)
+design_key      = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value or "")')
 SYNTH_TOP      := $(call design_key,top)
 SYNTH_SOURCES  := $(call design_key,files)
 SYNTH_INCLUDES := $(call design_key,inc)
