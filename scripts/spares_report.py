@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# spares_report.py : spare cells used and left by stepping B
+# ------------------------------------------------------------------
+
+import argparse
+import collections
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--a", required=True, help="stepping A's final DEF")
+parser.add_argument("--b", required=True, help="stepping B's final DEF")
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+
+def fail(message):
+    print("FAIL  spares_report: " + message)
+    sys.exit(1)
+
+
+# ------------------------------------------------------------------
+# DEF reading
+# ------------------------------------------------------------------
+
+component_line = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+pin_pair = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    components = {}
+    connections = {}
+    units = None
+    section = None
+    net = None
+    try:
+        stream = open(path)
+    except OSError as error:
+        fail("cannot read %s: %s" % (path, error))
+    for line in stream:
+        if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        if line.startswith("COMPONENTS"):
+            section = "components"
+            continue
+        if line.startswith("NETS"):
+            section = "nets"
+            continue
+        if line.startswith("END "):
+            section = None
+            continue
+        if section == "components":
+            match = component_line.match(line)
+            if match:
+                name, master, x, y = match.groups()
+                components[unescape(name)] = (master, int(x), int(y))
+        elif section == "nets":
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                net = unescape(stripped.split()[1])
+                stripped = stripped[2 + len(stripped.split()[1]):]
+            if net is None or stripped.startswith("+"):
+                if stripped.startswith("+"):
+                    net = None
+                continue
+            for inst, pin in pin_pair.findall(stripped):
+                if inst != "PIN":
+                    connections[(unescape(inst), pin)] = net
+            if stripped.endswith(";"):
+                net = None
+    if units is None or not components or not connections:
+        fail("%s has no units, components or nets" % path)
+    return units, components, connections
+
+
+units, components_a, connections_a = read_def(arguments.a)
+_, components_b, connections_b = read_def(arguments.b)
+
+# ------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------
+
+spare_name = re.compile(r"^spare_(\d+)_(\w+)$")
+outputs = {"Y", "QN", "L", "H"}
+groups = collections.defaultdict(list)
+for name, (master, x, y) in components_b.items():
+    match = spare_name.match(name)
+    if match:
+        groups[match.group(1)].append(name)
+if not groups:
+    fail("stepping B's DEF holds no spare cells")
+
+
+def used(name):
+    for (inst, pin), net in connections_b.items():
+        if inst == name and pin not in outputs and pin not in ("SE", "SI", "CLK"):
+            if not re.match(r"^spare_\d+_low$", net):
+                return True
+    return False
+
+
+pins_by_inst = collections.defaultdict(dict)
+for (inst, pin), net in connections_b.items():
+    pins_by_inst[inst][pin] = net
+
+used_rows = []
+left = collections.Counter()
+total = collections.Counter()
+for group in sorted(groups):
+    for name in sorted(groups[group]):
+        master = components_b[name][0]
+        total[master] += 1
+        if master.startswith("TIELO"):
+            continue
+        pins = pins_by_inst[name]
+        inputs = [pin for pin in pins if pin not in outputs and pin not in ("SE", "SI", "CLK")]
+        if any(not re.match(r"^spare_\d+_low$", pins[pin]) for pin in inputs):
+            output = next((pins[pin] for pin in pins if pin in outputs), "")
+            x, y = components_b[name][1:]
+            used_rows.append((name, group, master, x / units, y / units, output))
+        else:
+            left[master] += 1
+
+# Pins of stepping A's own cells that stepping B moved to another net.
+moved = []
+for (inst, pin), net in sorted(connections_b.items()):
+    if spare_name.match(inst) or (inst, pin) not in connections_a:
+        continue
+    if connections_a[(inst, pin)] != net:
+        moved.append((inst, pin, connections_a[(inst, pin)], net))
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+with open(arguments.out, "w") as stream:
+    write = stream.write
+    write(".. Generated by scripts/spares_report.py from the final DEF of\n")
+    write("   stepping A and stepping B. Do not edit.\n\n")
+    write("=======================\nSpare cells of stepping B\n=======================\n\n")
+    write("Stepping B uses the spare cells listed below. The location is the\n")
+    write("cell's lower left corner in um.\n\n")
+    write(".. table:: Spare cells used\n\n")
+    widths = (20, 6, 22, 18, 28)
+    rule = "   " + " ".join("=" * width for width in widths) + "\n"
+    write(rule)
+    write("   " + " ".join(title.ljust(width) for title, width in
+                          zip(("Cell", "Group", "Master", "Location", "Drives"), widths)).rstrip() + "\n")
+    write(rule)
+    for name, group, master, x, y, output in used_rows:
+        location = "%.3f, %.3f" % (x, y)
+        write("   " + " ".join(value.ljust(width) for value, width in
+                              zip((name, group, master, location, output), widths)).rstrip() + "\n")
+    write(rule + "\n")
+    write("The spare cells left for a later change are counted below by master.\n\n")
+    write(".. table:: Spare cells left\n\n")
+    widths = (22, 8, 8)
+    rule = "   " + " ".join("=" * width for width in widths) + "\n"
+    write(rule)
+    write("   " + " ".join(title.ljust(width) for title, width in
+                          zip(("Master", "Placed", "Left"), widths)).rstrip() + "\n")
+    write(rule)
+    for master in sorted(total):
+        if master.startswith("TIELO"):
+            continue
+        write("   " + " ".join(value.ljust(width) for value, width in
+                              zip((master, str(total[master]), str(left[master])), widths)).rstrip() + "\n")
+    write(rule + "\n")
+    write("The tie-low cells of the %d groups stay as they are and tie the inputs of\n" % len(groups))
+    write("every spare that is left. Pins of stepping A's own cells that stepping B\n")
+    write("moved to another net are listed below.\n\n")
+    write(".. table:: Pins moved to another net\n\n")
+    widths = (34, 4, 34, 34)
+    rule = "   " + " ".join("=" * width for width in widths) + "\n"
+    write(rule)
+    write("   " + " ".join(title.ljust(width) for title, width in
+                          zip(("Cell", "Pin", "Net in A", "Net in B"), widths)).rstrip() + "\n")
+    write(rule)
+    for inst, pin, before, after in moved:
+        write("   " + " ".join(value.ljust(width) for value, width in
+                              zip((inst, pin, before, after), widths)).rstrip() + "\n")
+    write(rule)
+
+print("spares_report: %d used, %d left, %d pins of other cells moved, written to %s"
+      % (len(used_rows), sum(left.values()), len(moved), arguments.out))
+if not used_rows:
+    fail("no spare cell is used in stepping B")
