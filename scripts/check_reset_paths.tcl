@@ -18,6 +18,11 @@ foreach library [concat [glob $nldm/asap7sc7p5t_*_LVT_SS_*.lib*] \
 read_verilog $netlist
 link_design efu
 
+# A flop's asynchronous clear or preset passes the reset edge to its output
+# at once, so those arcs are followed. STA leaves them out by default, and
+# would then take a cleared flop for a register on the way.
+set sta_preset_clear_arcs_enabled 1
+
 # Functional mode
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -60,17 +60,35 @@ set dbu   [$block getDbUnitsPerMicron]
 # SLVT share
 # ------------------------------------------------------------------
 
-# Every instance that is not a macro counts as a standard cell, taps,
-# tie cells, spares and any fill included, because the limit is a share
-# of cells as placed. The area share is printed for information only.
+# The limit is a share of the placed standard cells. Taps, end caps, fill
+# and decap cells are left out, by class and by name, and spares and tie
+# cells are counted. The count share is judged, and the area share is
+# printed beside it.
+proc is_physical { master } {
+  return [expr { [$master isEndCap] || [$master isFiller] || [$master getType] == "CORE_WELLTAP" \
+                 || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] }]
+}
+
 set cells      0
 set slvt_cells 0
+set physical   0
+set spares     0
+set ties       0
 set area       0.0
 set slvt_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] == "BLOCK" || [string match PAD* [$master getType]] } {
     continue
+  }
+  if { [is_physical $master] } {
+    incr physical
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+  } elseif { [string match TIE* [$master getName]] } {
+    incr ties
   }
   set cell_area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
   incr cells
@@ -82,13 +100,15 @@ foreach inst [$block getInsts] {
 }
 
 if { $cells == 0 } {
-  verdict slvt_share 0 "no standard cells in $def"
+  verdict slvt_share 0 "no placed standard cells in $def"
 } else {
   set share [expr { double($slvt_cells) / $cells }]
   verdict slvt_share [expr { $share <= $slvt_share_max }] \
-    [format "%d of %d cells SLVT (%.2f%%, limit %.0f%%), %.2f%% of cell area" \
-       $slvt_cells $cells [expr { 100 * $share }] [expr { 100 * $slvt_share_max }] \
-       [expr { 100 * $slvt_area / $area }]]
+    [format "count %.2f%% (%d of %d standard cells SLVT, limit %.0f%%), area %.2f%% (%.1f of %.1f um2)" \
+       [expr { 100 * $share }] $slvt_cells $cells [expr { 100 * $slvt_share_max }] \
+       [expr { 100 * $slvt_area / $area }] $slvt_area $area]
+  puts [format "      %-14s %d counted, spares (%d) and other tie cells (%d) among them, %d taps, end caps, fill and decap cells left out" \
+          cells $cells $spares $ties $physical]
 }
 
 # ------------------------------------------------------------------
