@@ -115,6 +115,12 @@ foreach entry $::macro_clock_pins {
 global_connect
 
 # ------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# ------------------------------------------------------------------
 # Port budgets against the built tree
 # ------------------------------------------------------------------
 
