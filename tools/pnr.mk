@@ -136,29 +136,100 @@ final-copies:
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Each corner is written in a session of its own, with that corner alone
-# loaded.
-VIEWS_DIR = $(FINAL_DIR)/views
+# Stepping A is the flow's base variant, and stepping B the metal-only
+# ECO of it in variant b.
+HANDOFF_STEPPING  ?= A
+HANDOFF_VARIANT_A  = base
+HANDOFF_VARIANT_B  = b
+HANDOFF_VARIANT    = $(HANDOFF_VARIANT_$(HANDOFF_STEPPING))
+HANDOFF_RESULTS    = $(PNR_WORK)/results/asap7/efu/$(HANDOFF_VARIANT)
+HANDOFF_DIR       ?= $(CURDIR)/build/handoff/$(HANDOFF_STEPPING)
+HANDOFF_WORK      ?= $(CURDIR)/build/handoff/work/$(HANDOFF_STEPPING)
 
-VIEWS = efu_slow.lib efu_fast.lib efu_slow.spef efu_fast.spef efu.lef efu.v efu.sdc
+# Views are named after the sign-off corners, each paired with the
+# flow's name for its Liberty list. The flow has no typical list, so it
+# is given here.
+HANDOFF_CORNERS = ss:slow tt:typical ff:fast
 
+HANDOFF_FLOW = $(PNR_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) VIEWS_DIR=$(HANDOFF_DIR) \
+  VIEWS_DATABASE=$(HANDOFF_WORK)/6_final.odb TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: handoff-database handoff-layout handoff-models
+
+handoff-database:
+	@test -n "$(HANDOFF_VARIANT)" || { echo "stepping $(HANDOFF_STEPPING): not A or B"; exit 1; }
+	@for file in 6_final.odb 6_final.def 6_final.gds; do \
+	  test -s $(HANDOFF_RESULTS)/$$file || \
+	    { echo "stepping $(HANDOFF_STEPPING): no $(HANDOFF_RESULTS)/$$file"; exit 1; }; done
+
+# GDS, SPEF at each corner, abstract and netlist. Every view is written
+# from one copy of the routed database, so that a flow run writing the
+# variant meanwhile cannot mix two layouts in one hand-off.
+handoff-layout: handoff-database
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_WORK)/
+	cp $(HANDOFF_WORK)/6_final.gds $(HANDOFF_DIR)/efu.gds
+	for pair in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_FLOW) run CORNERS=$${pair#*:} VIEWS_CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=7_handoff_parasitics_$${pair%:*} || exit 1; done
+	for view in efu.lef efu.v efu_ss.spef efu_tt.spef efu_ff.spef; do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "missing view $$view"; exit 1; }; done
+
+# Timing models, from the functional hand-off SDC that the step between
+# the two writes
+handoff-models:
+	grep -v '^set_driving_cell' $(HANDOFF_DIR)/efu_func.sdc > $(HANDOFF_WORK)/efu_func_model.sdc
+	for pair in $(HANDOFF_CORNERS); do \
+	  rm -f $(HANDOFF_DIR)/efu_$${pair%:*}.lib; \
+	  $(HANDOFF_FLOW) run CORNERS=$${pair#*:} VIEWS_CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    VIEWS_SDC=$(HANDOFF_WORK)/efu_func_model.sdc RUN_LOG_NAME_STEM=7_handoff_model_$${pair%:*} || exit 1; \
+	  test -s $(HANDOFF_DIR)/efu_$${pair%:*}.lib || { echo "missing view efu_$${pair%:*}.lib"; exit 1; }; done
+
+# Stepping A's views close the whole flow.
 pnr-views:
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(PNR_RESULTS)/6_final_views.sdc
-	cp $(PNR_RESULTS)/6_final_views.sdc $(VIEWS_DIR)/efu.sdc
-	$(PNR_FLOW) run CORNERS=slow VIEWS_DIR=$(VIEWS_DIR) \
-	  RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow
-	$(PNR_FLOW) run CORNERS=fast VIEWS_DIR=$(VIEWS_DIR) \
-	  RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast
-	for view in $(VIEWS); do \
-	  test -s $(VIEWS_DIR)/$$view || { echo "missing view $$view"; exit 1; }; done
+	$(MAKE) -f $(CURDIR)/Makefile handoff STEPPING=A
+
+# ------------------------------------------------------------------
+# Stepping B
+# ------------------------------------------------------------------
+
+# Stepping B is a flow variant that starts from stepping A's final
+# database. The change is made on its own database, written as the fill
+# stage's output, and the variant then runs only the final report and the
+# GDS merge. The synthesized netlist of A names the threshold's loads.
+PNR_B_RESULTS = $(PNR_WORK)/results/asap7/efu/b
+FINAL_B_DIR   = $(CURDIR)/build/final_b
+
+.PHONY: pnr-stepping-b final-copies-b
+
+pnr-stepping-b:
+	test -s $(PNR_RESULTS)/6_final.odb
+	rm -rf $(PNR_B_RESULTS) $(PNR_WORK)/logs/asap7/efu/b $(PNR_WORK)/reports/asap7/efu/b
+	mkdir -p $(PNR_B_RESULTS)
+	cp $(PNR_RESULTS)/6_final.odb $(PNR_B_RESULTS)/6_0_stepping_a.odb
+	cp $(PNR_RESULTS)/6_final.sdc $(PNR_B_RESULTS)/6_0_stepping_a.sdc
+	$(PNR_FLOW) FLOW_VARIANT=b run ECO_INPUT=6_0_stepping_a.odb ECO_SDC=6_0_stepping_a.sdc \
+	  ECO_OUTPUT=6_1_fill.odb ECO_SYNTH_NETLIST=$(PNR_NETLIST) \
+	  RUN_SCRIPT=$(CURDIR)/flow/stepping_b.tcl RUN_LOG_NAME_STEM=6_0_stepping_b
+	test -s $(PNR_B_RESULTS)/6_1_fill.odb
+	cp $(PNR_B_RESULTS)/6_0_stepping_a.sdc $(PNR_B_RESULTS)/6_1_fill.sdc
+	cp $(PNR_B_RESULTS)/6_0_stepping_a.sdc $(PNR_B_RESULTS)/6_final.sdc
+	$(PNR_FLOW) FLOW_VARIANT=b do-6_report do-gds
+	for view in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
+	  test -s $(PNR_B_RESULTS)/$$view || { echo "missing $$view of stepping B"; exit 1; }; done
+
+final-copies-b:
+	mkdir -p $(FINAL_B_DIR)
+	cp $(PNR_B_RESULTS)/6_final.def $(FINAL_B_DIR)/efu.def
+	cp $(PNR_B_RESULTS)/6_final.gds $(FINAL_B_DIR)/efu.gds
+	cp $(PNR_B_RESULTS)/6_final.v   $(FINAL_B_DIR)/efu.v
 
 # ------------------------------------------------------------------
 # Whole flow
 # ------------------------------------------------------------------
 
-PNR_STAGES = pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-fill pnr-final pnr-gds final-copies pnr-views
+PNR_STAGES = pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-fill pnr-final pnr-gds final-copies
 
 pnr-all:
 	for stage in $(PNR_STAGES); do $(MAKE) -f $(PNR_MAKEFILE) $$stage || exit 1; done

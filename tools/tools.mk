@@ -78,6 +78,9 @@ EQCHECK_NETLIST     ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_DIR     := $(BUILD)/eqcheck
 EQCHECK_JOB     := tools/eqcheck/efu.yaml
 
+# Stepping B names the RTL register that its connected spare flop holds.
+EQCHECK_SPARE_REGISTER ?=
+
 # Every threshold voltage is listed, since repair in the flow may use any.
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBS := $(foreach vt,LVT RVT SLVT,$(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -102,6 +105,9 @@ eqcheck: $(EQCHECK_NETLIST)
 	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_SOURCES) \
 	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/drop_port.py scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v
+	if [ -n "$(EQCHECK_SPARE_REGISTER)" ]; then \
+	  $(PYTHON) tools/eqcheck/name_spare.py $(EQCHECK_SPARE_REGISTER) $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/net.v $(EQCHECK_DIR)/in/named.v && \
+	  mv $(EQCHECK_DIR)/in/named.v $(EQCHECK_DIR)/in/net.v || exit 1; fi
 	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages; else mkdir $(EQCHECK_DIR)/in/stages; fi
 	sed "s|@LIBS@|$(EQCHECK_LIB_LIST)|" $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
