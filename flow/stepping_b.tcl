@@ -378,16 +378,18 @@ set read_gate  [take_spare ao22 [midpoint $read_inv $hold_bit]]
 # set  = res_valid & res_oor            NOR2 of both QN outputs
 # keep = sticky & ~clear                NOR2 of QN and clear
 # next = reset_n & (set | keep)         AO22 with reset_n on both terms
-set oor_set     [new_net u_regport.oor_set]
-set write_one   [new_net u_regport.oor_write_one]
-set access_n    [new_net u_regport.oor_access_n]
-set access      [new_net u_regport.oor_access]
-set clear_n     [new_net u_regport.oor_clear_n]
-set clear       [new_net u_regport.oor_clear]
-set keep        [new_net u_regport.oor_keep]
-set next        [new_net u_regport.oor_next]
-set sticky      [new_net u_regport.oor_sticky]
-set read_next   [new_net u_regport.hold_next_1]
+# The new nets are named apart from the RTL's, so that no net of the
+# layout takes an RTL name for a different node.
+set oor_set     [new_net stepping_b_oor_set]
+set write_one   [new_net stepping_b_oor_write_one]
+set access_n    [new_net stepping_b_oor_access_n]
+set access      [new_net stepping_b_oor_access]
+set clear_n     [new_net stepping_b_oor_clear_n]
+set clear       [new_net stepping_b_oor_clear]
+set keep        [new_net stepping_b_oor_keep]
+set next        [new_net stepping_b_oor_next]
+set sticky      [new_net stepping_b_oor_sticky]
+set read_next   [new_net stepping_b_status_1]
 
 set flop_point [center $flop]
 
@@ -474,7 +476,7 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-foreach name {u_regport.oor_next u_regport.hold_next_1} {
+foreach name {stepping_b_oor_next stepping_b_status_1} {
   report_checks -through [get_nets $name] -path_delay max -digits 1
   report_checks -through [get_nets $name] -path_delay min -digits 1
 }
