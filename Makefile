@@ -47,6 +47,27 @@ signoff-function:
 	signoff run signoff/efu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # ------------------------------------------------------------------
+# Surviving mutant of reconstruction
+# ------------------------------------------------------------------
+
+MUTANT_BUILD = $(abspath $(BUILD))/mutant
+
+.PHONY: mutant-survivor
+
+# The proof file's paths are relative to its folder. The tasks recon and
+# reduce must pass, and recon_open, recon_other and reduce_tight must end
+# with a counterexample, for which the prover exits with 2.
+mutant-survivor:
+	rm -rf $(MUTANT_BUILD)
+	mkdir -p $(MUTANT_BUILD)
+	cd tests/unit/recon_mutant && for task in recon reduce; do \
+	  sby -f -d $(MUTANT_BUILD)/$$task recon_mutant.sby $$task > $(MUTANT_BUILD)/$$task.log; status=$$?; \
+	  grep -E 'DONE' $(MUTANT_BUILD)/$$task.log; test $$status -eq 0 || exit 1; done
+	cd tests/unit/recon_mutant && for task in recon_open recon_other reduce_tight; do \
+	  sby -f -d $(MUTANT_BUILD)/$$task recon_mutant.sby $$task > $(MUTANT_BUILD)/$$task.log; status=$$?; \
+	  grep -E 'DONE|failed assertion' $(MUTANT_BUILD)/$$task.log; test $$status -eq 2 || exit 1; done
+
+# ------------------------------------------------------------------
 # Checks on the synthesized netlist
 # ------------------------------------------------------------------
 
@@ -77,25 +98,135 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
 # ------------------------------------------------------------------
+# Stepping B sources
+# ------------------------------------------------------------------
+
+# Stepping A's RTL and bench stay as they are. Stepping B's are a copy
+# with the patches in eco/ applied, and its design.json names the copy.
+B_BUILD   = $(BUILD)/b
+B_SOURCES = $(B_BUILD)/src
+
+.PHONY: stepping-b-sources
+
+stepping-b-sources:
+	rm -rf $(B_SOURCES)
+	mkdir -p $(B_SOURCES)
+	cp -r rtl tb design.json $(B_SOURCES)/
+	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -s -d $(B_SOURCES) < $$patch || exit 1; done
+	$(PYTHON) scripts/relocate_design.py $(B_SOURCES)
+
+# ------------------------------------------------------------------
+# Stepping B against stepping A
+# ------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+
+.PHONY: xor-below-m1
+
+# Every layer below M1 must be the same in both steppings.
+xor-below-m1:
+	$(PYTHON) scripts/xor_below_m1.py --layermap $(LAYER_MAP) $(BUILD)/final/efu.gds $(BUILD)/final_b/efu.gds
+
+# ------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ------------------------------------------------------------------
 
-FINAL_DEF     = $(BUILD)/final/efu.def
-FINAL_NETLIST = $(BUILD)/final/efu.v
+FINAL_DEF       = $(BUILD)/final/efu.def
+FINAL_NETLIST   = $(BUILD)/final/efu.v
+FINAL_B_DEF     = $(BUILD)/final_b/efu.def
+FINAL_B_NETLIST = $(BUILD)/final_b/efu.v
 
-# The whole flow to GDS and the hand-off views, the sign-off command, and
-# the project's own checks on the final layout. Every step runs, and the
-# target fails at the end if any of them failed.
-signoff: synth
+# Stepping B's synthesis, equivalence and four-state run read its patched
+# sources and keep their files under build/b.
+B_MAKE = $(MAKE) DESIGN_JSON=$(B_SOURCES)/design.json BUILD=$(B_BUILD)
+
+.PHONY: layouts own-checks spares-list equivalence-b release
+
+# Stepping A through the whole flow, then stepping B as a metal-only
+# change of A's final database.
+layouts: synth
 	$(MAKE) pnr-all
+	$(MAKE) stepping-b-sources
+	$(B_MAKE) synth
+	$(MAKE) pnr-stepping-b final-copies-b
+
+# The list is committed, so a rebuilt one must equal it.
+spares-list:
+	$(PYTHON) scripts/spares_report.py --a $(FINAL_DEF) --b $(FINAL_B_DEF) --out $(BUILD)/spares.rst
+	diff doc/spares.rst $(BUILD)/spares.rst
+
+# Stepping B's final netlist against its patched RTL.
+equivalence-b:
+	$(B_MAKE) eqcheck EQCHECK_NETLIST=$(abspath $(FINAL_B_NETLIST)) EQCHECK_SPARE_REGISTER=u_regport.oor_sticky
+
+# The project's own checks on both final layouts. Every check runs, and
+# the target fails at the end if any of them failed.
+own-checks:
+	status=0; \
+	$(MAKE) reset-paths || status=1; \
+	$(B_MAKE) reset-paths || status=1; \
+	openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl || status=1; \
+	CHECK_DEF=$(FINAL_DEF) openroad -no_splash -exit -threads 4 scripts/check_targets.tcl || status=1; \
+	CHECK_DEF=$(FINAL_B_DEF) openroad -no_splash -exit -threads 4 scripts/check_targets.tcl || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(B_MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_B_NETLIST)) || status=1; \
+	$(MAKE) xprop XPROP_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(B_MAKE) xprop XPROP_NETLIST=$(abspath $(FINAL_B_NETLIST)) || status=1; \
+	$(MAKE) xor-below-m1 || status=1; \
+	$(MAKE) spares-list || status=1; \
+	$(MAKE) equivalence-b || status=1; \
+	$(MAKE) mutant-survivor || status=1; \
+	exit $$status
+
+# Both steppings to GDS, both whole sign-off runs, the own checks and the
+# hand-off views. Every step runs, and the target fails at the end if any
+# of them failed.
+signoff: layouts
 	status=0; \
 	signoff run signoff/efu.toml --out $(BUILD)/signoff/efu || status=1; \
-	$(MAKE) reset-paths || status=1; \
-	CHECK_DEF=$(FINAL_DEF) openroad -no_splash -exit -threads 4 scripts/check_targets.tcl || status=1; \
-	openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) xprop XPROP_NETLIST=$(FINAL_NETLIST) || status=1; \
+	signoff run signoff/efu_b.toml --out $(BUILD)/signoff/efu_b || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	test $$status -eq 0 && $(MAKE) release || status=1; \
 	exit $$status
+
+# The release bars, once both steppings are signed off.
+release:
+	signoff run signoff/efu.toml --release --out $(BUILD)/signoff/efu_release
+	signoff run signoff/efu_b.toml --release --out $(BUILD)/signoff/efu_b_release
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+.PHONY: handoff handoff-stepping
+
+# Both steppings unless STEPPING names one. Every routed database is
+# looked for before any view is written, so a missing stepping B stops
+# the target at once.
+STEPPING ?= A B
+
+handoff:
+	for stepping in $(STEPPING); do $(MAKE) --no-print-directory handoff-database HANDOFF_STEPPING=$$stepping || exit 1; done
+	for stepping in $(STEPPING); do $(MAKE) handoff-stepping HANDOFF_STEPPING=$$stepping || exit 1; done
+
+# The SDC of each mode needs the netlist and SPEF of the first layout
+# pass, and the timing models of the second pass are written from it.
+handoff-stepping:
+	$(MAKE) handoff-layout
+	pids=""; \
+	for mode in func shift; do \
+	  FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_MODE=$$mode HANDOFF_STEPPING=$(HANDOFF_STEPPING) \
+	    sta -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do test -s $(HANDOFF_DIR)/efu_$$mode.sdc || status=1; done; \
+	test $$status -eq 0 || { tail -5 $(HANDOFF_WORK)/sdc_*.log; exit 1; }
+	$(MAKE) handoff-models
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_WORK)/6_final.def --logs $(HANDOFF_WORK)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --stepping $(HANDOFF_STEPPING) \
+	  --source $(HANDOFF_WORK)/6_final.odb --copied-from $(HANDOFF_RESULTS)/6_final.odb
 
 # ------------------------------------------------------------------
 # Continuous integration

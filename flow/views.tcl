@@ -2,37 +2,49 @@
 # views.tcl : hand-off views of the routed block, one corner
 # ------------------------------------------------------------------
 
-# Run once for each corner, with that corner alone loaded. With both
-# loaded, the fast model gets the slow clock-to-output, which hides hold
-# misses at the top. The SDC is the final one without its
-# set_driving_cell lines, which name the slow library. Left in, the
-# clock port's driver would be counted into every arc of the model.
+# Run in a session of its own for each corner, with that corner alone
+# loaded. With two loaded, the fast model got the slow clock-to-output,
+# which hides hold misses at the top. A first pass writes the corner's
+# SPEF, and at SS the abstract and netlist. A second pass, given the
+# hand-off SDC in VIEWS_SDC, writes the timing model on that SPEF.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final_views.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEWS_DATABASE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
-set corner  $::env(CORNERS)
+set corner  $::env(VIEWS_CORNER)
 set out_dir $::env(VIEWS_DIR)
 
-# ------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------
+if { ![info exists ::env(VIEWS_SDC)] } {
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/efu_$corner.spef
-read_spef $out_dir/efu_$corner.spef
-set_propagated_clock [all_clocks]
+  # ----------------------------------------------------------------
+  # Parasitics, abstract and netlist
+  # ----------------------------------------------------------------
 
-# ------------------------------------------------------------------
-# Timing model, abstract and netlist
-# ------------------------------------------------------------------
+  # The platform's rules hold a single RC model, which sign-off also
+  # takes at SS, TT and FF.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out_dir/efu_$corner.spef
 
-# The model carries the tree's own latency, not the source latency of
-# the SDC.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $corner -library_name efu_$corner $out_dir/efu_$corner.lib
+  if { $corner == "ss" } {
+    write_abstract_lef -bloat_occupied_layers $out_dir/efu.lef
+    write_verilog -remove_cells [find_physical_only_masters] $out_dir/efu.v
+  }
 
-if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $out_dir/efu.lef
-  write_verilog -remove_cells [find_physical_only_masters] $out_dir/efu.v
+} else {
+
+  # ----------------------------------------------------------------
+  # Timing model
+  # ----------------------------------------------------------------
+
+  # The SDC has no set_driving_cell lines, which name the slow library.
+  # Left in, the clock port's driver would be counted into every arc.
+  read_sdc $::env(VIEWS_SDC)
+  read_spef $out_dir/efu_$corner.spef
+  set_propagated_clock [all_clocks]
+
+  # The model carries the tree's own latency, not a source latency.
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name efu_$corner $out_dir/efu_$corner.lib
 }
