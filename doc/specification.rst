@@ -116,8 +116,15 @@ after the element arrives.
 The number of multiply-add units is the parameter ``NUM_MULTIPLIERS``. The
 first synthesis gave 31,924 cells with two units, and about 38,500 were
 estimated with three, so the block is built with three to come nearest
-the planned 50,000 placed cells. The period P is 3 with three units and 4
-with two. The figures in this document are those of P = 3 unless a table
+the plan's estimate of about 50,000 placed cells. The period P is 3 with
+three units and 4 with two.
+
+Three is the top of the parameter's range, so that estimate cannot be
+reached and the planned size is corrected to about 44,000 placed cells.
+Synthesis gives 37,625 cells with three units (run synth-02). Scan, the
+spare groups (1,512 cells), the clock tree, the port buffers and timing
+repair bring the placed count to 43,659 (run signoff-04), taps and fill
+not counted. Nothing was added to reach a size and no function was cut. The figures in this document are those of P = 3 unless a table
 gives both.
 
 Operands are admitted only in one fixed phase of a free-running modulo-P

@@ -1,0 +1,397 @@
+===================================
+Tamarack-EFU Integration Notes
+===================================
+
+1. Design
+=========
+
+The block ``efu`` is the double-precision elementary-function unit of one
+vector lane, hardened flat in ASAP7. Operands enter and results leave on
+its west edge at 900 MHz (``clk``). The nine table SRAMs are loaded and
+status is read through a 200 MHz register port on the north edge
+(``reg_clk``), and the scan pins lie on the south edge. Its function and
+ports are specified in the *Tamarack-EFU Specification* and the
+*Tamarack-EFU Interface*, and its layout is derived in *Tamarack-EFU
+Floorplan and Clocking*.
+
+The block is delivered in two steppings, A and B, which share the
+outline, the pins and every layer below M1 (section 11). Stepping A is
+signed off by the whole sign-off run signoff-04 on the layout of run
+route-06. Unless a table says otherwise, the figures below are those of
+stepping A, taken from signoff-04 or read from the final DEF and
+netlist of that layout. No sign-off run of stepping B is recorded yet.
+Figures marked as estimates rest on the SRAMs' typical-only views
+(section 12).
+
+2. Outline
+==========
+
+The outline is a plain rectangle. Its corners are listed below, with the
+lower left corner of the die at the origin (signoff-04).
+
+.. table:: Outline
+
+   ======= ================== =================== ==================== ============
+   Outline Lower left (um)    Upper right (um)    Size (um)            Area (um2)
+   ======= ================== =================== ==================== ============
+   Die     0, 0               182.736, 141.480    182.736 x 141.480    25,853.5
+   Core    2.160, 2.160       180.576, 139.320    178.416 x 137.160    24,471.5
+   ======= ================== =================== ==================== ============
+
+Every cell of the block lies inside the core, and the supply straps end
+at its edge. The ring of 2.16 um between core and die edge holds no
+cells, and the signal pins reach 0.24 um into it. The positions of the
+nine macros inside the core are given in Floorplan and Clocking,
+section 3.2.
+
+3. Pins
+=======
+
+The block has 263 signal pins, counted from the final DEF, and the
+supply pins of section 4. Every signal pin is a rectangle 0.240 um deep
+and 0.024 um wide on the die edge, centred on a routing track of its
+layer. The pins are listed below by interface.
+
+.. table:: Signal pins by interface
+
+   ================= ================================================ ===== ====== ====== ========== =================
+   Interface         Ports                                            Pins  Edge   Layer  Pitch (um) Centres (um)
+   ================= ================================================ ===== ====== ====== ========== =================
+   Operand           ``op_valid``, ``op_ready``, ``op_func``,         77    west   M4     0.816      y 72.780 to
+                     ``op_tag``, ``op_data``                                                         134.796
+   Core clock, reset ``clk``, ``rst_n``                               2     west   M4     0.816      y 71.964, 71.148
+   Result            ``res_valid``, ``res_oor``, ``res_flags``,       79    west   M4     0.816      y 6.684 to 70.332
+                     ``res_tag``, ``res_data``
+   Register port     ``reg_clk``, ``reg_rst_n``, ``reg_req``,         85    north  M5     0.624      x 2.796 to 55.212
+                     ``reg_we``, ``reg_ack``, ``reg_addr``,
+                     ``reg_wdata``, ``reg_rdata``
+   Scan              ``scan_en``, ``scan_mode``, ``scan_in``,         20    south  M5     2.640      x 4.812 to 54.972
+                     ``scan_out``
+   ================= ================================================ ===== ====== ====== ========== =================
+
+The ports follow each other in the order of the table, buses most
+significant bit first, from the north end of the west edge and from the
+west end of the north and south edges. The pin pitch is the same across
+the whole of each edge.
+
+The block was signed off with every input driven by a BUFx4 cell and
+every output loading 5 fF, against the port budgets of the Interface,
+section 8. Every port is registered at the edge of the block.
+
+4. Power
+========
+
+4.1 Supply pins and grid
+------------------------
+
+``VDD`` and ``VSS`` are the only supplies. Their pins are the straps of
+the top mesh of the block, listed below. The top connects to the 17
+straps of each net on M9, either on M9 itself or through V9 from the Pad
+layer above. The M8 straps are pins as well, but they lie under M9 and
+need no connection of their own.
+
+.. table:: Supply pin shapes
+
+   ====== ====== ========== ====== ========== ========== ================== =====================
+   Net    Layer  Direction  Straps Width (um) Pitch (um) First strap (um)   Extent (um)
+   ====== ====== ========== ====== ========== ========== ================== =====================
+   VDD    M9     vertical   17     1.6        10.8       x 5.96 to 7.56     y 2.151 to 139.329
+   VSS    M9     vertical   17     1.6        10.8       x 3.36 to 4.96     y 2.151 to 139.329
+   VDD    M8     horizontal 13     1.6        10.8       y 5.96 to 7.56     x 2.160 to 180.576
+   VSS    M8     horizontal 13     1.6        10.8       y 3.36 to 4.96     x 2.160 to 180.576
+   ====== ====== ========== ====== ========== ========== ================== =====================
+
+Below the mesh, straps on M5 and M6 at a 5.4 um pitch reach the cell
+rails on M1 and M2, and M5 straps of their own cross each macro. The
+grid is derived in Floorplan and Clocking, section 5.
+
+4.2 Static IR drop
+------------------
+
+The static drop inside the block is listed below. Sign-off computed it
+in run signoff-04 at 0.70 V with 41.4 mW drawn at the testbench's
+sustained workload, with ideal supplies at the 17 M9 straps of each net.
+Both figures are estimates (section 12).
+
+.. table:: Static IR drop of the block
+
+   ====== =========== ============ ============================ =======================
+   Rail   Worst drop  Share        Place                        Specification's limit
+   ====== =========== ============ ============================ =======================
+   VDD    3.27 mV     0.47%        macro clock driver of c3,    3%
+                                   (108.6, 44.6) um
+   VSS    3.39 mV     0.48%        the same, (108.6, 44.3) um   3%
+   ====== =========== ============ ============================ =======================
+
+The drops of the levels of a hierarchy add. The level above therefore
+budgets its own drop, down to the block's M9 straps, against what the
+block leaves of the chip's limit. If the chip holds the specification's
+3% per rail from its supply to every cell, the grid above the block may
+drop at most 2.52% (17.6 mV at 0.70 V) where it meets the block. The
+figure of the block assumes that every one of its M9 straps is fed. The
+average current at the workload is about 59 mA on each rail (estimate).
+
+5. Layers and keep-outs
+=======================
+
+The block uses every metal layer from M1 to M9, as listed below.
+Sign-off found no signal wire above M7 and no supply wire above M9
+(signoff-04).
+
+.. table:: Layers used inside the block
+
+   ====== =========== ==============================================================
+   Layer  Direction   Use
+   ====== =========== ==============================================================
+   M1     vertical    cell pins, supply rails
+   M2     horizontal  signals, supply rails
+   M3     vertical    signals
+   M4     horizontal  signals, clocks, west pins, macro pins
+   M5     vertical    signals, clocks, supply straps, north and south pins
+   M6     horizontal  signals, clocks, supply straps
+   M7     vertical    signals, clocks
+   M8     horizontal  supply mesh and pins
+   M9     vertical    supply mesh and pins
+   ====== =========== ==============================================================
+
+The abstract obstructs every layer from M1 to M9 over the whole outline,
+so the top routes no wire of its own across the block and reaches the
+signal pins from outside the die edge. The top's supply meets the block
+only on the M9 straps. Inside, each macro has a keep-out of 2 um on every
+side, which concerns the block alone.
+
+6. Clocks
+=========
+
+The two clocks and their insertion delay are listed below. The insertion
+delay is the mean clock arrival at the registers from the clock pin, measured by sign-off on the extracted layout in run signoff-04. It
+is the same in both modes.
+
+.. table:: Clocks
+
+   =========== ========================== ========== ======== ======== ======== ========
+   Clock       Pin                        Functional Shift    SS       TT       FF
+   =========== ========================== ========== ======== ======== ======== ========
+   ``clk``     west edge, y = 71.964 um   1.111 ns   10.0 ns  193 ps   143 ps   115 ps
+   ``reg_clk`` north edge, x = 2.796 um   5.0 ns     10.0 ns  96 ps    71 ps    57 ps
+   =========== ========================== ========== ======== ======== ======== ========
+
+The two clocks are asynchronous. The only crossing is the register-port
+handshake inside the block (Specification, section 7.1), so the top
+needs no phase relation between them. At SS the ``clk`` tree has 23 ps
+of skew, its port registers lie within 8.1 ps of the mean arrival, and
+clock slew is at most 33.6 ps at TT.
+
+The port budgets of the Interface, section 8, count from the mean
+arrival in the table, and the minimum input and output delays are 0 ps
+against it. The timing models carry the tree latency on their clock
+pins, so a top tree balanced against them reaches the block's ``clk``
+pin that much earlier than the top's own registers. The narrowest hold
+at the ports is 11.6 ps at FF (``reg_wdata[31]``, signoff-04).
+
+7. Resets
+=========
+
+Each clock domain has its own active-low reset, listed below. Each is
+asserted asynchronously and released through a reset synchronizer in
+its own domain (Specification, section 7.2).
+
+.. table:: Resets
+
+   ============= ============================ ============ ==========================================================
+   Reset         Pin                          Domain       First transfer after release
+   ============= ============================ ============ ==========================================================
+   ``rst_n``     west edge, y = 71.148 um     ``clk``      ``op_ready`` high in the cycle after the fifth ``clk``
+                                                           edge after ``rst_n`` rises
+   ``reg_rst_n`` north edge, x = 3.420 um     ``reg_clk``  ``reg_ack`` of a request raised at once rises at the
+                                                           eighth ``reg_clk`` edge at the earliest
+   ============= ============================ ============ ==========================================================
+
+Either reset can be asserted alone while the other domain runs. What each
+does at the ports, an access that it cuts included, is given in the
+Interface, sections 6.1 and 6.2. No order between the two resets is
+required, at power-up or later. Both clocks must run while a reset is
+asserted and after its release, because every register but the first
+two stages of each synchronizer resets synchronously. The core is in
+reset from the second ``clk`` edge after ``rst_n`` falls.
+
+Table contents are kept across a reset of either domain and are
+undefined at power-up. After power-up the resets are released, the nine
+tables are loaded through the register port while no operand is offered,
+and operands follow. A core reset during table loading calls for the
+tables to be loaded again (Interface, section 6.1).
+
+In the functional mode the path from each reset pin to its synchronizer
+is bounded inside the block to one core period (1,111 ps), and the
+release has no timing relation to either clock. In scan shift the
+synchronizers are bypassed, and both resets are timed against their
+clocks like the scan inputs.
+
+8. Register port
+================
+
+The register port is a four-phase handshake on ``reg_clk``
+(Interface, section 4.1). Seen from the master, an access runs as
+follows:
+
+1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata``, and holds all four while ``reg_req`` is high.
+2. The block raises ``reg_ack`` three or four ``reg_clk`` cycles later,
+   and up to seven when a request follows straight on the last one. A
+   read returns ``reg_rdata`` while ``reg_ack`` is high.
+3. The master lowers ``reg_req``, and the block lowers ``reg_ack`` at the
+   next edge that samples it low.
+4. The next request may be raised in the cycle after ``reg_ack`` is seen
+   low.
+
+A 64-bit table word is written as its low half, then its high half at
+the same table and entry, which commits both (Interface, section 4.3).
+The register map and ``STATUS`` are in section 4.2, and the order of
+table writes against operands in flight in section 4.4. The master is
+clocked by ``reg_clk`` and meets the register port's budgets of the
+Interface, section 8.
+
+9. Scan
+=======
+
+Scan is full, with nine chains that never mix clocks. In the functional
+mode ``scan_en`` and ``scan_mode`` are held at 0, and every ``scan_out``
+pin is 0. For shift both are 1 and both clocks run at 100 MHz. The
+chains are listed below.
+
+.. table:: Scan chains
+
+   ======= =========== ============ =====================================
+   Chain   Clock       Flops        Pattern at ``scan_out``
+   ======= =========== ============ =====================================
+   0       ``clk``     704          as shifted in
+   1 to 7  ``clk``     703 each     inverted
+   8       ``reg_clk`` 88           as shifted in
+   ======= =========== ============ =====================================
+
+The lengths were traced in the final netlists of both steppings, from
+each ``scan_out`` pin back through the QN to SI links to its
+``scan_in`` pin. They are the same in both steppings. All 5,713 scan
+flops lie on a chain, the 126 spare flops included. ASAP7 scan flops
+have only an inverting output, so a chain of odd length inverts the
+pattern.
+
+A full load takes 704 shift cycles on ``clk`` and 88 on ``reg_clk``.
+In shift every port is timed against the clock of its chain, with the
+shift budgets of the Interface, section 8. Shift setup slack is
++3,513 ps at SS and hold slack +11.6 ps at FF (signoff-04). Only the functional and shift modes
+are signed off, so a capture cycle with ``scan_mode`` at 1 and
+``scan_en`` at 0 has no timing mode of its own. In ``scan_mode`` the
+table writes are blocked. The sequence that leaves scan without writing
+the tables is given in the Interface, section 7.
+
+10. Hand-off views
+==================
+
+``make handoff`` writes the views of stepping A into build/handoff/A and
+those of stepping B into build/handoff/B. Each set is written from one
+copy of the routed database of its stepping, and each corner in a
+session of its own with only that corner loaded. The views are listed
+below.
+
+.. table:: Hand-off views of one stepping
+
+   =================== ========================================================= ===================================
+   File                Contents                                                  Use
+   =================== ========================================================= ===================================
+   ``efu.gds``         layout, with each table macro as an empty cell of its     merge at the top, with the
+                       own name (``fakeram_256x64``, ``fakeram7_256x32``)        memories' own layouts
+   ``efu.lef``         abstract: outline, pins, supply pins on M8 and M9,        top floorplan and routing
+                       obstruction on M1 to M9 over the outline
+   ``efu.v``           netlist without fill, tap and decap cells                 top netlist, flat timing,
+                                                                                 gate-level simulation
+   ``efu_ss.lib``      timing model at SS, 0.63 V, 100 C                         top timing, functional mode
+   ``efu_tt.lib``      timing model at TT, 0.70 V, 25 C                          top timing, functional mode
+   ``efu_ff.lib``      timing model at FF, 0.77 V, 0 C                           top timing, functional mode
+   ``efu_ss.spef``,    parasitics at each corner                                 flat timing with ``efu.v``
+   ``efu_tt.spef``,
+   ``efu_ff.spef``
+   ``efu_func.sdc``    stand-alone constraints of the functional mode            timing of the block alone
+   ``efu_shift.sdc``   stand-alone constraints of scan shift                     timing of the block alone
+   ``manifest.txt``    size and SHA-256 of every view, source database           check of a delivery
+   =================== ========================================================= ===================================
+
+The timing models are written from the functional SDC without its
+``set_driving_cell`` lines, so that the driver of the clock port is not
+counted into their arcs. They describe the functional mode only. The
+``scan_in`` pins carry no arc and ``scan_out`` is constant 0 in them.
+The kit's extraction rules hold one RC model, which sign-off also used
+at all three corners, so the three SPEF files carry the same parasitics.
+The memories are black boxes in the GDS, and the DRC and LVS of
+signoff-04 took them as their LEF pins.
+
+The views to use in each mode are listed below.
+
+.. table:: Views by mode
+
+   ========== ========================================== ==================================================
+   Mode       Top timed with the models                  Flat timing with ``efu.v`` and SPEF
+   ========== ========================================== ==================================================
+   func       ``efu_ss.lib``, ``efu_tt.lib``,            ``efu_func.sdc`` alone for the block, or its
+              ``efu_ff.lib`` and the top's own SDC       crossing and reset bounds and case analysis in
+                                                         the top's functional SDC
+   shift      no model                                   ``efu_shift.sdc`` alone for the block, or its
+                                                         bounds and case analysis in the top's shift SDC
+   ========== ========================================== ==================================================
+
+The two SDC files name the clocks ``clk`` and ``reg_clk`` at their ports
+and hold the port budgets against the clock pin of one port register of
+each domain (``-reference_pin``). In a flat analysis the top's clocks and
+budgets replace those lines.
+
+11. Steppings
+=============
+
+Stepping B is a metal-only change of the routed database of stepping A
+(Specification, section 9). The two are compared below.
+
+.. table:: Steppings A and B
+
+   ================================== ============================== ================================================
+   Item                               Stepping A                     Stepping B
+   ================================== ============================== ================================================
+   sin and cos out-of-range threshold 2^20, biased exponent 1043     2^17, biased exponent 1040
+   ``STATUS`` bit 1                   reads 0, ignores writes        ``OOR_STICKY``, write one to clear
+   Cells and placement                .                              the same as A
+   Layers below M1                    .                              the same as A
+   Outline, pins, abstract            .                              the same as A
+   Metal                              .                              tie outputs and 11 spare cells reconnected,
+                                                                     30 nets routed again
+   Netlist                            .                              connections of the threshold and the sticky
+                                                                     bit changed
+   Timing models and SPEF             .                              differ from A only by the nets routed again
+   SDC                                .                              the same as A
+   ================================== ============================== ================================================
+
+The threshold and the sticky bit are specified in the Interface,
+sections 3.3, 4.2 and 4.6. The counts of reconnected spares and rerouted
+nets are those reported by the layout step of stepping B. A top built
+for one stepping takes the other by swapping the GDS, netlist, timing
+models and SPEF, and its floorplan, routing and supply stay as they are.
+
+12. Estimates
+=============
+
+The table SRAMs have typical-only views, and the figures that rest on
+them are estimates. They are listed below.
+
+.. table:: Figures that rest on the SRAMs' typical views
+
+   ==================== ============================================== ==================================================
+   Figure               Value                                          Basis
+   ==================== ============================================== ==================================================
+   SRAM timing          macro cell delays derated by 10% (0.90 early,  typical view at every corner, on top of the 5%
+                        1.10 late)                                     OCV of the cells. No port arc passes through a
+                                                                       macro. The worst setup slack at the macro pins
+                                                                       and the read capture registers is +334.3 ps at
+                                                                       SS (run closure-a)
+   Power at the         41.4 mW at TT, 35.9 mW of it in the macros     the macros' typical views plus the
+   workload                                                            specification's 1.5 mW per 256x64 macro and
+                                                                       0.9 mW for the 256x32 (signoff-04)
+   Static IR drop       0.47% on VDD, 0.48% on VSS                     that power (signoff-04)
+   ==================== ============================================== ==================================================
