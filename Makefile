@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: test ci signoff lint vectors sweep check-vectors signoff-function early check-floorplan check-placed check-targets reset-paths picture
+.PHONY: test ci signoff lint vectors sweep check-vectors signoff-function signoff-function-b early check-floorplan check-placed check-targets reset-paths picture
 
 # ------------------------------------------------------------------
 # Model, tables and vectors
@@ -45,6 +45,10 @@ lint:
 
 signoff-function:
 	signoff run signoff/efu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Stepping B's patched RTL and bench.
+signoff-function-b: stepping-b-sources
+	signoff run signoff/efu_b.toml --only lock,design,bench --out $(BUILD)/signoff/function_b
 
 # ------------------------------------------------------------------
 # Surviving mutant of reconstruction
@@ -232,7 +236,7 @@ handoff-stepping:
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: lint check-vectors signoff-function synth reset-paths pnr-place equivalence-placed early \
+ci: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr-place equivalence-placed early \
     check-floorplan check-placed check-targets scan-shift xprop
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.

@@ -144,7 +144,7 @@ south edges.
           res_data
    North  reg_clk, reg_rst_n, reg_req, reg_we, reg_ack,           85    M5     0.624      west zone
           reg_addr, reg_wdata, reg_rdata
-   South  scan_en, scan_mode, scan_in, scan_out                   20    M5     2.544      west zone
+   South  scan_en, scan_mode, scan_in, scan_out                   20    M5     2.640      west zone
    ====== ======================================================= ===== ====== ========== ===========
 
 The supply pins are the M8 and M9 mesh of section 5.
@@ -221,6 +221,14 @@ constant that the RTL drives there.
    1 to 7  clk        703 each        scan_out[1] to [7]
    8       reg_clk    88              scan_out[8]
    ======= ========== =============== =======================
+
+Before the tree exists, neighbours in a chain often sit on different clock
+leaves, and every such link needs hold buffers in shift. Once the tree is
+built (``flow/scan_restitch.tcl``, before the repair after the tree), each
+chain keeps its flops and its length, and its flops are regrouped so that
+those on one clock net follow each other in their earlier order. This
+cuts the links between clock nets from 4,088 to 450 and the hold buffers
+of the routed block from 1,285 to 705 (runs closure-a and signoff-05).
 
 The 5,713 scan flops include the 126 spare flops. The chains are traced
 from the netlist and shifted through in simulation by ``make scan-shift``,
@@ -406,8 +414,10 @@ database of the stage before it.
    ``pnr-final``    ``6_final.odb``, DEF, v   extraction, final report
    ``pnr-gds``      ``6_final.gds``           GDS merge
    ``final-copies`` ``build/final/efu.*``     copies named by ``signoff/efu.toml``
-   ``pnr-views``    ``build/final/views/``    LEF, Liberty, SPEF, SDC, netlist
    ================ ========================= ==================================
+
+The hand-off views of both steppings are written by ``make handoff``
+(integration notes, section 10).
 
 10.2 Global and detailed routing
 --------------------------------

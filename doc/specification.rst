@@ -321,12 +321,54 @@ Stepping A provides for it as follows.
    ============================== ===============================================================
    Threshold 2^20 to 2^17         the compare takes the biased exponent against an 11-bit constant
                                   on tie cells behind ``efu_tie_const`` (1043), kept through
-                                  synthesis and layout; stepping B moves bits 1 and 0 to tie-low
-                                  cells (1040) by reconnecting two outputs
+                                  synthesis; the layout flow gives each load of a tie net its own
+                                  tie cell, so stepping B moves the loads of bits 1 and 0 to
+                                  neighbouring tie-low outputs (1040)
    Sticky out-of-range bit        ``STATUS`` bit 1 has a position in the core-side read holding
                                   register and in the ``reg_clk`` read data register, and the
                                   write-one-to-clear decode of ``STATUS`` already serves bit 0
    Spare flop                     spare scan flops sit on ``clk`` leaves and in core chains, so
-                                  the new bit needs no clock or scan edit; its set term needs one
-                                  spare OR gate
+                                  the new bit needs no clock or scan edit
    ============================== ===============================================================
+
+9.1 Stepping B as built
+-----------------------
+
+Stepping B's RTL is stepping A's with the patch eco/rtl.patch, and its
+testbench adds the patch eco/tb.patch. ``make stepping-b-sources`` applies
+them to a copy under build/b/src. The layout is made by
+``flow/stepping_b.tcl`` from stepping A's final database. It touches no
+cell. It moves the four loads of threshold bits 1 and 0 to a tie-low
+output, and builds the sticky bit from one spare flop and ten spare gates,
+chosen by distance to the registers that they join. The next state of
+the bit is
+
+   next = reset_n AND (set OR (sticky AND NOT clear))
+
+with set = ``res_valid`` AND ``res_oor`` and clear = completed access AND
+write AND ``STATUS`` selected AND write data bit 1. Because every spare
+flop has only a QN output, the gates are built as below.
+
+.. table:: Spare gates of the sticky bit
+
+   ============= ======================================================
+   Gate          Function
+   ============= ======================================================
+   NOR2          set, from the QN outputs of the result valid and
+                 out-of-range registers
+   NOR2          write AND write data bit 1, from the QN outputs
+   NAND2, INV    completed access AND ``STATUS`` selected, from the
+                 inputs of bit 0's clear term
+   NAND2, INV    clear
+   NOR2          sticky AND NOT clear, from the flop's QN
+   AO22          next state, with ``reset_n`` of the core reset
+                 synchronizer on both terms
+   INV, AO22     ``STATUS`` bit 1 into the read holding register: the
+                 register's old input, ORed with sticky AND ``STATUS``
+                 selected
+   ============= ======================================================
+
+The cells used and left are listed in doc/spares.rst, which
+``scripts/spares_report.py`` generates from both steppings' final layouts.
+The nets that gained or lost a pin are routed again, and the layers below
+M1 of the two steppings' GDS are compared by ``make xor-below-m1``.
