@@ -90,3 +90,16 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# ------------------------------------------------------------------
+# Faults planted in the project's own checks
+# ------------------------------------------------------------------
+
+# One standard cell moved in stepping B's GDS must show in the XOR of
+# the layers below M1.
+[[fault]]
+name    = "xor_cell_moved"
+build   = "python3 tests/faults/move_cell.py build/final_b/efu.gds"
+command = "make xor-below-m1"
+says    = "FAIL  xor_below_m1"
+needs   = ["build/final/efu.gds", "build/final_b/efu.gds"]
