@@ -2,16 +2,16 @@ name,figure,value
 efu,bench_cycles_per_result,3
 efu,bench_cycles_per_result_with_read,3
 efu,bench_latency_cycles,23
-efu,cell_area_um2,6534.07
+efu,cell_area_um2,6470.39
 efu,core_area_um2,24471.5
 efu,die_area_um2,25853.5
 efu,excepted_endpoints,680
 efu,exceptions,11
-efu,hold_slack_ns,0.011603
+efu,hold_slack_ns,0.011347
 efu,max_delays_ns,11.111
 efu,period_ns,1.111
-efu,power_mw,41.3707
-efu,setup_slack_ns,0.033584
+efu,power_mw,41.2971
+efu,setup_slack_ns,0.043023
 efu,synth_cells,37744
 efu,timed_endpoints,24145
-efu,wire_length_um,398004
+efu,wire_length_um,331760
