@@ -120,10 +120,10 @@ the plan's estimate of about 50,000 placed cells. The period P is 3 with
 three units and 4 with two.
 
 Three is the top of the parameter's range, so that estimate cannot be
-reached and the planned size is corrected to about 44,000 placed cells.
+reached and the planned size is corrected to about 43,000 placed cells.
 Synthesis gives 37,625 cells with three units (run synth-02). Scan, the
 spare groups (1,512 cells), the clock tree, the port buffers and timing
-repair bring the placed count to 43,659 (run signoff-04), taps and fill
+repair bring the placed count to 42,580 (run signoff-05), taps and fill
 not counted. Nothing was added to reach a size and no function was cut. The figures in this document are those of P = 3 unless a table
 gives both.
 
