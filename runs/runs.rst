@@ -22,6 +22,7 @@ Figures that rest on the typical-only SRAM views are estimates.
    route-04   c42bf4d  GDS         +34.7    0         +13.4  4        0 [3] 44,528    6,615     flow unchanged for new RTL
    route-05   9ae505a  GDS         +46.0    0         +12.9  3        0 [3] 43,706    6,545     grid drc and drop open
    route-06   e80d43d  GDS         +33.6    0         +11.6  2        0     43,659    6,534     SIGNOFF PASS (signoff-04)
+   route-07   79051fe  GDS         +43.0    0         +11.3  1        0     42,580    6,470     SIGNOFF PASS (signoff-05)
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
