@@ -712,24 +712,56 @@ def report_hold_buffers(signoff, final, work, reuse, facts, masters, instances, 
 
 
 def shift_links(instances, driver, buffers):
-    links = []
+    links, heads = [], []
     for instance, (master, pins) in instances.items():
         if not SCAN_FLOP.match(master) or "SI" not in pins:
             continue
+        # A link can also pass repeaters and inverter pairs, since the regrouping after the tree takes the
+        # nearest buffered copy of the previous flop's output. Only the hold buffers on it are counted.
         count = 0
         source = driver.get(pin_net(instances, instance, "SI"))
-        while source and source[0] in buffers:
-            count += 1
+        for _ in range(32):
+            if not source or not source[0] or not THROUGH_MASTER.match(instances[source[0]][0]) \
+                    or "A" not in instances[source[0]][1]:
+                break
+            count += source[0] in buffers
             source = driver.get(pin_net(instances, source[0], "A"))
-        if not source or not source[0] or not SCAN_FLOP.match(instances[source[0]][0]):
-            continue
-        same = pin_net(instances, source[0], "CLK") == pin_net(instances, instance, "CLK")
-        links.append((source[0], instance, count, same))
-    return links
+        if source and not source[0]:
+            heads.append(instance)
+        elif source and SCAN_FLOP.match(instances[source[0]][0]):
+            same = pin_net(instances, source[0], "CLK") == pin_net(instances, instance, "CLK")
+            links.append((source[0], instance, count, same))
+        else:
+            raise Failure(f"the scan input of {instance} comes from neither a scan flop nor a port")
+    return links, heads
+
+
+def fewest_crossings(instances, links, heads):
+    # Each chain keeps its flops, so it must cross at least once between two of its leaves.
+    following = {}
+    for source, sink, _, _ in links:
+        if source in following:
+            raise Failure(f"scan flop {source} feeds two scan inputs")
+        following[source] = sink
+    walked = 0
+    fewest = 0
+    for head in heads:
+        leaves = set()
+        flop = head
+        while flop:
+            leaves.add(pin_net(instances, flop, "CLK"))
+            walked += 1
+            if walked > len(links) + len(heads):
+                raise Failure(f"the scan chain from {head} runs in a loop")
+            flop = following.get(flop)
+        fewest += len(leaves) - 1
+    if walked != len(links) + len(heads):
+        raise Failure(f"{len(links) + len(heads) - walked} scan flops lie on no chain from a scan input")
+    return fewest
 
 
 def report_fixes(chains, buffers, instances, driver, facts):
-    links = shift_links(instances, driver, buffers)
+    links, heads = shift_links(instances, driver, buffers)
     rows = []
     for same in (True, False):
         group = [link for link in links if link[3] == same]
@@ -740,12 +772,16 @@ def report_fixes(chains, buffers, instances, driver, facts):
           "Every QN to SI link of the chains is counted below by whether its two flops hang on the same clock "
           "leaf net.")
 
-    # A stitch that walks the flops of one leaf after another crosses leaves about once a leaf.
-    leaves = {pin_net(instances, flop, "CLK") for link in links for flop in link[:2]}
+    # A stitch that walks the flops of one leaf after another crosses leaves the fewest times.
+    fewest = fewest_crossings(instances, links, heads)
     crossing = [link for link in links if not link[3]]
     within = [link for link in links if link[3]]
-    kept = round(len(leaves) * sum(link[2] for link in crossing) / max(1, len(crossing))
-                 + (len(links) - len(leaves)) * sum(link[2] for link in within) / max(1, len(within)))
+    kept = round(fewest * sum(link[2] for link in crossing) / max(1, len(crossing))
+                 + (len(links) - fewest) * sum(link[2] for link in within) / max(1, len(within)))
+    if len(crossing) == fewest:
+        stitch = f"in place, chains stitched leaf by leaf after the tree ({fewest} links between leaves)"
+    else:
+        stitch = f"stitch leaf by leaf after the tree ({fewest} links between leaves, not {len(crossing)})"
 
     by_cause = lambda key: [chain for chain in chains if chain["cause"] == key]
     count = lambda group: sum(len(chain["members"]) for chain in group)
@@ -757,8 +793,9 @@ def report_fixes(chains, buffers, instances, driver, facts):
     skewed = by_cause("gated") + by_cause("skew")
     shift = by_cause("shift")
     rows = [
-        [CAUSE_TITLE["shift"], count(shift), f"stitch leaf by leaf after the tree ({len(leaves)} leaves)",
-         f"none, shift setup slack {shift_setup / 1000:.2f} ns", f"about {count(shift) - kept}"],
+        [CAUSE_TITLE["shift"], count(shift), stitch,
+         f"none, shift setup slack {shift_setup / 1000:.2f} ns",
+         "0" if len(crossing) == fewest else f"about {count(shift) - kept}"],
         [CAUSE_TITLE["port"], count(by_cause("port")),
          f"minimum input delay of {largest(by_cause('port')):.0f} ps from integration "
          f"({largest(by_cause('port')) + HOLD_MARGIN_PS:.0f} ps with the repair's margin)",
@@ -776,7 +813,7 @@ def report_fixes(chains, buffers, instances, driver, facts):
     table("Fixes at the cause", ["Cause", "Buffers", "Fix", "Margin given away", "Buffers saved"], rows,
           "A fix at each cause is estimated below. The delay named in a fix is the largest need of the "
           "cause's chains.")
-    return links, leaves, kept
+    return links, fewest, kept
 
 
 # ============================================================================
