@@ -73,7 +73,7 @@ def main():
     for name, cases in sets.items():
         write_vectors(os.path.join(arguments.out, "vectors_%s.hex" % name), cases, tables, THRESHOLD_A)
     write_vectors(os.path.join(arguments.out, "vectors_oor_b.hex"),
-                  operands.out_of_range_cases(), tables, THRESHOLD_B)
+                  operands.stepping_b_cases(), tables, THRESHOLD_B)
 
 
 if __name__ == "__main__":

@@ -190,6 +190,25 @@ def out_of_range_cases():
     return cases
 
 
+def stepping_b_cases(seed=16):
+    """Out-of-range set for the 2^17 threshold, with every binade up to 2^20."""
+    generator = random.Random(seed)
+    cases = out_of_range_cases()
+    seen = set(cases)
+    for function in (model.FUNC_SIN, model.FUNC_COS):
+        for power in range(16, 21):
+            first = bits(2.0 ** power)
+            last = bits(2.0 ** (power + 1)) - 1
+            words = [first, first + 1, bits(1.5 * 2.0 ** power), last - 1, last]
+            words += [generator.randrange(first, last + 1) for _ in range(2)]
+            for word in words:
+                for signed in (word, word | (1 << 63)):
+                    if (function, signed) not in seen:
+                        seen.add((function, signed))
+                        cases.append((function, signed))
+    return cases
+
+
 # ----------------------------------------------------------------------------
 # Random operands
 # ----------------------------------------------------------------------------

@@ -4,8 +4,12 @@
 
 include  = "signoff/efu.limits.toml"
 name     = "efu_b"
-design   = "build/b/src/design.json"
+design   = "$sources/design.json"
 patience = 3
+
+# Stepping B's patched copy, made by make stepping-b-sources
+[vars]
+sources = "build/b/src"
 
 [files]
 synth = "build/b/synth/efu.v"
