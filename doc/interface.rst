@@ -276,6 +276,13 @@ high and the edge that raises ``reg_ack``.
    ends                                         during the port reset
    ============================================ ==========================================================
 
+Results leave in one fixed phase of the unit's three-cycle count and
+register accesses are served in another, so a result never meets a
+clearing write or a read in the same core cycle. Those two rows are given
+for completeness. The testbench cannot reach them and checks instead that
+the outcome changes exactly once as a result moves past a read or a
+clearing write.
+
 The bit's reset is taken from the core reset synchronizer, because the
 spare flop that holds it has no reset pin. Like every other core register
 it is in a core scan chain.
