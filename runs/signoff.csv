@@ -15,3 +15,19 @@ efu,setup_slack_ns,0.043023
 efu,synth_cells,37744
 efu,timed_endpoints,24145
 efu,wire_length_um,331760
+efu_b,bench_cycles_per_result,3
+efu_b,bench_cycles_per_result_with_read,3
+efu_b,bench_latency_cycles,23
+efu_b,cell_area_um2,6470.39
+efu_b,core_area_um2,24471.5
+efu_b,die_area_um2,25853.5
+efu_b,excepted_endpoints,684
+efu_b,exceptions,11
+efu_b,hold_slack_ns,0.011347
+efu_b,max_delays_ns,11.111
+efu_b,period_ns,1.111
+efu_b,power_mw,41.2976
+efu_b,setup_slack_ns,0.043022
+efu_b,synth_cells,37951
+efu_b,timed_endpoints,24147
+efu_b,wire_length_um,331982
