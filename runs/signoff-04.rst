@@ -71,8 +71,11 @@ The figures are recorded in runs/signoff.csv. The macros' timing and
 power rest on their typical-only views, so those parts are estimates.
 
 The project's own checks were run on the same layout: the floorplan
-check (10 of 10), the target check (SLVT 6.1% of all instances, fill
-included, aspect 1.301:1), the scan shift through all nine chains of the
+check (10 of 10), the target check (aspect 1.301:1; SLVT was then
+counted as 6.1% of all instances, fill included, which is not the
+specification's measure: over the placed standard cells, spares and ties
+in and taps and fill out, the same layout has 7.70% by count and 5.64% by
+area, measured later by the corrected scripts/check_targets.tcl), the scan shift through all nine chains of the
 final netlist and the four-state reset check of the RTL and the final
 netlist all passed. The reset-path check passes on the netlist of
 commit 8fe8ad5.
