@@ -16,7 +16,7 @@ index 818e925..0069d05 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/efu_tb.sv b/tb/efu_tb.sv
-index 2a276b3..0c18acb 100644
+index fef6387..9d90431 100644
 --- a/tb/efu_tb.sv
 +++ b/tb/efu_tb.sv
 @@ -27,10 +27,14 @@ module efu_tb;
@@ -142,19 +142,7 @@ index 2a276b3..0c18acb 100644
      if (!write) begin
        last_read_word  = read_data;
        last_read_known = 1'b1;
-@@ -876,9 +925,11 @@ module efu_tb;
-     repeat (4) @(posedge clk_drive);
-   endtask
- 
-+  // Lowering stop_streaming again lets later plans run.
-   task automatic stop_stream();
-     stop_streaming = 1'b1;
-     wait (!streaming);
-+    stop_streaming = 1'b0;
-     wait_for_results();
-   endtask
- 
-@@ -985,6 +1036,8 @@ module efu_tb;
+@@ -992,6 +1041,8 @@ module efu_tb;
      run_vectors(first, count, MIXED);
      if (name == "exp")
        run_admission(first, count);
@@ -163,7 +151,7 @@ index 2a276b3..0c18acb 100644
    endtask
  
    // Design review case D1. op_valid rises 1 to 2P + 1 cycles after a lone
-@@ -1074,24 +1127,25 @@ module efu_tb;
+@@ -1081,24 +1132,25 @@ module efu_tb;
      end
      for (int func = 2; func <= 3; func++) begin
        for (int sign = 0; sign <= 1; sign++) begin
@@ -196,7 +184,7 @@ index 2a276b3..0c18acb 100644
        add_vector(3'(func), {1'b0, 11'd2046, 52'b0}, 1'b0, 64'b0, 5'b0, 1'b0);
      end
  
-@@ -1099,8 +1153,9 @@ module efu_tb;
+@@ -1106,8 +1158,9 @@ module efu_tb;
      run_vectors(generated, vector_count - generated, MIXED);
      run_vectors(first, count, HELD);
  
@@ -208,7 +196,7 @@ index 2a276b3..0c18acb 100644
    endtask
  
    // vectors whose coefficient and constant entries are all different
-@@ -1548,6 +1603,444 @@ module efu_tb;
+@@ -1602,6 +1655,444 @@ module efu_tb;
      $display("FIGURE cycles_per_result_with_read %0.3f", with_read);
    endtask
  
@@ -653,7 +641,7 @@ index 2a276b3..0c18acb 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1613,6 +2106,8 @@ module efu_tb;
+@@ -1667,6 +2158,8 @@ module efu_tb;
        "reg_reset":                run_reg_reset();
        "scan_exit":                run_scan_exit();
        "workload":                 run_workload();

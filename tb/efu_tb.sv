@@ -777,6 +777,7 @@ module efu_tb;
   int          plan [$];
   logic [7:0]  next_tag       = 8'b0;
   logic        stop_streaming = 1'b0;
+  logic        streaming      = 1'b0;
 
   task automatic idle_operand();
     op_valid = 1'b0;
@@ -817,6 +818,10 @@ module efu_tb;
       end
       if (!offering) begin
         if (plan.size() == 0 || stop_streaming) begin
+          if (plan.size() > 0 && !streaming) begin
+            fail($sformatf("bench fault: %0d operands of the plan were never offered", plan.size()));
+            plan.delete();
+          end
           idle_operand();
           break;
         end
@@ -844,7 +849,6 @@ module efu_tb;
 
   // offers stream_vectors over and over until stop_stream
   int          stream_vectors [$];
-  logic        streaming = 1'b0;
 
   task automatic stream(input int mode);
     while (!stop_streaming) begin
@@ -876,9 +880,12 @@ module efu_tb;
     repeat (4) @(posedge clk_drive);
   endtask
 
+  // The flag is lowered once the stream has ended, or every later plan
+  // would stop before its first operand.
   task automatic stop_stream();
     stop_streaming = 1'b1;
     wait (!streaming);
+    stop_streaming = 1'b0;
     wait_for_results();
   endtask
 
@@ -1450,12 +1457,16 @@ module efu_tb;
   endtask
 
   // Scan shift of all ones, then scan exit under core reset, must leave
-  // every table word as it was.
+  // every table word as it was. In scan capture that follows, the reset
+  // synchronizers are bypassed, so the register port must follow reg_rst_n
+  // directly.
   task automatic run_scan_exit();
-    int   first;
-    int   count;
-    int   picked [$];
-    int   entries [3] = '{3, 77, 200};
+    int          first;
+    int          count;
+    int          picked [$];
+    int          entries [3] = '{3, 77, 200};
+    logic [31:0] status;
+    logic        done;
 
     for (int t = 0; t < TABLE_COUNT; t++)
       foreach (entries[i])
@@ -1508,6 +1519,49 @@ module efu_tb;
     register_expect(STATUS_ADDRESS, 32'b0, "STATUS after scan exit");
     foreach (picked[i])
       run_vectors(picked[i], 1, SPACED);
+
+    // scan capture, register port out of reset
+    @(posedge clk_drive);
+    scan_mode     = 1'b1;
+    clk_period_ps = SHIFT_PERIOD_PS;
+    reg_period_ps = SHIFT_PERIOD_PS;
+    repeat (4) @(posedge reg_drive);
+    register_access(1'b0, STATUS_ADDRESS, 32'b0, status, done);
+    if (!done)
+      fail("STATUS read in scan_mode with reg_rst_n high was not acknowledged");
+    else if (status !== 32'b0)
+      fail($sformatf("STATUS read in scan_mode returned %h, expected 0", status));
+
+    // scan capture, register port held in reset
+    reg_rst_n = 1'b0;
+    repeat (2) @(posedge reg_drive);
+    reg_we   = 1'b0;
+    reg_addr = STATUS_ADDRESS;
+    reg_req  = 1'b1;
+    repeat (REGISTER_TIMEOUT) begin
+      @(posedge reg_sample);
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack is not low in scan_mode while reg_rst_n is low");
+        break;
+      end
+    end
+    reg_req = 1'b0;
+
+    // exit under reset
+    rst_n = 1'b0;
+    @(posedge clk_drive);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge clk_drive);
+    clk_period_ps = int'(period_ns * 1000.0);
+    reg_period_ps = REG_PERIOD_PS;
+    repeat (2) @(posedge clk_drive);
+    #((core_phase_ps(1) - DRIVE_PS) * 1ps);
+    reg_rst_n = 1'b1;
+    repeat (2) @(posedge clk_drive);
+    #((core_phase_ps(4) - DRIVE_PS) * 1ps);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk_drive);
+    register_expect(STATUS_ADDRESS, 32'b0, "STATUS after leaving scan capture");
   endtask
 
   // Saturated results over a window of at least WORKLOAD_WINDOW, first with
