@@ -23,6 +23,8 @@ Figures that rest on the typical-only SRAM views are estimates.
    route-05   9ae505a  GDS         +46.0    0         +12.9  3        0 [3] 43,706    6,545     grid drc and drop open
    route-06   e80d43d  GDS         +33.6    0         +11.6  2        0     43,659    6,534     SIGNOFF PASS (signoff-04)
    route-07   79051fe  GDS         +43.0    0         +11.3  1        0     42,580    6,470     SIGNOFF PASS (signoff-05)
+   eco-b-01   c281360  GDS, B      +43.0    0         +11.3  .        0     42,580    6,470     SIGNOFF PASS (efu_b), metal
+                                                                                                only, from route-07
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
