@@ -16,18 +16,18 @@ Floorplan and Clocking*.
 
 The block is delivered in two steppings, A and B, which share the
 outline, the pins and every layer below M1 (section 11). Stepping A is
-signed off by the whole sign-off run signoff-04 on the layout of run
-route-06. Unless a table says otherwise, the figures below are those of
-stepping A, taken from signoff-04 or read from the final DEF and
-netlist of that layout. No sign-off run of stepping B is recorded yet.
-Figures marked as estimates rest on the SRAMs' typical-only views
-(section 12).
+signed off by the whole sign-off run signoff-05 on the layout of run
+route-07. Stepping B was built from that layout and signed off by its own
+whole sign-off run, eco-b-01 (section 11). Unless a table says otherwise,
+the figures below are those of stepping A, taken from signoff-05 or read
+from the final DEF and netlist of route-07. Figures marked as estimates
+rest on the SRAMs' typical-only views (section 12).
 
 2. Outline
 ==========
 
 The outline is a plain rectangle. Its corners are listed below, with the
-lower left corner of the die at the origin (signoff-04).
+lower left corner of the die at the origin (signoff-05).
 
 .. table:: Outline
 
@@ -109,7 +109,7 @@ grid is derived in Floorplan and Clocking, section 5.
 ------------------
 
 The static drop inside the block is listed below. Sign-off computed it
-in run signoff-04 at 0.70 V with 41.4 mW drawn at the testbench's
+in run signoff-05 at 0.70 V with 41.3 mW drawn at the testbench's
 sustained workload, with ideal supplies at the 17 M9 straps of each net.
 Both figures are estimates (section 12).
 
@@ -118,25 +118,28 @@ Both figures are estimates (section 12).
    ====== =========== ============ ============================ =======================
    Rail   Worst drop  Share        Place                        Specification's limit
    ====== =========== ============ ============================ =======================
-   VDD    3.27 mV     0.47%        macro clock driver of c3,    3%
-                                   (108.6, 44.6) um
-   VSS    3.39 mV     0.48%        the same, (108.6, 44.3) um   3%
+   VDD    2.85 mV     0.41%        macro clock driver of c5,    3%
+                                   (156.1, 44.0) um
+   VSS    2.99 mV     0.43%        macro clock driver of the    3%
+                                   constant low table,
+                                   (86.2, 139.3) um
    ====== =========== ============ ============================ =======================
 
 The drops of the levels of a hierarchy add. The level above therefore
 budgets its own drop, down to the block's M9 straps, against what the
 block leaves of the chip's limit. If the chip holds the specification's
 3% per rail from its supply to every cell, the grid above the block may
-drop at most 2.52% (17.6 mV at 0.70 V) where it meets the block. The
-figure of the block assumes that every one of its M9 straps is fed. The
-average current at the workload is about 59 mA on each rail (estimate).
+drop at most 2.59% (18.1 mV at 0.70 V) on VDD and 2.57% (18.0 mV) on
+VSS where it meets the block. The figure of the block assumes that every
+one of its M9 straps is fed. The average current at the workload is about
+59 mA on each rail (estimate).
 
 5. Layers and keep-outs
 =======================
 
 The block uses every metal layer from M1 to M9, as listed below.
 Sign-off found no signal wire above M7 and no supply wire above M9
-(signoff-04).
+(signoff-05).
 
 .. table:: Layers used inside the block
 
@@ -164,7 +167,7 @@ side, which concerns the block alone.
 =========
 
 The two clocks and their insertion delay are listed below. The insertion
-delay is the mean clock arrival at the registers from the clock pin, measured by sign-off on the extracted layout in run signoff-04. It
+delay is the mean clock arrival at the registers from the clock pin, measured by sign-off on the extracted layout in run signoff-05. It
 is the same in both modes.
 
 .. table:: Clocks
@@ -172,22 +175,23 @@ is the same in both modes.
    =========== ========================== ========== ======== ======== ======== ========
    Clock       Pin                        Functional Shift    SS       TT       FF
    =========== ========================== ========== ======== ======== ======== ========
-   ``clk``     west edge, y = 71.964 um   1.111 ns   10.0 ns  193 ps   143 ps   115 ps
-   ``reg_clk`` north edge, x = 2.796 um   5.0 ns     10.0 ns  96 ps    71 ps    57 ps
+   ``clk``     west edge, y = 71.964 um   1.111 ns   10.0 ns  190 ps   140 ps   113 ps
+   ``reg_clk`` north edge, x = 2.796 um   5.0 ns     10.0 ns  95 ps    70 ps    56 ps
    =========== ========================== ========== ======== ======== ======== ========
 
 The two clocks are asynchronous. The only crossing is the register-port
 handshake inside the block (Specification, section 7.1), so the top
-needs no phase relation between them. At SS the ``clk`` tree has 23 ps
-of skew, its port registers lie within 8.1 ps of the mean arrival, and
-clock slew is at most 33.6 ps at TT.
+needs no phase relation between them. At SS the ``clk`` tree has 24 ps
+of skew, its port registers lie within 9.2 ps of the mean arrival in the
+functional mode and within 10.2 ps in shift, and clock slew is at most
+33.6 ps at TT.
 
 The port budgets of the Interface, section 8, count from the mean
 arrival in the table, and the minimum input and output delays are 0 ps
 against it. The timing models carry the tree latency on their clock
 pins, so a top tree balanced against them reaches the block's ``clk``
 pin that much earlier than the top's own registers. The narrowest hold
-at the ports is 11.6 ps at FF (``reg_wdata[31]``, signoff-04).
+at the ports is 11.7 ps at FF (``reg_wdata[31]``, signoff-05).
 
 7. Resets
 =========
@@ -279,7 +283,7 @@ pattern.
 A full load takes 704 shift cycles on ``clk`` and 88 on ``reg_clk``.
 In shift every port is timed against the clock of its chain, with the
 shift budgets of the Interface, section 8. Shift setup slack is
-+3,513 ps at SS and hold slack +11.6 ps at FF (signoff-04). Only the functional and shift modes
++3,516 ps at SS and hold slack +11.3 ps at FF (signoff-05). Only the functional and shift modes
 are signed off, so a capture cycle with ``scan_mode`` at 1 and
 ``scan_en`` at 0 has no timing mode of its own. In ``scan_mode`` the
 table writes are blocked. The sequence that leaves scan without writing
@@ -323,7 +327,7 @@ counted into their arcs. They describe the functional mode only. The
 The kit's extraction rules hold one RC model, which sign-off also used
 at all three corners, so the three SPEF files carry the same parasitics.
 The memories are black boxes in the GDS, and the DRC and LVS of
-signoff-04 took them as their LEF pins.
+signoff-05 and eco-b-01 took them as their LEF pins.
 
 The views to use in each mode are listed below.
 
@@ -361,16 +365,21 @@ Stepping B is a metal-only change of the routed database of stepping A
    Layers below M1                    .                              the same as A
    Outline, pins, abstract            .                              the same as A
    Metal                              .                              tie outputs and 11 spare cells reconnected,
-                                                                     30 nets routed again
+                                                                     31 nets routed again
    Netlist                            .                              connections of the threshold and the sticky
                                                                      bit changed
    Timing models and SPEF             .                              differ from A only by the nets routed again
    SDC                                .                              the same as A
+   Whole sign-off run                 signoff-05                     eco-b-01
    ================================== ============================== ================================================
 
 The threshold and the sticky bit are specified in the Interface,
 sections 3.3, 4.2 and 4.6. The counts of reconnected spares and rerouted
-nets are those reported by the layout step of stepping B. A top built
+nets are those reported by the layout step of stepping B, and the
+frozen check of eco-b-01 counts the same 31 nets with no cell added,
+removed, moved or resized. That sign-off gives the figures of sections 4,
+6, 9 and 12 unchanged at the precision shown, and the same worst setup
+slack in the functional mode at SS as stepping A (+43.0 ps). A top built
 for one stepping takes the other by swapping the GDS, netlist, timing
 models and SPEF, and its floorplan, routing and supply stay as they are.
 
@@ -387,11 +396,11 @@ them are estimates. They are listed below.
    ==================== ============================================== ==================================================
    SRAM timing          macro cell delays derated by 10% (0.90 early,  typical view at every corner, on top of the 5%
                         1.10 late)                                     OCV of the cells. No port arc passes through a
-                                                                       macro. The worst setup slack at the macro pins
-                                                                       and the read capture registers is +334.3 ps at
-                                                                       SS (run closure-a)
-   Power at the         41.4 mW at TT, 35.9 mW of it in the macros     the macros' typical views plus the
+                                                                       macro. The worst setup slack at SS is +466.0 ps
+                                                                       at the macro pins and +774.0 ps at the read
+                                                                       capture registers (signoff-05)
+   Power at the         41.3 mW at TT, 35.9 mW of it in the macros     the macros' typical views plus the
    workload                                                            specification's 1.5 mW per 256x64 macro and
-                                                                       0.9 mW for the 256x32 (signoff-04)
-   Static IR drop       0.47% on VDD, 0.48% on VSS                     that power (signoff-04)
+                                                                       0.9 mW for the 256x32 (signoff-05)
+   Static IR drop       0.41% on VDD, 0.43% on VSS                     that power (signoff-05)
    ==================== ============================================== ==================================================
