@@ -109,20 +109,20 @@ east in the table below.
    ===== ============== ================= ============= ===========
    Row   Table          Macro             Orientation   x, y (um)
    ===== ============== ================= ============= ===========
-   North constant high  fakeram_256x64    MY            56.268, 91.872
-   North constant low   fakeram_256x64    R0            86.988, 91.872
-   North c0             fakeram_256x64    MY            103.708, 91.872
-   North c1             fakeram_256x64    R0            134.428, 91.872
-   South c6             fakeram7_256x32   R0            70.268, 2.160
-   South c2             fakeram_256x64    MY            78.628, 2.160
-   South c3             fakeram_256x64    R0            109.348, 2.160
-   South c4             fakeram_256x64    MY            126.068, 2.160
-   South c5             fakeram_256x64    R0            156.788, 2.160
+   North constant high  fakeram_256x64    MY            58.158, 97.296
+   North constant low   fakeram_256x64    R0            88.878, 97.296
+   North c0             fakeram_256x64    MY            105.598, 97.296
+   North c1             fakeram_256x64    R0            136.318, 97.296
+   South c6             fakeram7_256x32   R0            72.158, 2.160
+   South c2             fakeram_256x64    MY            80.518, 2.160
+   South c3             fakeram_256x64    R0            111.238, 2.160
+   South c4             fakeram_256x64    MY            127.958, 2.160
+   South c5             fakeram_256x64    R0            158.678, 2.160
    ===== ============== ================= ============= ===========
 
 The north row is 94.88 um long and the south row 117.24 um. Macro origins
 lie on multiples of the M4 pitch (0.048 um) in y, so the pins of both
-orientations are on routing tracks. The north row therefore ends 0.048 um
+orientations are on routing tracks. The north row therefore ends 0.024 um
 below the core edge. No row is cut within 2 um of a macro, which is the
 keep-out on every side.
 
