@@ -9,9 +9,10 @@ The plan of the block was reviewed against its requirements before design
 work started, by working concrete cases through it. A second reading of the
 plan added the cases D1 to D3, and the cases F1 to F5 were found while the
 specification was written and the layout was signed off. Each fault below
-was shown with a failing case and the plan was corrected. Case M1 is a
-mutant that the mutants check of the sign-off command left alive, which
-needed no change. The last column names the test or run that covers the
+was shown with a failing case and the plan was corrected. Cases M1 and M2
+are mutants that the mutants check of the sign-off command left alive,
+which needed no change to the design, and case B1 is a limit of stepping
+B's testbench. The last column names the test or run that covers the
 case. The runs are those of the top-level testbench (tb/efu_tb.sv, named
 by their ``+test`` plusarg), the numeric error sweep (model/sweep.py), the
 project's own checks (Makefile targets) and the checks of the sign-off
@@ -126,3 +127,13 @@ The findings are listed below with their severity.
      - Bit 16 of the level-3 flags of the trailing-zero count (``u_recon.u_norm.u_trailing.g_level[3].nonzero[16]``) stuck at 1 survived every testbench run. It makes the count 127 where magnitude bits 0 to 127 are zero, which turns a tie up only for a magnitude of 2^128 or more at an exponent offset of −1077 to −1086.
      - None. A magnitude that large needs p with 62 or 59 fraction bits, and reduction sends those with an offset of −1073 or more (sine of 2^-1074), so the mutant is equivalent over every reachable input.
      - ``make mutant-survivor`` (tests/unit/recon_mutant): the mutant is proved equal to reconstruction at the ports of ``efu_recon`` for every side-band word whose offset is −1076 or more wherever p has 62 or 59 fraction bits, and ``efu_reduce`` is proved to send no other word (21 s in all). Without that bound, with the bit stuck at 0, or with the bound at −1072, the proofs fail as they must.
+   * - M2
+     - minor
+     - The register-port reset inverted at the scan bypass of its synchronizer (``u_reg_reset_sync.u_sync_select``, pin A2) survived every testbench run, because no run accessed the register port in ``scan_mode``, where that input alone sets the port's reset.
+     - None in the design. The scan_exit run reads ``STATUS`` in ``scan_mode`` with ``reg_rst_n`` high, which must be acknowledged, and with it low, which must not.
+     - scan_exit run; the mutants check of signoff-05's configuration catches it since commit 601ccae
+   * - B1
+     - minor
+     - In stepping B, a result and a write that clears ``OOR_STICKY`` never fall in one core cycle, because results leave in one phase of the three-cycle count and register accesses are served in another, so the bench cannot show that a set wins over a clear.
+     - None. The rule is stated in the interface for completeness, and the bench checks that the outcome changes once as a result moves past a clearing write.
+     - sticky run of stepping B's bench; the RTL's priority reaches the layout through the equivalence checks
