@@ -460,24 +460,24 @@ parasitics, first with the shift SDC and then with the functional one.
 Each round notes the place and master of every cell, repairs setup and
 hold with the flow's margins, legalizes, and routes again the nets of
 every new, moved or resized cell. The shift round pads the scan inputs
-and the short chain links (375 hold buffers) and delays the reset release
-at the core reset synchronizer for removal. The functional round finds no
-violation but pads 64 narrow hold endpoints with 31 buffers.
-The routed results of run route-05 are listed below, as timed by
-sign-off with its own extraction.
+and the short chain links (118 hold buffers in route-07) and delays the
+reset release at the core reset synchronizer for removal. The functional
+round finds no violation but pads narrow hold endpoints with 20 buffers.
+The routed results of run route-07 are listed below, as timed by sign-off
+with its own extraction (signoff-05).
 
 .. table:: Routed timing (ps)
 
    ====== ========== ========== ========== ==========
    Mode   Setup SS   Hold SS    Hold TT    Hold FF
    ====== ========== ========== ========== ==========
-   func   +46.0      +33.3      +21.6      +12.9
-   shift  +3,525     +32.6      +21.6      +12.9
+   func   +43.0      +33.4      +20.2      +11.3
+   shift  +3,516     +33.4      +20.2      +11.3
    ====== ========== ========== ========== ==========
 
 No endpoint misses in either mode, so the total negative slack is 0. The
-routed block has 43,706 standard cells (6,545 um2), 7.0% of them SLVT.
-The hand-off views are written from the final database, each corner in a
+routed block has 42,580 standard cells (6,470 um2), 7.8% of them SLVT by
+count. The hand-off views are written from the final database, each corner in a
 session of its own and from the final SDC without its
 ``set_driving_cell`` lines, so that the model does not count the clock
 port's driver into its arcs.
