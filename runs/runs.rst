@@ -25,6 +25,8 @@ Figures that rest on the typical-only SRAM views are estimates.
    route-07   79051fe  GDS         +43.0    0         +11.3  1        0     42,580    6,470     SIGNOFF PASS (signoff-05)
    eco-b-01   c281360  GDS, B      +43.0    0         +11.3  .        0     42,580    6,470     SIGNOFF PASS (efu_b), metal
                                                                                                 only, from route-07
+   release-   601ccae  GDS, A and  +43.0    0         +11.3  1        0     42,580    6,470     make signoff from a clean
+   1.0 [4]             B                                                                        checkout, release bars passed
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -45,3 +47,6 @@ detailed routing.
 [3] The sign-off deck found 117 markers of M6.W.2 and 12 of V7.M7.EN.1
 in the supply via stacks from M5 to M8 in route-02 to route-04
 (signoff-01, signoff-02), and 111 and 10 in route-05 (signoff-03).
+
+[4] The row is release-1.0. Both steppings reproduced route-07 and
+eco-b-01 and their figures exactly.
