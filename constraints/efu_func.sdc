@@ -6,7 +6,16 @@
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name clk     -period 1111 [get_ports clk]
+# The core clock period in ps is 1111 for the 900 MHz grade. A faster
+# grade gives its own in EFU_CLK_PERIOD, and every value below that
+# depends on the period follows it.
+if {[info exists ::env(EFU_CLK_PERIOD)]} {
+    set clk_period $::env(EFU_CLK_PERIOD)
+} else {
+    set clk_period 1111
+}
+
+create_clock -name clk     -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 
 # ------------------------------------------------------------------
@@ -18,7 +27,7 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
-set crossing_bound 1111
+set crossing_bound $clk_period
 source [file join [file dirname [info script]] efu_common.sdc]
 
 # ------------------------------------------------------------------
@@ -60,7 +69,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # Each reset asserts at the clear pins of its reset synchronizer within
 # one core period. The bound stops at the clear pins because the cut of
 # op_ready and reg_ack by an asserting reset is asynchronous by design.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [all_registers -async_pins]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [all_registers -async_pins]
 
 # The synchronizers take the release on their own clock, so the outside
 # edge has no hold relation to either clock.

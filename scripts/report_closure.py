@@ -990,10 +990,20 @@ def main():
     parser.add_argument("--final", default=FINAL, help="folder of the final efu.def and efu.v")
     parser.add_argument("--congestion", default=CONGESTION, help="congestion report of global routing")
     parser.add_argument("--work", default=WORK, help="folder for the timer's scripts and reports")
+    parser.add_argument("--slacks-only", action="store_true",
+                        help="print only the slack tables, from a timing run that need not have passed")
     parser.add_argument("--reuse", action="store_true",
                         help="take the timer's reports from the work folder when they cover the same endpoints")
     arguments = parser.parse_args()
     signoff, final = arguments.signoff, arguments.final
+
+    # A timing run of a layout under work, which may miss
+    if arguments.slacks_only:
+        facts = {(mode, corner): read_facts(signoff, mode, corner)
+                 for mode, corner in (("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF"))}
+        print(f"Inputs: the timing of {signoff}, slack tables only.\n")
+        report_slacks(facts)
+        return 0
 
     # Inputs
     report = json.loads(read_text(f"{signoff}/report.json"))

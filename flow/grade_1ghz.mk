@@ -1,0 +1,6 @@
+# ------------------------------------------------------------------
+# grade_1ghz.mk : settings of the 1.0 GHz grade
+# ------------------------------------------------------------------
+
+# Core clock period in ps, read by the functional SDC
+export EFU_CLK_PERIOD = 1000

@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------
+# efu_1ghz.toml : sign-off configuration of the 1.0 GHz grade
+# ------------------------------------------------------------------
+
+include = "signoff/efu_1ghz.limits.toml"
+design  = "design_1ghz.json"
+patience = 3
+
+# The grade's layout, unless another is named with -D layout=FOLDER
+[vars]
+layout = "build/1ghz/final"
+
+[files]
+synth = "build/1ghz/synth/efu.v"
+def   = "$layout/efu.def"
+gds   = "$layout/efu.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/efu_func.sdc"]
+vars = { EFU_CLK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/efu_shift.sdc"]
+
+# Table macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "board resets, released through a reset synchronizer in each domain"
+
+# Register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.request"]
+reason = "request level of the four-phase handshake, from reg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.core_ack"]
+reason = "acknowledge level of the four-phase handshake, from clk back into reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage3", "u_reg_reset_sync.stage3"]
+reason = "each domain's reset state, taken into the other domain so that reg_ack and the staging register follow it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.request_addr", "u_regport.request_we", "u_regport.request_wdata"]
+reason = "held by the handshake while the request is high; the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.hold_data"]
+to     = ["u_regport.read_data"]
+reason = "read word held in the core until the acknowledge returns low; reg_clk takes it only after the synchronized acknowledge"
