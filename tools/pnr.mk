@@ -8,6 +8,7 @@ PNR_CORES   ?= 4
 PNR_WORK    ?= $(CURDIR)/build/flow
 PNR_NETLIST ?= $(CURDIR)/build/synth/efu.v
 PNR_SDC     ?= $(CURDIR)/constraints/efu_func.sdc
+PNR_CONFIG  ?= $(CURDIR)/flow/config.mk
 PNR_RESULTS  = $(PNR_WORK)/results/asap7/efu/base
 PNR_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
@@ -22,7 +23,7 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PNR_SKEW_ARGS = -max_skew 30
 
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(PNR_CONFIG) \
   CTS_SKEW_ARGS='$(PNR_SKEW_ARGS)' \
   WORK_HOME=$(PNR_WORK) \
   OPENROAD_EXE=$(PNR_EXE) \
@@ -117,14 +118,21 @@ pnr-fill:
 pnr-final:
 	$(PNR_FLOW) do-finish
 
+# The merge stamps the library and every cell with the time of writing.
+# The stamps are cleared, so that the same layout always gives the same
+# file and checksum.
+PYTHON         ?= python3
+GDS_ZERO_DATES  = $(PYTHON) $(CURDIR)/scripts/gds_zero_dates.py
+
 pnr-gds:
 	$(PNR_FLOW) do-gds
+	$(GDS_ZERO_DATES) $(PNR_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------
 # Stable copies for sign-off
 # ------------------------------------------------------------------
 
-FINAL_DIR = $(CURDIR)/build/final
+FINAL_DIR ?= $(CURDIR)/build/final
 
 final-copies:
 	mkdir -p $(FINAL_DIR)
@@ -143,8 +151,9 @@ HANDOFF_VARIANT_A  = base
 HANDOFF_VARIANT_B  = b
 HANDOFF_VARIANT    = $(HANDOFF_VARIANT_$(HANDOFF_STEPPING))
 HANDOFF_RESULTS    = $(PNR_WORK)/results/asap7/efu/$(HANDOFF_VARIANT)
-HANDOFF_DIR       ?= $(CURDIR)/build/handoff/$(HANDOFF_STEPPING)
-HANDOFF_WORK      ?= $(CURDIR)/build/handoff/work/$(HANDOFF_STEPPING)
+HANDOFF_BUILD     := $(abspath $(or $(BUILD),build))
+HANDOFF_DIR       ?= $(HANDOFF_BUILD)/handoff/$(HANDOFF_STEPPING)
+HANDOFF_WORK      ?= $(HANDOFF_BUILD)/handoff/work/$(HANDOFF_STEPPING)
 
 # Views are named after the sign-off corners, each paired with the
 # flow's name for its Liberty list. The flow has no typical list, so it
@@ -169,22 +178,32 @@ handoff-layout: handoff-database
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_WORK)/
-	cp $(HANDOFF_WORK)/6_final.gds $(HANDOFF_DIR)/efu.gds
+	$(GDS_ZERO_DATES) $(HANDOFF_WORK)/6_final.gds -o $(HANDOFF_DIR)/efu.gds
 	for pair in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_FLOW) run CORNERS=$${pair#*:} VIEWS_CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=7_handoff_parasitics_$${pair%:*} || exit 1; done
 	for view in efu.lef efu.v efu_ss.spef efu_tt.spef efu_ff.spef; do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "missing view $$view"; exit 1; }; done
 
-# Timing models, from the functional hand-off SDC that the step between
-# the two writes
+# Timing models, from the hand-off SDC of each mode that the step between
+# the two writes. Shift is timed for setup at SS and hold at FF, so its
+# models are written at those two corners alone.
+HANDOFF_SHIFT_CORNERS = ss:slow ff:fast
+
 handoff-models:
-	grep -v '^set_driving_cell' $(HANDOFF_DIR)/efu_func.sdc > $(HANDOFF_WORK)/efu_func_model.sdc
+	for mode in func shift; do \
+	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/efu_$$mode.sdc > $(HANDOFF_WORK)/efu_$${mode}_model.sdc || exit 1; done
 	for pair in $(HANDOFF_CORNERS); do \
 	  rm -f $(HANDOFF_DIR)/efu_$${pair%:*}.lib; \
 	  $(HANDOFF_FLOW) run CORNERS=$${pair#*:} VIEWS_CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    VIEWS_SDC=$(HANDOFF_WORK)/efu_func_model.sdc RUN_LOG_NAME_STEM=7_handoff_model_$${pair%:*} || exit 1; \
 	  test -s $(HANDOFF_DIR)/efu_$${pair%:*}.lib || { echo "missing view efu_$${pair%:*}.lib"; exit 1; }; done
+	for pair in $(HANDOFF_SHIFT_CORNERS); do \
+	  rm -f $(HANDOFF_DIR)/efu_shift_$${pair%:*}.lib; \
+	  $(HANDOFF_FLOW) run CORNERS=$${pair#*:} VIEWS_CORNER=$${pair%:*} VIEWS_MODEL=efu_shift_$${pair%:*} \
+	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_SDC=$(HANDOFF_WORK)/efu_shift_model.sdc \
+	    RUN_LOG_NAME_STEM=7_handoff_model_shift_$${pair%:*} || exit 1; \
+	  test -s $(HANDOFF_DIR)/efu_shift_$${pair%:*}.lib || { echo "missing view efu_shift_$${pair%:*}.lib"; exit 1; }; done
 
 # Stepping A's views close the whole flow.
 pnr-views:
@@ -216,6 +235,7 @@ pnr-stepping-b:
 	cp $(PNR_B_RESULTS)/6_0_stepping_a.sdc $(PNR_B_RESULTS)/6_1_fill.sdc
 	cp $(PNR_B_RESULTS)/6_0_stepping_a.sdc $(PNR_B_RESULTS)/6_final.sdc
 	$(PNR_FLOW) FLOW_VARIANT=b do-6_report do-gds
+	$(GDS_ZERO_DATES) $(PNR_B_RESULTS)/6_final.gds
 	for view in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
 	  test -s $(PNR_B_RESULTS)/$$view || { echo "missing $$view of stepping B"; exit 1; }; done
 

@@ -54,7 +54,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; \
-	   echo "top $(SYNTH_TOP) includes $(SYNTH_INCLUDES) library $(SYNTH_LIBRARY_DIR) parameters $(SYNTH_PARAMETERS)"; \
+	   echo "top $(SYNTH_TOP) includes $(SYNTH_INCLUDES) library $(SYNTH_LIBRARY_DIR) parameters $(SYNTH_PARAMETERS) period $(EFU_CLK_PERIOD)"; \
 	   sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
@@ -73,13 +73,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # eqcheck refuses paths through a link and inputs in its working folder,
 # so it runs in the real build folder with its inputs one level below.
+# The rest of the project sets the EQUIVALENCE_ variables, and the
+# checker's own follow them.
 EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_NETLIST     ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_DIR     := $(BUILD)/eqcheck
 EQCHECK_JOB     := tools/eqcheck/efu.yaml
 
 # Stepping B names the RTL register that its connected spare flop holds.
-EQCHECK_SPARE_REGISTER ?=
+EQUIVALENCE_SPARE_REGISTER ?=
+EQCHECK_SPARE_REGISTER     ?= $(EQUIVALENCE_SPARE_REGISTER)
 
 # Every threshold voltage is listed, since repair in the flow may use any.
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
