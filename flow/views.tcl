@@ -6,7 +6,8 @@
 # loaded. With two loaded, the fast model got the slow clock-to-output,
 # which hides hold misses at the top. A first pass writes the corner's
 # SPEF, and at SS the abstract and netlist. A second pass, given the
-# hand-off SDC in VIEWS_SDC, writes the timing model on that SPEF.
+# hand-off SDC of a mode in VIEWS_SDC, writes the timing model on that
+# SPEF. VIEWS_MODEL names the model of a mode other than the functional.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEWS_DATABASE)
@@ -46,5 +47,10 @@ if { ![info exists ::env(VIEWS_SDC)] } {
 
   # The model carries the tree's own latency, not a source latency.
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name efu_$corner $out_dir/efu_$corner.lib
+
+  set model efu_$corner
+  if { [info exists ::env(VIEWS_MODEL)] } {
+    set model $::env(VIEWS_MODEL)
+  }
+  write_timing_model -library_name $model $out_dir/$model.lib
 }

@@ -14,8 +14,17 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
+
+# Timing models by mode, each with its corner
+MODELS = {
+    "func": {"efu_ss": "ss", "efu_tt": "tt", "efu_ff": "ff"},
+    "shift": {"efu_shift_ss": "ss", "efu_shift_ff": "ff"},
+}
+MODEL_CORNER = {model: corner for models in MODELS.values() for model, corner in models.items()}
+MODEL_SESSION = {model: "liberty_" + model.removeprefix("efu_") for model in MODEL_CORNER}
+
 VIEWS = (["efu.gds", "efu.lef", "efu.v"]
-         + [f"efu_{corner}.lib" for corner in CORNERS]
+         + [f"{model}.lib" for model in MODEL_CORNER]
          + [f"efu_{corner}.spef" for corner in CORNERS]
          + [f"efu_{mode}.sdc" for mode in MODES])
 
@@ -103,30 +112,58 @@ def liberty_figures(path):
     return text, figures
 
 
+def pin_group(text, pin):
+    match = re.search(r'pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{(.*?)\n    \}', text, re.S)
+    return match.group(1) if match else None
+
+
 def first_clock_to_output(text, pin="res_valid"):
     """First entry of the first cell_rise table of a clocked output."""
-    match = re.search(r'pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{(.*?)\n    \}', text, re.S)
-    if not match:
+    group = pin_group(text, pin)
+    if group is None:
         return None
-    table = re.search(r'cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-\d.eE+]+)', match.group(1))
+    table = re.search(r'cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-\d.eE+]+)', group)
     return float(table.group(1)) if table else None
 
 
+def scan_pins_with_arcs(text):
+    """Scan pins of the model that have a timing group, and all scan pins."""
+    pins = re.findall(r'pin\s*\(\s*"(scan_(?:in|out)\[\d+\])"\s*\)', text)
+    timed = [pin for pin in pins if "timing()" in (pin_group(text, pin) or "")]
+    return timed, pins
+
+
+# The functional models leave the chains untimed, and the shift models
+# time every scan pin. That tells the two modes apart.
 def check_liberty(views, platform, findings):
-    delays = {}
-    for corner in CORNERS:
-        text, figures = liberty_figures(views / f"efu_{corner}.lib")
-        _, reference = liberty_figures(platform / PLATFORM_SEQUENTIAL.format(corner.upper()))
-        if figures != reference:
-            findings.fail(f"efu_{corner}.lib: {figures} where the platform's {corner.upper()} library has {reference}")
-        delays[corner] = first_clock_to_output(text)
-        if delays[corner] is None:
-            findings.fail(f"efu_{corner}.lib: no clock-to-output table for res_valid")
-    if None not in delays.values():
-        findings.note("res_valid clock to output, first table entry (ps): "
-                      + ", ".join(f"{corner.upper()} {delays[corner]}" for corner in CORNERS))
-        if not delays["ss"] > delays["tt"] > delays["ff"]:
-            findings.fail("clock to output does not fall from SS through TT to FF, so a model holds another corner's delays")
+    for mode, models in MODELS.items():
+        delays = {}
+        for model, corner in models.items():
+            text, figures = liberty_figures(views / f"{model}.lib")
+            _, reference = liberty_figures(platform / PLATFORM_SEQUENTIAL.format(corner.upper()))
+            if figures != reference:
+                findings.fail(f"{model}.lib: {figures} where the platform's {corner.upper()} library has {reference}")
+            delays[corner] = first_clock_to_output(text)
+            if delays[corner] is None:
+                findings.fail(f"{model}.lib: no clock-to-output table for res_valid")
+
+            timed, pins = scan_pins_with_arcs(text)
+            if not pins:
+                findings.fail(f"{model}.lib: no scan pins")
+            elif mode == "shift" and len(timed) != len(pins):
+                findings.fail(f"{model}.lib: {len(pins) - len(timed)} of {len(pins)} scan pins without an arc")
+            elif mode == "func" and any(pin.startswith("scan_in") for pin in timed):
+                findings.fail(f"{model}.lib: scan_in pins with an arc in the functional mode")
+            findings.note(f"{model}.lib: {len(timed)} of {len(pins)} scan pins with an arc")
+
+        if None not in delays.values():
+            order = [corner for corner in CORNERS if corner in delays]
+            findings.note(f"{mode}: res_valid clock to output, first table entry (ps): "
+                          + ", ".join(f"{corner.upper()} {delays[corner]}" for corner in order))
+            if any(delays[slow] <= delays[fast] for slow, fast in zip(order, order[1:])):
+                findings.fail(f"{mode}: clock to output does not fall from "
+                              + " through ".join(corner.upper() for corner in order)
+                              + ", so a model holds another corner's delays")
 
 
 def check_sdc(views, findings):
@@ -198,7 +235,8 @@ def main():
         print("missing or empty: " + " ".join(missing))
         return 1
 
-    sessions = [(f"liberty_{corner}", "sta", {"HANDOFF_VIEW": "liberty", "HANDOFF_CORNER": corner}) for corner in CORNERS]
+    sessions = [(MODEL_SESSION[model], "sta", {"HANDOFF_VIEW": "liberty", "HANDOFF_MODEL": model})
+                for model in MODEL_CORNER]
     sessions += [("lef", "openroad", {"HANDOFF_VIEW": "lef"})]
     sessions += [(f"spef_{corner}", "sta", {"HANDOFF_VIEW": "spef", "HANDOFF_CORNER": corner}) for corner in CORNERS]
     sessions += [(f"sdc_{mode}", "sta", {"HANDOFF_VIEW": "sdc", "HANDOFF_MODE": mode}) for mode in MODES]
@@ -216,7 +254,7 @@ def main():
     netlist = signal_bits(ports["sdc_func"])
     if not netlist:
         findings.fail("no netlist ports read")
-    for name in [f"liberty_{corner}" for corner in CORNERS] + ["lef", "sdc_shift"]:
+    for name in list(MODEL_SESSION.values()) + ["lef", "sdc_shift"]:
         seen = signal_bits(ports[name])
         if seen != netlist:
             differ = sorted(set(seen.items()) ^ set(netlist.items()))[:6]
@@ -248,8 +286,8 @@ def main():
 
     # Models and constraints
     check_liberty(views, platform, findings)
-    for corner in CORNERS:
-        findings.note(f"efu_{corner}.lib: cell area {results[f'liberty_{corner}'].get('area')} um2")
+    for model in MODEL_CORNER:
+        findings.note(f"{model}.lib: cell area {results[MODEL_SESSION[model]].get('area')} um2")
     check_sdc(views, findings)
     for mode in MODES:
         sdc = results[f"sdc_{mode}"]

@@ -27,21 +27,22 @@ proc print_netlist_ports {} {
 }
 
 # ------------------------------------------------------------------
-# Liberty, one corner
+# Liberty, one mode and corner
 # ------------------------------------------------------------------
 
+# The library is named like its file (efu_ss, efu_shift_ff).
 if { $view == "liberty" } {
-  set corner $::env(HANDOFF_CORNER)
-  puts "HANDOFF-READ $views/efu_$corner.lib"
-  read_liberty $views/efu_$corner.lib
+  set model $::env(HANDOFF_MODEL)
+  puts "HANDOFF-READ $views/$model.lib"
+  read_liberty $views/$model.lib
   puts "HANDOFF-END"
 
-  set cell [get_lib_cells -quiet efu_$corner/efu]
+  set cell [get_lib_cells -quiet $model/efu]
   if { $cell == "" } {
-    error "efu_$corner.lib has no cell efu in a library efu_$corner"
+    error "$model.lib has no cell efu in a library $model"
   }
   puts "RESULT area [get_property $cell area]"
-  foreach pin [get_lib_pins efu_$corner/efu/*] {
+  foreach pin [get_lib_pins $model/efu/*] {
     puts "PORT [get_full_name $pin] [get_property $pin direction]"
   }
 }
