@@ -5,6 +5,22 @@
 PYTHON ?= python3
 BUILD  ?= build
 
+# A faster grade of the block (GRADE=1ghz) builds in a folder of its own,
+# from its own design description, flow settings and sign-off
+# configuration.
+GRADE ?=
+
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+BUILD       := build/$(GRADE)
+DESIGN_JSON := design_$(GRADE).json
+PNR_CONFIG  := $(CURDIR)/flow/config_$(GRADE).mk
+PNR_WORK    := $(CURDIR)/$(BUILD)/flow
+PNR_NETLIST := $(CURDIR)/$(BUILD)/synth/efu.v
+FINAL_DIR   := $(CURDIR)/$(BUILD)/final
+export PNR_WORK PNR_NETLIST PNR_CONFIG FINAL_DIR
+endif
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -162,7 +178,7 @@ spares-list:
 
 # Stepping B's final netlist against its patched RTL.
 equivalence-b:
-	$(B_MAKE) eqcheck EQCHECK_NETLIST=$(abspath $(FINAL_B_NETLIST)) EQCHECK_SPARE_REGISTER=u_regport.oor_sticky
+	$(B_MAKE) equivalence EQUIVALENCE_NETLIST=$(abspath $(FINAL_B_NETLIST)) EQUIVALENCE_SPARE_REGISTER=u_regport.oor_sticky
 
 # The project's own checks on both final layouts. Every check runs, and
 # the target fails at the end if any of them failed.
@@ -199,6 +215,53 @@ signoff: layouts
 release:
 	signoff run signoff/efu.toml --release --out $(BUILD)/signoff/efu_release
 	signoff run signoff/efu_b.toml --release --out $(BUILD)/signoff/efu_b_release
+
+# ------------------------------------------------------------------
+# Faster grade
+# ------------------------------------------------------------------
+
+# The 1.0 GHz grade is stepping A's RTL, outline, pins and macros, built
+# in build/1ghz from its own synthesis at its own period.
+.PHONY: signoff-1ghz grade-layout grade-own-checks grade-signoff grade-early
+
+signoff-1ghz:
+	$(MAKE) GRADE=1ghz grade-signoff
+
+# Synthesis and the whole layout flow to GDS
+grade-layout: synth
+	$(MAKE) pnr-all
+
+# The project's own checks on the grade's layout. Every check runs, and
+# the target fails at the end if any of them failed.
+grade-own-checks:
+	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
+	status=0; \
+	$(MAKE) reset-paths || status=1; \
+	CHECK_DEF=$(PNR_RESULTS)/3_place.def CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
+	  openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl || status=1; \
+	CHECK_DEF=$(FINAL_DIR)/efu.def openroad -no_splash -exit -threads 4 scripts/check_targets.tcl || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
+	$(MAKE) xprop XPROP_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
+	exit $$status
+
+# Layout, own checks, hand-off views and the release run. The release
+# run is the whole sign-off with the release bars added, so the plain
+# run is not repeated before it.
+grade-signoff: grade-layout
+	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
+	status=0; \
+	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) handoff STEPPING=A || status=1; \
+	signoff run signoff/efu_$(GRADE).toml --release --out $(BUILD)/signoff/efu_$(GRADE)_release || status=1; \
+	exit $$status
+
+# The grade through placement, as CI runs it
+grade-early:
+	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
+	$(MAKE) synth
+	$(MAKE) pnr-place
+	signoff run signoff/efu_$(GRADE).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -238,6 +301,7 @@ handoff-stepping:
 
 ci: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr-place equivalence-placed early \
     check-floorplan check-placed check-targets scan-shift xprop
+	$(MAKE) GRADE=1ghz grade-early
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.
 equivalence-placed: $(PNR_RESULTS)/3_place.v
