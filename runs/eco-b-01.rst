@@ -28,16 +28,16 @@ an AND term with A3, so the function was already right and the
 equivalence checks passed, but the script now reads every pin. The spares
 are listed with their nets in doc/spares.rst.
 
-Equivalence of B's final netlist with B's RTL by eqcheck first ended with
-exit 2 (no answer): the spare flop that holds ``OOR_STICKY`` keeps its
-spare name and starts at zero like every unused spare, so no partner was
-found for the RTL register. Options for the reset, the settling mode and
-the other synthesis's hints did not change that. The checker's copy of the
-netlist now gives that one flop the synthesized register's name
-(tools/eqcheck/name_spare.py), and ``make equivalence-b`` then proved the
-netlist equal to the RTL in about 80 s. ``make xor-below-m1`` found all 31
-layers below M1 of the kit's layer map equal between route-07's GDS and
-B's, in 110 s.
+Equivalence of B's final netlist with B's RTL by the equivalence checker
+first ended with exit 2 (no answer): the spare flop that holds
+``OOR_STICKY`` keeps its spare name and starts at zero like every unused
+spare, so no partner was found for the RTL register. Options for the
+reset, the settling mode and the other synthesis's hints did not change
+that. The checker's copy of the netlist now gives that one flop the
+synthesized register's name, by a script of the equivalence step in
+tools/, and ``make equivalence-b`` then proved the netlist equal to the
+RTL in about 80 s. ``make xor-below-m1`` found all 31 layers below M1 of
+the kit's layer map equal between route-07's GDS and B's, in 110 s.
 
 ``signoff run signoff/efu_b.toml --record`` (configuration of commit
 c281360) took 36 minutes and ended::

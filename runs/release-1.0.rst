@@ -213,7 +213,7 @@ and 88), the four-state reset check of both steppings' RTL and final
 netlists, the XOR of the layers below M1 (31 layers of the kit's layer
 map, all equal), the spare list (equal to doc/spares.rst: 11 spare cells
 used, 1,375 left), equivalence of stepping B's final netlist with its RTL
-(eqcheck exit 0) and the mutant proof of review case M1.
+(exit 0 of the equivalence checker) and the mutant proof of review case M1.
 
 The hand-off views of stepping A were read back in nine fresh
 sessions and passed. They are listed below as the run's manifest gives
@@ -263,6 +263,16 @@ The views are built, not committed. The three SPEF files of a stepping
 come from the kit's one set of extraction rules, so they differ only in
 rounding. The timing models are written from the functional SDC, so they
 cover the functional mode only.
+
+The two GDS checksums above, of stepping A and of stepping B, cover the
+date of writing, which the GDS merge puts into the library header and
+into every cell header. A rebuild of the same layout therefore gives
+other checksums, and these two cannot be repeated. Later builds write
+all these dates as zero (scripts/gds_zero_dates.py, run on the merged
+GDS of both steppings and on the hand-off copy), so that an unchanged
+layout keeps its GDS checksum. With the dates cleared, two merges of
+stepping A's final database written a minute apart and a later rebuild
+of stepping A's layout gave the same file, byte for byte.
 
 Not run: a timing mode for scan capture (``scan_mode`` high, ``scan_en``
 low), which the specification does not ask for, and flat timing across a
