@@ -105,7 +105,39 @@ Below the mesh, straps on M5 and M6 at a 5.4 um pitch reach the cell
 rails on M1 and M2, and M5 straps of their own cross each macro. The
 grid is derived in Floorplan and Clocking, section 5.
 
-4.2 Static IR drop
+4.2 Power at the workload
+-------------------------
+
+The block draws 41.3 mW at TT (0.70 V, 25 C) at the testbench's
+sustained workload, with the activity of that run on every pin. The
+split below is the sign-off command's own report of signoff-05, by cell
+group and by instance. Stepping B draws the same to within 0.01 mW
+(eco-b-01).
+
+.. table:: Power at the workload (signoff-05)
+
+   ================================ ========== ==============================================
+   Part                             Power (mW) Basis
+   ================================ ========== ==============================================
+   Clock network                    1.61       cells of the clock network
+   Registers                        3.05       flip-flops
+   Combinational logic              0.76       all other standard cells
+   Logic                            5.42       sum of the three rows above
+   Macro views                      22.98      internal power of the nine typical-only views,
+                                               2.55 mW for each instance
+   Specification's macro estimate   12.90      1.5 mW for each of the eight 256x64 macros
+                                               and 0.9 mW for the 256x32
+   Macros                           35.88      sum of the two rows above
+   Block                            41.30      logic and macros
+   ================================ ========== ==============================================
+
+The sign-off configuration adds the specification's estimate to what the
+macro views state, so the macros' share counts both. A chip team with
+its own SRAM figures takes the logic's 5.42 mW and adds its own figure
+for each of the nine memories in place of the 35.88 mW. The IR drop
+below rests on the whole 41.3 mW.
+
+4.3 Static IR drop
 ------------------
 
 The static drop inside the block is listed below. Sign-off computed it
@@ -300,34 +332,42 @@ below.
 
 .. table:: Hand-off views of one stepping
 
-   =================== ========================================================= ===================================
-   File                Contents                                                  Use
-   =================== ========================================================= ===================================
-   ``efu.gds``         layout, with each table macro as an empty cell of its     merge at the top, with the
-                       own name (``fakeram_256x64``, ``fakeram7_256x32``)        memories' own layouts
-   ``efu.lef``         abstract: outline, pins, supply pins on M8 and M9,        top floorplan and routing
-                       obstruction on M1 to M9 over the outline
-   ``efu.v``           netlist without fill, tap and decap cells                 top netlist, flat timing,
-                                                                                 gate-level simulation
-   ``efu_ss.lib``      timing model at SS, 0.63 V, 100 C                         top timing, functional mode
-   ``efu_tt.lib``      timing model at TT, 0.70 V, 25 C                          top timing, functional mode
-   ``efu_ff.lib``      timing model at FF, 0.77 V, 0 C                           top timing, functional mode
-   ``efu_ss.spef``,    parasitics at each corner                                 flat timing with ``efu.v``
+   ====================== ========================================================= ===================================
+   File                   Contents                                                  Use
+   ====================== ========================================================= ===================================
+   ``efu.gds``            layout, with each table macro as an empty cell of its     merge at the top, with the
+                          own name (``fakeram_256x64``, ``fakeram7_256x32``)        memories' own layouts
+   ``efu.lef``            abstract: outline, pins, supply pins on M8 and M9,        top floorplan and routing
+                          obstruction on M1 to M9 over the outline
+   ``efu.v``              netlist without fill, tap and decap cells                 top netlist, flat timing,
+                                                                                    gate-level simulation
+   ``efu_ss.lib``         timing model at SS, 0.63 V, 100 C                         top timing, functional mode
+   ``efu_tt.lib``         timing model at TT, 0.70 V, 25 C                          top timing, functional mode
+   ``efu_ff.lib``         timing model at FF, 0.77 V, 0 C                           top timing, functional mode
+   ``efu_shift_ss.lib``   timing model of scan shift at SS, 0.63 V, 100 C           top timing, scan shift
+   ``efu_shift_ff.lib``   timing model of scan shift at FF, 0.77 V, 0 C             top timing, scan shift
+   ``efu_ss.spef``,       parasitics at each corner                                 flat timing with ``efu.v``
    ``efu_tt.spef``,
    ``efu_ff.spef``
-   ``efu_func.sdc``    stand-alone constraints of the functional mode            timing of the block alone
-   ``efu_shift.sdc``   stand-alone constraints of scan shift                     timing of the block alone
-   ``manifest.txt``    size and SHA-256 of every view, source database           check of a delivery
-   =================== ========================================================= ===================================
+   ``efu_func.sdc``       stand-alone constraints of the functional mode            timing of the block alone
+   ``efu_shift.sdc``      stand-alone constraints of scan shift                     timing of the block alone
+   ``manifest.txt``       size and SHA-256 of every view, source database           check of a delivery
+   ====================== ========================================================= ===================================
 
-The timing models are written from the functional SDC without its
-``set_driving_cell`` lines, so that the driver of the clock port is not
-counted into their arcs. They describe the functional mode only. The
-``scan_in`` pins carry no arc and ``scan_out`` is constant 0 in them.
-The kit's extraction rules hold one RC model, which sign-off also used
-at all three corners, so the three SPEF files carry the same parasitics.
-The memories are black boxes in the GDS, and the DRC and LVS of
-signoff-05 and eco-b-01 took them as their LEF pins.
+The functional models are written from ``efu_func.sdc`` and the shift
+models from ``efu_shift.sdc``, each without its ``set_driving_cell``
+lines, so that the driver of the clock port is not counted into their
+arcs. In the functional models the ``scan_in`` pins carry no arc and
+``scan_out`` is constant 0. In the shift models every scan pin is timed
+against the clock of its chain, with both clocks at the 100 MHz of
+shift. Shift is signed off for setup at SS and for hold at FF, so its
+models are written at those two corners only. The kit's extraction rules
+hold one RC model, which sign-off also used at all three corners, so the
+three SPEF files carry the same parasitics. The memories are black boxes
+in the GDS, and the DRC and LVS of signoff-05 and eco-b-01 took them as
+their LEF pins. The dates in the GDS library and cell headers are
+written as zero, so an unchanged layout gives an unchanged checksum in
+the manifest.
 
 The views to use in each mode are listed below.
 
@@ -339,14 +379,47 @@ The views to use in each mode are listed below.
    func       ``efu_ss.lib``, ``efu_tt.lib``,            ``efu_func.sdc`` alone for the block, or its
               ``efu_ff.lib`` and the top's own SDC       crossing and reset bounds and case analysis in
                                                          the top's functional SDC
-   shift      no model                                   ``efu_shift.sdc`` alone for the block, or its
-                                                         bounds and case analysis in the top's shift SDC
+   shift      ``efu_shift_ss.lib``, ``efu_shift_ff.lib`` ``efu_shift.sdc`` alone for the block, or its
+              and the top's own shift SDC                bounds and case analysis in the top's shift SDC
    ========== ========================================== ==================================================
 
 The two SDC files name the clocks ``clk`` and ``reg_clk`` at their ports
 and hold the port budgets against the clock pin of one port register of
 each domain (``-reference_pin``). In a flat analysis the top's clocks and
 budgets replace those lines.
+
+The models are written with the derates of sign-off in place, which are
+5% OCV on every cell and net (0.95 early, 1.05 late) and 10% on the
+macros' cell delays (0.90 early, 1.10 late). No port arc passes through
+a macro, so the macros' derate changes no arc. The block's OCV reaches
+the arcs of the models as listed below.
+
+.. table:: Derates in the timing models
+
+   ============================== ============================ ==========================================
+   Arcs                           Derate held in the model     Derate at the top
+   ============================== ============================ ==========================================
+   setup and hold of the inputs   5% OCV, as in sign-off       none, so no ``-cell_check`` derate may
+                                                               reach the ``efu`` cell
+   clock to output                none                         5% OCV on cell delays (0.95 early,
+                                                               1.05 late)
+   ============================== ============================ ==========================================
+
+A top that sets its OCV on the whole design (``set_timing_derate
+-early 0.95`` and ``-late 1.05``, with no ``-cell_check``) therefore
+times the block as sign-off did, because that derate scales the
+clock-to-output arcs of the models and leaves their setup and hold arcs
+as they are. The table was checked on the functional model of stepping A
+at SS, and the shift models are written by the same step. A model written
+from the same SDC without its derate lines had the same clock-to-output
+tables, while its setup and hold tables moved by about 14 ps (first
+rise entry of ``op_data[0]``: setup -14.5 ps with the derate and
+-28.1 ps without, hold 74.3 ps and 60.2 ps). A model written without the
+macros' derate alone was the same as ``efu_ss.lib``. On ``efu.v`` and
+``efu_ss.spef`` the timer gives a latest arrival of 349.4 ps at
+``res_valid`` (5 fF) with the derate and 332.8 ps without it. A top that
+reads ``efu_ss.lib`` with a whole-design derate of 1.05 late gets a
+clock-to-output arc 5% longer and the same setup and hold arcs.
 
 11. Steppings
 =============
@@ -400,7 +473,7 @@ them are estimates. They are listed below.
                                                                        at the macro pins and +774.0 ps at the read
                                                                        capture registers (signoff-05)
    Power at the         41.3 mW at TT, 35.9 mW of it in the macros     the macros' typical views plus the
-   workload                                                            specification's 1.5 mW per 256x64 macro and
+   workload             (section 4.2)                                  specification's 1.5 mW per 256x64 macro and
                                                                        0.9 mW for the 256x32 (signoff-05)
    Static IR drop       0.41% on VDD, 0.43% on VSS                     that power (signoff-05)
    ==================== ============================================== ==================================================
