@@ -292,7 +292,7 @@ handoff-stepping:
 	test $$status -eq 0 || { tail -5 $(HANDOFF_WORK)/sdc_*.log; exit 1; }
 	$(MAKE) handoff-models
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_WORK)/6_final.def --logs $(HANDOFF_WORK)
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --stepping $(HANDOFF_STEPPING) \
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --stepping '$(HANDOFF_STEPPING)$(if $(GRADE_TITLE), of the $(GRADE_TITLE))' \
 	  --source $(HANDOFF_WORK)/6_final.odb --copied-from $(HANDOFF_RESULTS)/6_final.odb
 
 # ------------------------------------------------------------------

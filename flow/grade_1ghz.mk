@@ -4,3 +4,6 @@
 
 # Core clock period in ps, read by the functional SDC
 export EFU_CLK_PERIOD = 1000
+
+# Name of the grade in the hand-off manifest
+GRADE_TITLE = 1.0 GHz grade
