@@ -27,6 +27,14 @@ Figures that rest on the typical-only SRAM views are estimates.
                                                                                                 only, from route-07
    release-   601ccae  GDS, A and  +43.0    0         +11.3  1        0     42,580    6,470     make signoff from a clean
    1.0 [4]             B                                                                        checkout, release bars passed
+   grade-00   15da758  GDS, timed  −68.0    −6,288    +11.3  1        0     42,580    6,470     route-07 at 1.0 ns: reduction,
+                       at 1.0 ns                                                                array, reconstruction miss
+   grade-01   15da758  GDS         +19.5    0         +12.4  . [5]    0     44,670    6,649     synthesis at the grade's
+              [5]                                                                               period closes every class
+   grade-02   15da758  GDS         +31.4    0         +12.4  2        0     44,535    6,641     repair margin of 30 ps; the
+                                                                                                grade's layout
+   signoff-   15da758  GDS         +31.4    0         +12.4  2        0     44,535    6,641     SIGNOFF PASS (efu_1ghz)
+   1ghz-01
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -50,3 +58,11 @@ in the supply via stacks from M5 to M8 in route-02 to route-04
 
 [4] The row is release-1.0. Both steppings reproduced route-07 and
 eco-b-01 and their figures exactly.
+
+[5] grade-01 ran with flow/config_1ghz.mk holding only the include of
+the 900 MHz settings and the period, that is commit 15da758 without its
+setup margin. Its global-route report was overwritten by grade-02 before
+it was read.
+
+The grade rows are timed at the grade's limits (1.0 ns), by
+``signoff run signoff/efu_1ghz.toml``; grade-00 is route-07's layout.

@@ -72,3 +72,81 @@ scheme = "qualified"
 from   = ["u_regport.hold_data"]
 to     = ["u_regport.read_data"]
 reason = "read word held in the core until the acknowledge returns low; reg_clk takes it only after the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Faults planted in the project's own checks, on the grade's build
+# ------------------------------------------------------------------
+
+# Each build damages a built file of the copy in place, by a relative
+# path, and the command runs the check on that file, so the same command
+# passes on a clean copy.
+
+# Floorplan check
+[[fault]]
+name    = "floorplan_macro_r90"
+build   = "python3 tests/faults/rotate_macro.py build/1ghz/flow/results/asap7/efu/base/3_place.def"
+command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/1ghz/flow/results/asap7/efu/base/2_floorplan.def openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl"
+says    = "FAIL  macro_rows"
+needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def", "build/1ghz/flow/results/asap7/efu/base/2_floorplan.def"]
+
+[[fault]]
+name    = "floorplan_pin_east"
+build   = "python3 tests/faults/move_pin.py build/1ghz/flow/results/asap7/efu/base/3_place.def 'op_data[0]'"
+command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/1ghz/flow/results/asap7/efu/base/2_floorplan.def openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl"
+says    = "FAIL  pin_edges"
+needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def", "build/1ghz/flow/results/asap7/efu/base/2_floorplan.def"]
+
+# Placement check
+[[fault]]
+name    = "placed_cell_off_core"
+build   = "python3 tests/faults/cell_off_core.py build/1ghz/flow/results/asap7/efu/base/3_place.def"
+command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def openroad -no_splash -exit -threads 1 scripts/check_placed.tcl"
+says    = "FAIL  placement"
+needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def"]
+
+# Target check
+[[fault]]
+name    = "targets_slvt_share"
+build   = "python3 tests/faults/swap_to_slvt.py build/1ghz/flow/results/asap7/efu/base/3_place.def"
+command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def openroad -no_splash -exit -threads 1 scripts/check_targets.tcl"
+says    = "FAIL  slvt_share"
+needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def"]
+
+# Scan shift check
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/cut_scan_chain.py build/1ghz/flow/results/asap7/efu/base/3_place.v"
+command = "python3 scripts/check_scan_shift.py --netlist build/1ghz/flow/results/asap7/efu/base/3_place.v --out build/1ghz/faults/scan --simulate tools/simulate.sh"
+says    = "is driven by TIELO"
+needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.v"]
+
+# The chain still traces, so only the shift itself can fail here.
+[[fault]]
+name    = "scan_flop_falling_edge"
+build   = "python3 tests/faults/falling_edge_flop.py build/1ghz/flow/results/asap7/efu/base/3_place.v"
+command = "python3 scripts/check_scan_shift.py --netlist build/1ghz/flow/results/asap7/efu/base/3_place.v --out build/1ghz/faults/scan --simulate tools/simulate.sh"
+says    = "scan_out 0, expected 1"
+needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.v"]
+
+# Four-state reset check, on the RTL alone
+[[fault]]
+name    = "xprop_phase_without_reset"
+patch   = "tests/faults/sched_phase_no_reset.patch"
+command = "make xprop-rtl BUILD=build/1ghz/faults"
+says    = "XPROP FAIL"
+
+# Reset-path check
+[[fault]]
+name    = "reset_port_into_macro"
+build   = "python3 tests/faults/reset_into_macro.py build/1ghz/synth/efu.v"
+command = "NETLIST=build/1ghz/synth/efu.v sta -no_splash -exit scripts/check_reset_paths.tcl"
+says    = "macro pins reached from a reset port"
+needs   = ["build/1ghz/synth/efu.v"]
+
+# The path runs through the asynchronous clear of the reset synchronizer.
+[[fault]]
+name    = "reset_clear_into_macro"
+build   = "python3 tests/faults/reset_into_macro.py build/1ghz/synth/efu.v --register u_core_reset_sync.stage2"
+command = "NETLIST=build/1ghz/synth/efu.v sta -no_splash -exit scripts/check_reset_paths.tcl"
+says    = "macro pins reached from a reset port"
+needs   = ["build/1ghz/synth/efu.v"]
