@@ -477,3 +477,55 @@ them are estimates. They are listed below.
                                                                        0.9 mW for the 256x32 (signoff-05)
    Static IR drop       0.41% on VDD, 0.43% on VSS                     that power (signoff-05)
    ==================== ============================================== ==================================================
+
+13. 1.0 GHz grade
+=================
+
+The 1.0 GHz grade is stepping A's function with ``clk`` at 1.0 ns
+(Specification, section 10). A top built for the grade takes it in the
+place of stepping A. What stays the same and what differs is listed
+below, from the whole sign-off run signoff-1ghz-01 and the grade's
+hand-off views.
+
+.. table:: The 1.0 GHz grade against stepping A
+
+   ============================== ============================== ==============================
+   Item                           Stepping A (900 MHz)           1.0 GHz grade
+   ============================== ============================== ==============================
+   Abstract (``efu.lef``)         outline, pins, supply pins,    the same file, byte for byte
+                                  obstructions
+   Pins and their edges           section 3                      the same
+   Supply                         M9 straps, section 4.1         the same grid
+   Scan                           nine chains, 704, 703 (x7), 88 the same chains and lengths
+   Cycle behaviour at the ports   latency 23, one result every   the same, under the same
+                                  3 cycles                       testbench
+   ``clk`` in ``efu_func.sdc``    1.111 ns                       1.0 ns; crossing and reset
+                                                                 bounds 1.0 ns
+   Netlist, timing models, SPEF   from stepping A's layout       from the grade's own layout
+   ``clk`` insertion delay, SS /  190 / 140 / 113 ps             198 / 146 / 117 ps
+   TT / FF
+   ``reg_clk`` insertion delay,   95 / 70 / 56 ps                110 / 81 / 64 ps
+   SS / TT / FF
+   Port registers from the mean   at most 10.2 ps                at most 12.7 ps
+   arrival, both modes
+   Narrowest hold at the ports    11.7 ps (``reg_wdata[31]``)    14.1 ps (``reg_wdata[8]``)
+   (FF)
+   SLVT share of placed standard  7.82% by count, 6.16% by area  9.23% by count, 6.03% by area
+   cells
+   Placed standard cells          42,580                         44,535
+   Power at the workload (TT)     41.3 mW: logic 5.42, macros    44.5 mW: logic 6.15, macros
+                                  35.88                          38.30
+   Static IR drop                 0.43%                          0.58%
+   ============================== ============================== ==============================
+
+The logic's 6.15 mW is 1.85 mW of clock network, 3.52 mW of registers
+and 0.79 mW of other cells. The macros' share is again the views' own
+power plus the specification's fixed estimate of 12.90 mW, which does
+not follow the clock, so a chip team replaces it with its own SRAM
+figures at 1.0 GHz. All power figures rest on the macros' typical views
+and are estimates.
+
+The grade's views are written by ``make signoff-1ghz`` into
+build/1ghz/handoff/A, with the same files and checks as section 10, and
+the derates of section 10 hold for them in the same way. Stepping B has
+not been built on the grade.

@@ -292,7 +292,8 @@ The timing modes are given below.
    Mode   ``clk``    ``reg_clk`` ``scan_en``,  Use
                                  ``scan_mode``
    ====== ========== =========== ============= ===========================================
-   func   1.111 ns   5.0 ns      0, 0          normal operation
+   func   1.111 ns   5.0 ns      0, 0          normal operation (1.0 ns in the
+                                               1.0 GHz grade, section 10)
    shift  10.0 ns    10.0 ns     1, 1          scan shift through nine chains
    ====== ========== =========== ============= ===========================================
 
@@ -372,3 +373,50 @@ The cells used and left are listed in doc/spares.rst, which
 ``scripts/spares_report.py`` generates from both steppings' final layouts.
 The nets that gained or lost a pin are routed again, and the layers below
 M1 of the two steppings' GDS are compared by ``make xor-below-m1``.
+
+10. 1.0 GHz grade
+=================
+
+The 1.0 GHz grade runs ``clk`` at 1.0 ns, one eighth of an 8.0 Gb/s
+HBM3E pin rate. It is stepping A's RTL, testbench, outline, pins, macros,
+spare groups and scan chains. Every port sees the same behaviour cycle by
+cycle (latency 23, one result every 3 cycles), so a top built for the
+grade takes it in the same place. ``reg_clk`` stays at 5.0 ns and scan
+shift at 10 ns.
+
+10.1 Port budgets
+-----------------
+
+The operand and result ports keep their external delays of 720 ps,
+because the lane's register-file read crossbar and bypass mux take the
+same time at either clock. The time left inside the block for an operand
+or result path is therefore the period less the external delay.
+
+.. table:: Operand and result budget inside the block
+
+   ============================ ========== ==========
+   Item                         900 MHz    1.0 GHz
+   ============================ ========== ==========
+   Period                       1111 ps    1000 ps
+   External delay               720 ps     720 ps
+   Left inside the block        391 ps     280 ps
+   Setup uncertainty            33 ps      33 ps
+   Left for buffer, wire, flop  358 ps     247 ps
+   ============================ ========== ==========
+
+An operand is captured in the first register after its pin, and a result
+leaves from a register, so each path is one port buffer, the wire to a
+register within 15 um of the pin, and the register's setup time or
+clock-to-output. The budgets count from the mean clock arrival at the
+registers, so the tree's insertion delay is not charged to them.
+
+10.2 What differs
+-----------------
+
+The grade is synthesized and laid out at 1000 ps from the same RTL, so
+its netlist differs from stepping A's. Its layout settings add only a
+setup margin for repair (flow/config_1ghz.mk). The functional SDC takes
+the period from one variable, and the crossing and reset bounds follow
+it. The provisions for stepping B in section 9 are kept in the grade (the
+threshold tie cells, the spare groups and the status register
+positions), but stepping B has not been built on it.
