@@ -32,6 +32,10 @@ s), and sign-off's timing run passed::
    Hold buffers                       1,349         1,335
    ================================== ============= =============
 
+The placement is the same as grade-01's (LVT 14,750, RVT 25,162 and SLVT
+2,784 of 42,696 placed standard cells), since the margin acts from the
+clock tree on.
+
 .. table:: Slack by endpoint class, grade-02 (ps)
 
    ============================= ============= ========== ============ =============
