@@ -35,6 +35,8 @@ Figures that rest on the typical-only SRAM views are estimates.
                                                                                                 grade's layout
    signoff-   15da758  GDS         +31.4    0         +12.4  2        0     44,535    6,641     SIGNOFF PASS (efu_1ghz)
    1ghz-01
+   release-   9fe2176  GDS, grade  +31.4    0         +12.4  2        0     44,535    6,641     make signoff-1ghz and make
+   1.1 [6]             A and B                                                                  signoff from a clean checkout
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -66,3 +68,6 @@ it was read.
 
 The grade rows are timed at the grade's limits (1.0 ns), by
 ``signoff run signoff/efu_1ghz.toml``; grade-00 is route-07's layout.
+
+[6] The row is release-1.1, with the grade's figures. It repeated
+grade-02, route-07 and eco-b-01 and their sign-off figures.
