@@ -253,3 +253,19 @@ PNR_STAGES = pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-fill pnr-final pnr-
 
 pnr-all:
 	for stage in $(PNR_STAGES); do $(MAKE) -f $(PNR_MAKEFILE) $$stage || exit 1; done
+
+# ------------------------------------------------------------------
+# Own layout checks
+# ------------------------------------------------------------------
+
+# The project's floorplan, placement and target checks read DEF and run
+# in the layout tool. CHECK_SCRIPT names the check, and CHECK_DEF and
+# CHECK_FLOORPLAN_DEF, when set, the layout it reads.
+CHECK_THREADS ?= 4
+LAYOUT_CHECK   = $(PNR_EXE) -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: layout-check
+
+layout-check:
+	@test -n "$(CHECK_SCRIPT)" || { echo "CHECK_SCRIPT is not set"; exit 1; }
+	$(LAYOUT_CHECK) $(CHECK_SCRIPT)
