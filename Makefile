@@ -105,14 +105,14 @@ early: $(PLACED_DEF)
 	signoff run signoff/efu.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 check-floorplan: $(PLACED_DEF)
-	openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+	$(LAYOUT_CHECK) scripts/check_floorplan.tcl
 
 check-placed: $(PLACED_DEF)
-	openroad -no_splash -exit -threads 4 scripts/check_placed.tcl
+	$(LAYOUT_CHECK) scripts/check_placed.tcl
 
 # SLVT share and aspect ratio
 check-targets: $(PLACED_DEF)
-	openroad -no_splash -exit -threads 4 scripts/check_targets.tcl
+	$(LAYOUT_CHECK) scripts/check_targets.tcl
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
@@ -186,9 +186,9 @@ own-checks:
 	status=0; \
 	$(MAKE) reset-paths || status=1; \
 	$(B_MAKE) reset-paths || status=1; \
-	openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl || status=1; \
-	CHECK_DEF=$(FINAL_DEF) openroad -no_splash -exit -threads 4 scripts/check_targets.tcl || status=1; \
-	CHECK_DEF=$(FINAL_B_DEF) openroad -no_splash -exit -threads 4 scripts/check_targets.tcl || status=1; \
+	$(LAYOUT_CHECK) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DEF=$(FINAL_DEF) $(LAYOUT_CHECK) scripts/check_targets.tcl || status=1; \
+	CHECK_DEF=$(FINAL_B_DEF) $(LAYOUT_CHECK) scripts/check_targets.tcl || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(B_MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_B_NETLIST)) || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -238,8 +238,8 @@ grade-own-checks:
 	status=0; \
 	$(MAKE) reset-paths || status=1; \
 	CHECK_DEF=$(PNR_RESULTS)/3_place.def CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
-	  openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl || status=1; \
-	CHECK_DEF=$(FINAL_DIR)/efu.def openroad -no_splash -exit -threads 4 scripts/check_targets.tcl || status=1; \
+	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DEF=$(FINAL_DIR)/efu.def $(LAYOUT_CHECK) scripts/check_targets.tcl || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/efu.v || status=1; \

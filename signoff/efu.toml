@@ -80,14 +80,14 @@ reason = "read word held in the core until the acknowledge returns low; reg_clk 
 [[fault]]
 name    = "floorplan_macro_r90"
 build   = "python3 tests/faults/rotate_macro.py build/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/flow/results/asap7/efu/base/2_floorplan.def openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl"
+command = "CHECK_DEF=build/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/flow/results/asap7/efu/base/2_floorplan.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_floorplan.tcl"
 says    = "FAIL  macro_rows"
 needs   = ["build/flow/results/asap7/efu/base/3_place.def", "build/flow/results/asap7/efu/base/2_floorplan.def"]
 
 [[fault]]
 name    = "floorplan_pin_east"
 build   = "python3 tests/faults/move_pin.py build/flow/results/asap7/efu/base/3_place.def 'op_data[0]'"
-command = "CHECK_DEF=build/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/flow/results/asap7/efu/base/2_floorplan.def openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl"
+command = "CHECK_DEF=build/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/flow/results/asap7/efu/base/2_floorplan.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_floorplan.tcl"
 says    = "FAIL  pin_edges"
 needs   = ["build/flow/results/asap7/efu/base/3_place.def", "build/flow/results/asap7/efu/base/2_floorplan.def"]
 
@@ -95,7 +95,7 @@ needs   = ["build/flow/results/asap7/efu/base/3_place.def", "build/flow/results/
 [[fault]]
 name    = "placed_cell_off_core"
 build   = "python3 tests/faults/cell_off_core.py build/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/flow/results/asap7/efu/base/3_place.def openroad -no_splash -exit -threads 1 scripts/check_placed.tcl"
+command = "CHECK_DEF=build/flow/results/asap7/efu/base/3_place.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_placed.tcl"
 says    = "FAIL  placement"
 needs   = ["build/flow/results/asap7/efu/base/3_place.def"]
 
@@ -103,7 +103,7 @@ needs   = ["build/flow/results/asap7/efu/base/3_place.def"]
 [[fault]]
 name    = "targets_slvt_share"
 build   = "python3 tests/faults/swap_to_slvt.py build/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/flow/results/asap7/efu/base/3_place.def openroad -no_splash -exit -threads 1 scripts/check_targets.tcl"
+command = "CHECK_DEF=build/flow/results/asap7/efu/base/3_place.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_targets.tcl"
 says    = "FAIL  slvt_share"
 needs   = ["build/flow/results/asap7/efu/base/3_place.def"]
 

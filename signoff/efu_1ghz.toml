@@ -85,14 +85,14 @@ reason = "read word held in the core until the acknowledge returns low; reg_clk 
 [[fault]]
 name    = "floorplan_macro_r90"
 build   = "python3 tests/faults/rotate_macro.py build/1ghz/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/1ghz/flow/results/asap7/efu/base/2_floorplan.def openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl"
+command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/1ghz/flow/results/asap7/efu/base/2_floorplan.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_floorplan.tcl"
 says    = "FAIL  macro_rows"
 needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def", "build/1ghz/flow/results/asap7/efu/base/2_floorplan.def"]
 
 [[fault]]
 name    = "floorplan_pin_east"
 build   = "python3 tests/faults/move_pin.py build/1ghz/flow/results/asap7/efu/base/3_place.def 'op_data[0]'"
-command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/1ghz/flow/results/asap7/efu/base/2_floorplan.def openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl"
+command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/1ghz/flow/results/asap7/efu/base/2_floorplan.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_floorplan.tcl"
 says    = "FAIL  pin_edges"
 needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def", "build/1ghz/flow/results/asap7/efu/base/2_floorplan.def"]
 
@@ -100,7 +100,7 @@ needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def", "build/1ghz/flo
 [[fault]]
 name    = "placed_cell_off_core"
 build   = "python3 tests/faults/cell_off_core.py build/1ghz/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def openroad -no_splash -exit -threads 1 scripts/check_placed.tcl"
+command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_placed.tcl"
 says    = "FAIL  placement"
 needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def"]
 
@@ -108,7 +108,7 @@ needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def"]
 [[fault]]
 name    = "targets_slvt_share"
 build   = "python3 tests/faults/swap_to_slvt.py build/1ghz/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def openroad -no_splash -exit -threads 1 scripts/check_targets.tcl"
+command = "CHECK_DEF=build/1ghz/flow/results/asap7/efu/base/3_place.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_targets.tcl"
 says    = "FAIL  slvt_share"
 needs   = ["build/1ghz/flow/results/asap7/efu/base/3_place.def"]
 
