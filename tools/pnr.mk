@@ -22,8 +22,14 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # is its own option, so it is kept here.
 PNR_SKEW_ARGS = -max_skew 30
 
+# HOLD_REPAIR_PADDING = 0 in a layout's settings has every hold repair
+# of the flow add delay only at ends under the hold margin, through a
+# hook that wraps the flow's repair call.
+PNR_HOLD_HOOK = $(if $(filter 0,$(HOLD_REPAIR_PADDING)),PLATFORM_TCL=$(CURDIR)/tools/pnr_hold_repair.tcl)
+
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) \
+  $(PNR_HOLD_HOOK) \
   CTS_SKEW_ARGS='$(PNR_SKEW_ARGS)' \
   WORK_HOME=$(PNR_WORK) \
   OPENROAD_EXE=$(PNR_EXE) \
