@@ -16,3 +16,29 @@ include $(GRADE_SCRIPTS)/grade_1ghz.mk
 # Repair works the reduction's cones to 30 ps beyond the period, since
 # the router's estimate has read up to 13 ps from sign-off's.
 export SETUP_SLACK_MARGIN = 30
+
+# ------------------------------------------------------------------
+# Threshold recovery and clock tree
+# ------------------------------------------------------------------
+
+# Cells whose worst path keeps 45 ps go to a slower flavor before the
+# tree, 15 ps above the repair's margin.
+export EFU_RECOVERY_SLACK = 45
+export PRE_CTS_TCL        = $(GRADE_SCRIPTS)/clock_tree_1ghz.tcl
+
+# Combinational cells go up again on the routed block, from extracted
+# parasitics, where their worst path keeps 35 ps: once after detailed
+# routing, so that the ECO's hold repair sees the slower paths, and once
+# before fill, after the ECO's own changes.
+export EFU_RECOVERY_ROUTED_SLACK = 35
+export POST_DETAIL_ROUTE_TCL    ?= $(GRADE_SCRIPTS)/vt_recovery_routed.tcl
+export PRE_FILLCELL_TCL          = $(GRADE_SCRIPTS)/vt_recovery_routed.tcl
+
+# Clock structures under trial, each off unless a run names gates:
+# gates that drive their registers without buffers, a stronger cell for
+# a gate, and groups of gates moved onto one leaf.
+export EFU_DIRECT_GATES       ?=
+export EFU_DIRECT_GATE_CELL   ?= ICGx5_ASAP7_75t_L
+export EFU_GATE_CELLS         ?=
+export EFU_SHARED_GATE_GROUPS ?=
+export POST_CTS_TCL            = $(GRADE_SCRIPTS)/clock_repair_1ghz.tcl

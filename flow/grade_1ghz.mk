@@ -7,3 +7,8 @@ export EFU_CLK_PERIOD = 1000
 
 # Name of the grade in the hand-off manifest
 GRADE_TITLE = 1.0 GHz grade
+
+# Hold repair adds delay only at ends under the hold margin. Padding the
+# ends that already met it cost the grade about 380 hold buffers, most
+# of them on paths that the later threshold recovery slowed anyway.
+HOLD_REPAIR_PADDING = 0
