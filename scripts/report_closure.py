@@ -992,6 +992,9 @@ def main():
     parser.add_argument("--work", default=WORK, help="folder for the timer's scripts and reports")
     parser.add_argument("--slacks-only", action="store_true",
                         help="print only the slack tables, from a timing run that need not have passed")
+    parser.add_argument("--hold-only", action="store_true",
+                        help="print the slack tables and the hold buffers, from a timing run of a layout under work")
+    parser.add_argument("--chains", help="JSON file for the hold chains, each with its members, cause and timing")
     parser.add_argument("--reuse", action="store_true",
                         help="take the timer's reports from the work folder when they cover the same endpoints")
     arguments = parser.parse_args()
@@ -1007,12 +1010,15 @@ def main():
 
     # Inputs
     report = json.loads(read_text(f"{signoff}/report.json"))
-    if report.get("verdict") != "PASS":
+    if arguments.hold_only:
+        if report.get("checks", {}).get("slack", {}).get("status") != "pass":
+            raise Failure(f"{signoff}/report.json has no passing slack check")
+    elif report.get("verdict") != "PASS":
         raise Failure(f"{signoff}/report.json gives {report.get('verdict')}, not PASS")
     # The GDS carries its write time, so only the DEF is held to sign-off's digest.
     if not os.path.isfile(path_of(f"{final}/efu.def")):
         raise Failure(f"missing file {final}/efu.def")
-    if report["inputs"].get("build/final/efu.def") != sha256(f"{final}/efu.def"):
+    if report["inputs"].get(os.path.relpath(path_of(f"{final}/efu.def"), ROOT)) != sha256(f"{final}/efu.def"):
         raise Failure(f"{final}/efu.def is not the file that sign-off read")
 
     lefs = script_value(read_text(f"{signoff}/layout/export.tcl"), "lefs")
@@ -1036,6 +1042,13 @@ def main():
     print(f"The timer's worst hold slack at FF is {timing['func'][0]:.1f} ps in func and {timing['shift'][0]:.1f} ps "
           f"in shift, as sign-off's.\n")
     report_fixes(chains, buffers, instances, driver, facts)
+    if arguments.chains:
+        fields = ("head", "members", "cause", "class", "mode", "timing", "zone")
+        with open(path_of(arguments.chains), "w") as handle:
+            json.dump([dict({key: chain[key] for key in fields}, ends=[end_name(end) for end in chain["ends"]])
+                       for chain in chains], handle, indent=1, default=str)
+    if arguments.hold_only:
+        return 0
 
     if os.path.isfile(path_of(arguments.congestion)):
         report_congestion(arguments.congestion, components, shapes, instances, driver)

@@ -1,0 +1,10 @@
+# ------------------------------------------------------------------
+# efu_ss_power.toml : stepping A's power check at the slow corner
+# ------------------------------------------------------------------
+
+# Leakage is quoted at SS (0.63 V, 100 C) as well as at the sign-off
+# corner. Only the power check is run from this file.
+include = "signoff/efu.toml"
+
+[power]
+corner = "SS"
