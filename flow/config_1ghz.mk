@@ -18,7 +18,7 @@ include $(GRADE_SCRIPTS)/grade_1ghz.mk
 export SETUP_SLACK_MARGIN = 30
 
 # ------------------------------------------------------------------
-# Threshold recovery and clock tree
+# Threshold recovery
 # ------------------------------------------------------------------
 
 # Cells whose worst path keeps 45 ps go to a slower flavor before the
@@ -31,14 +31,5 @@ export PRE_CTS_TCL        = $(GRADE_SCRIPTS)/clock_tree_1ghz.tcl
 # routing, so that the ECO's hold repair sees the slower paths, and once
 # before fill, after the ECO's own changes.
 export EFU_RECOVERY_ROUTED_SLACK = 35
-export POST_DETAIL_ROUTE_TCL    ?= $(GRADE_SCRIPTS)/vt_recovery_routed.tcl
+export POST_DETAIL_ROUTE_TCL     = $(GRADE_SCRIPTS)/vt_recovery_routed.tcl
 export PRE_FILLCELL_TCL          = $(GRADE_SCRIPTS)/vt_recovery_routed.tcl
-
-# Clock structures under trial, each off unless a run names gates:
-# gates that drive their registers without buffers, a stronger cell for
-# a gate, and groups of gates moved onto one leaf.
-export EFU_DIRECT_GATES       ?=
-export EFU_DIRECT_GATE_CELL   ?= ICGx5_ASAP7_75t_L
-export EFU_GATE_CELLS         ?=
-export EFU_SHARED_GATE_GROUPS ?=
-export POST_CTS_TCL            = $(GRADE_SCRIPTS)/clock_repair_1ghz.tcl

@@ -9,6 +9,5 @@ export EFU_CLK_PERIOD = 1000
 GRADE_TITLE = 1.0 GHz grade
 
 # Hold repair adds delay only at ends under the hold margin. Padding the
-# ends that already met it cost the grade about 380 hold buffers, most
-# of them on paths that the later threshold recovery slowed anyway.
+# ends that already met it cost the grade about 380 hold buffers.
 HOLD_REPAIR_PADDING = 0
