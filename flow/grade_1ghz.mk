@@ -10,4 +10,4 @@ GRADE_TITLE = 1.0 GHz grade
 
 # Hold repair adds delay only at ends under the hold margin. Padding the
 # ends that already met it cost the grade about 380 hold buffers.
-HOLD_REPAIR_PADDING = 0
+export HOLD_REPAIR_PADDING = 0
