@@ -575,6 +575,41 @@ def decompose(check, members):
             "start": check["startpoint"]}
 
 
+# Registers that take a direct transfer from the stage before, by unit
+STAGE_REGISTER = {
+    "Reduction, stage 2 to output": re.compile(r"^u_reduce\.(stage[234]|output)_"),
+    "Reconstruction, stages 2 to 5": re.compile(r"^u_recon\.\w+_[2-5](\[\d+\])?\$"),
+}
+
+
+def report_stage_skew(signoff, final, work, reuse, instances):
+    pins = sorted(f"{name}/D" for name, entry in instances.items()
+                  if SCAN_FLOP.match(entry[0]) and any(pattern.match(name) for pattern in STAGE_REGISTER.values()))
+    if not pins:
+        raise Failure("no pipeline stage register found in the netlist")
+    _, checks = run_sta(signoff, final, f"{work}/stages", "func", pins, reuse)
+    rows = []
+    for title, pattern in STAGE_REGISTER.items():
+        skews = []
+        for pin in pins:
+            check = checks.get(pin)
+            if not pattern.match(pin) or not check or not check.get("source_clock_path"):
+                continue
+            if check["startpoint"].split(".")[0] != pin.split(".")[0]:
+                continue
+            launch = check["source_clock_path"][-1]["arrival"]
+            capture = check["target_clock_path"][-1]["arrival"]
+            skews.append((capture - launch + check.get("crpr", 0.0)) * 1e12)
+        if not skews:
+            raise Failure(f"no hold path inside the unit reaches {title.lower()}")
+        skews.sort()
+        rows.append([title, len(skews), f"{statistics.median(skews):.1f}", f"{skews[int(0.9 * (len(skews) - 1))]:.1f}",
+                     f"{skews[-1]:.1f}"])
+    table("Clock skew between pipeline stages", ["Registers", "Paths", "Median", "90th percentile", "Largest"], rows,
+          "The worst hold path at FF in func of each stage register whose start lies in the same unit gives the "
+          "capture clock arrival less the launch arrival, after pessimism removal, in ps.")
+
+
 CAUSES = [
     ("shift", "Short shift paths between neighbouring flops", "Shift links"),
     ("port", "Zero minimum input delay at the ports", "Port inputs"),
@@ -1042,6 +1077,7 @@ def main():
     print(f"The timer's worst hold slack at FF is {timing['func'][0]:.1f} ps in func and {timing['shift'][0]:.1f} ps "
           f"in shift, as sign-off's.\n")
     report_fixes(chains, buffers, instances, driver, facts)
+    report_stage_skew(signoff, final, arguments.work, arguments.reuse, instances)
     if arguments.chains:
         fields = ("head", "members", "cause", "class", "mode", "timing", "zone")
         with open(path_of(arguments.chains), "w") as handle:
