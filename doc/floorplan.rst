@@ -344,8 +344,44 @@ exists only once the tree is built. The flow therefore skips its own
 repair at the tree step. The hook of that step sets ``clock_tree_built``,
 reads ``constraints/efu_func.sdc`` again, repairs setup and hold at the
 slow and fast corners together with a hold margin of 10 ps, and legalizes.
-After the tree, setup at SS went from -52.4 ps to +25.5 ps and hold from
--24.3 ps to +10.0 ps, with 479 hold buffers.
+The figures below are the flow's own, at this step of the released
+layouts (route-07 for stepping A, grade-04b for the 1.0 GHz grade), with
+placement parasitics. Hold buffers are added again at global route and
+in the two ECO modes on the routed block.
+
+.. table:: Repair after the tree
+
+   ================================ ================ ================
+   Figure                           Stepping A       1.0 GHz grade
+   ================================ ================ ================
+   Setup WNS at SS, before / after  -37.7 / +27.3 ps -88.1 / +37.8 ps
+   Hold WNS, before / after         -25.6 / +10.1 ps -22.7 / +10.0 ps
+   Hold buffers at the tree         407              371
+   at global route                  160              38
+   in the shift-mode ECO            118              17
+   in the functional ECO            20               0
+   Hold buffers in the layout       705              426
+   ================================ ================ ================
+
+The grade's repair adds hold delay only at ends under the 10 ps margin,
+where stepping A's also pads ends that already meet it. Its setup before
+the repair is lower, because the threshold recovery ahead of the tree
+(section 8.5) leaves paths with 45 ps under ideal clocks, and the built
+tree's skew takes more than that from some of them.
+
+8.5 Threshold recovery of the 1.0 GHz grade
+-------------------------------------------
+
+Synthesis at 1.0 ns takes LVT on cones with far more slack than they
+need. In the grade's flow, every cell whose worst path keeps 45 ps moves
+one flavor up (SLVT to LVT, LVT to RVT) before the tree, registers
+included, and every combinational cell whose worst path keeps 35 ps on
+extracted parasitics moves again after detailed routing and before
+fill. Clock tree cells, clock gates, spares and ties keep their flavor.
+The bounds lie 15 and 5 ps above the repair's 30 ps setup margin. In the
+grade's layout the recovery kept 7,138, 6,583 and 789 swaps, and the
+final mix is 8,995 LVT, 31,922 RVT and 2,496 SLVT cells
+(runs/grade-04.rst).
 
 9. Placement
 ============

@@ -484,8 +484,10 @@ them are estimates. They are listed below.
 The 1.0 GHz grade is stepping A's function with ``clk`` at 1.0 ns
 (Specification, section 10). A top built for the grade takes it in the
 place of stepping A. What stays the same and what differs is listed
-below, from the whole sign-off run signoff-1ghz-01 and the grade's
-hand-off views.
+below, from the whole sign-off run signoff-1ghz-02 and the grade's
+hand-off views of release 1.2. Release 1.2's layout of the grade
+replaces release 1.1's, with the same abstract, pins and cycle
+behaviour, fewer hold buffers and lower leakage.
 
 .. table:: The 1.0 GHz grade against stepping A
 
@@ -502,28 +504,37 @@ hand-off views.
    ``clk`` in ``efu_func.sdc``    1.111 ns                       1.0 ns; crossing and reset
                                                                  bounds 1.0 ns
    Netlist, timing models, SPEF   from stepping A's layout       from the grade's own layout
-   ``clk`` insertion delay, SS /  190 / 140 / 113 ps             198 / 146 / 117 ps
+   ``clk`` mean arrival at the    190 / 140 / 113 ps             181 / 133 / 107 ps
+   port registers, SS / TT / FF
+   ``reg_clk`` mean arrival, SS / 95 / 70 / 56 ps                112 / 82 / 66 ps
    TT / FF
-   ``reg_clk`` insertion delay,   95 / 70 / 56 ps                110 / 81 / 64 ps
-   SS / TT / FF
-   Port registers from the mean   at most 10.2 ps                at most 12.7 ps
+   Port registers from the mean   at most 10.2 ps                at most 10.7 ps
    arrival, both modes
-   Narrowest hold at the ports    11.7 ps (``reg_wdata[31]``)    14.1 ps (``reg_wdata[8]``)
+   Narrowest hold at the ports    11.7 ps (``reg_wdata[31]``)    12.3 ps (``reg_wdata[24]``)
    (FF)
-   SLVT share of placed standard  7.82% by count, 6.16% by area  9.23% by count, 6.03% by area
+   Hold buffers                   705                            426
+   LVT / RVT / SLVT cells         8,878 / 30,371 / 3,331         8,995 / 31,922 / 2,496
+   SLVT share of placed standard  7.82% by count, 6.16% by area  5.75% by count, 3.70% by area
    cells
-   Placed standard cells          42,580                         44,535
-   Power at the workload (TT)     41.3 mW: logic 5.42, macros    44.5 mW: logic 6.15, macros
+   Placed standard cells          42,580                         43,413
+   Power at the workload (TT)     41.3 mW: logic 5.42, macros    44.35 mW: logic 6.05, macros
                                   35.88                          38.30
-   Static IR drop                 0.43%                          0.58%
+   Leakage at SS, standard cells  482 uW (1,642 uW)              412 uW (1,573 uW)
+   (with the macro views)
+   Leakage at TT, standard cells  66 uW (1,227 uW)               54 uW (1,214 uW)
+   (with the macro views)
+   Static IR drop                 0.43%                          0.52%
    ============================== ============================== ==============================
 
-The logic's 6.15 mW is 1.85 mW of clock network, 3.52 mW of registers
-and 0.79 mW of other cells. The macros' share is again the views' own
+The logic's 6.05 mW is 1.91 mW of clock network, 3.40 mW of registers
+and 0.75 mW of other cells. The macros' share is again the views' own
 power plus the specification's fixed estimate of 12.90 mW, which does
 not follow the clock, so a chip team replaces it with its own SRAM
-figures at 1.0 GHz. All power figures rest on the macros' typical views
-and are estimates.
+figures at 1.0 GHz. Leakage is the power check's on the same workload,
+at TT and, by its own configuration, at SS (0.63 V, 100 C). For stepping
+A it was measured on route-07's layout as release 1.0 rebuilt it. The
+macro views leak a fixed 1,160.1 uW at every corner. All power figures
+rest on the macros' typical views and are estimates.
 
 The grade's views are written by ``make signoff-1ghz`` into
 build/1ghz/handoff/A, with the same files and checks as section 10, and

@@ -414,8 +414,11 @@ registers, so the tree's insertion delay is not charged to them.
 -----------------
 
 The grade is synthesized and laid out at 1000 ps from the same RTL, so
-its netlist differs from stepping A's. Its layout settings add only a
-setup margin for repair (flow/config_1ghz.mk). The functional SDC takes
+its netlist differs from stepping A's. Its layout settings add a setup
+margin for repair, a threshold recovery by slack before the tree and on
+the routed block, and a hold repair that adds delay only at ends under
+its margin (flow/config_1ghz.mk, flow/grade_1ghz.mk, and the floorplan
+document, section 8). The functional SDC takes
 the period from one variable, and the crossing and reset bounds follow
 it. The provisions for stepping B in section 9 are kept in the grade (the
 threshold tie cells, the spare groups and the status register

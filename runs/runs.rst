@@ -37,6 +37,24 @@ Figures that rest on the typical-only SRAM views are estimates.
    1ghz-01
    release-   9fe2176  GDS, grade  +31.4    0         +12.4  2        0     44,535    6,641     make signoff-1ghz and make
    1.1 [6]             A and B                                                                  signoff from a clean checkout
+   grade-03   c814f2b  GDS         +39.0    0         +11.5  2        . [8] 43,776    6,593     threshold recovery by slack:
+              [7]                                                                               802 hold buffers
+   grade-03b  c814f2b  GDS         +37.1    0         +11.5  2        0     43,784    6,593     recovery also after routing:
+              [7]                                                                               810
+   grade-03c  c814f2b  GDS         +42.0    0         +11.5  1        0     43,828    6,596     recovery also before global
+              [7]                                                                               route: 831
+   grade-04   c814f2b  GDS         +43.3    0         +7.4   1        0     43,413    6,566     hold repair without padding:
+              [7]                                                                               426
+   grade-04b  c814f2b  GDS         +42.4    0         +7.4   1        0     43,413    6,566     with recovery after routing;
+              [7]                                                                               the grade's layout
+   grade-05a  c814f2b  GDS         +41.7    0         +7.3   1        0     43,869    6,594     capture gate drives its
+              [7]                                                                               registers: 524, rejected
+   grade-05b  c814f2b  GDS         +40.2    0         +7.2   3        0     44,122    6,597     stage gates on one leaf: 466,
+              [7]                                                                               rejected
+   grade-05c  c814f2b  GDS         +44.2    0         +7.4   2        0     44,116    6,593     stronger capture gate: 445,
+              [7]                                                                               rejected
+   signoff-   75c3ffa  GDS         +42.4    0         +7.4   1        0     43,413    6,566     SIGNOFF PASS (efu_1ghz),
+   1ghz-02                                                                                      grade-04b rebuilt
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -71,3 +89,12 @@ The grade rows are timed at the grade's limits (1.0 ns), by
 
 [6] The row is release-1.1, with the grade's figures. It repeated
 grade-02, route-07 and eco-b-01 and their sign-off figures.
+
+[7] Each grade-03 to grade-05 run used the settings of commit c814f2b,
+with the changes its record names given to make. grade-03 ran from
+synthesis. The others started from a stage that grade-03 had saved:
+grade-03b from its global route, grade-03c from its tree, and grade-04
+to grade-05c from its placement.
+
+[8] grade-03's router log was removed before it was read. Its overflow
+is that of its global route, which grade-03b took over.

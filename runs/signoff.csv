@@ -18,19 +18,19 @@ efu,wire_length_um,331760
 efu_1ghz,bench_cycles_per_result,3
 efu_1ghz,bench_cycles_per_result_with_read,3
 efu_1ghz,bench_latency_cycles,23
-efu_1ghz,cell_area_um2,6641.35
+efu_1ghz,cell_area_um2,6565.55
 efu_1ghz,core_area_um2,24471.5
 efu_1ghz,die_area_um2,25853.5
 efu_1ghz,excepted_endpoints,680
 efu_1ghz,exceptions,11
-efu_1ghz,hold_slack_ns,0.012361
+efu_1ghz,hold_slack_ns,0.007415
 efu_1ghz,max_delays_ns,11
 efu_1ghz,period_ns,1
-efu_1ghz,power_mw,44.4518
-efu_1ghz,setup_slack_ns,0.031437
+efu_1ghz,power_mw,44.3503
+efu_1ghz,setup_slack_ns,0.042386
 efu_1ghz,synth_cells,39274
 efu_1ghz,timed_endpoints,24145
-efu_1ghz,wire_length_um,340525
+efu_1ghz,wire_length_um,340149
 efu_b,bench_cycles_per_result,3
 efu_b,bench_cycles_per_result_with_read,3
 efu_b,bench_latency_cycles,23
