@@ -55,6 +55,8 @@ Figures that rest on the typical-only SRAM views are estimates.
               [7]                                                                               rejected
    signoff-   75c3ffa  GDS         +42.4    0         +7.4   1        0     43,413    6,566     SIGNOFF PASS (efu_1ghz),
    1ghz-02                                                                                      grade-04b rebuilt
+   release-   24a476a  GDS, grade  +42.4    0         +7.4   1        0     43,413    6,566     make signoff-1ghz from a clean
+   1.2 [9]                                                                                      checkout, release bars passed
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -98,3 +100,8 @@ to grade-05c from its placement.
 
 [8] grade-03's router log was removed before it was read. Its overflow
 is that of its global route, which grade-03b took over.
+
+[9] The row is release-1.2, with the grade's figures. It repeated
+grade-04b's layout and signoff-1ghz-02's figures. Release 1.0's
+steppings were rebuilt from commit 75af582 with their layouts and views
+unchanged.
