@@ -14,8 +14,10 @@ tree (placement parasitics), and one level nearer the root is about
 40 ps earlier at SS.
 
 Three changes were tried after the tree, each by a hook on top of
-grade-04's settings (commit c814f2b, ``flow/clock_repair_1ghz.tcl``),
-and each run to GDS and timed by sign-off.
+grade-04's settings (commit c814f2b, ``flow/clock_repair_1ghz.tcl``).
+Each was judged first at the tree, where the repair added 440, 389 and
+380 hold buffers against grade-04b's 371, and then run to GDS, since a
+run takes a few minutes, and timed by sign-off.
 
 * grade-05a: the capture gate drives its 75 registers itself, sized up
   to ICGx5, with the six buffers below it removed
