@@ -220,11 +220,14 @@ pnr-views:
 # ------------------------------------------------------------------
 
 # Stepping B is a flow variant that starts from stepping A's final
-# database. The change is made on its own database, written as the fill
-# stage's output, and the variant then runs only the final report and the
-# GDS merge. The synthesized netlist of A names the threshold's loads.
+# database. The spares are chosen first on a scratch session of that
+# database, and the change is then made on its own database, written as
+# the fill stage's output. The variant then runs only the final report
+# and the GDS merge. The synthesized netlist of A names the threshold's
+# loads.
 PNR_B_RESULTS = $(PNR_WORK)/results/asap7/efu/b
-FINAL_B_DIR   = $(CURDIR)/build/final_b
+PNR_B_PLAN    = $(PNR_B_RESULTS)/6_0_stepping_b_plan.txt
+FINAL_B_DIR  ?= $(CURDIR)/build/final_b
 
 .PHONY: pnr-stepping-b final-copies-b
 
@@ -235,7 +238,11 @@ pnr-stepping-b:
 	cp $(PNR_RESULTS)/6_final.odb $(PNR_B_RESULTS)/6_0_stepping_a.odb
 	cp $(PNR_RESULTS)/6_final.sdc $(PNR_B_RESULTS)/6_0_stepping_a.sdc
 	$(PNR_FLOW) FLOW_VARIANT=b run ECO_INPUT=6_0_stepping_a.odb ECO_SDC=6_0_stepping_a.sdc \
-	  ECO_OUTPUT=6_1_fill.odb ECO_SYNTH_NETLIST=$(PNR_NETLIST) \
+	  ECO_SYNTH_NETLIST=$(PNR_NETLIST) ECO_SPARE_PLAN=$(PNR_B_PLAN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/stepping_b_plan.tcl RUN_LOG_NAME_STEM=6_0_stepping_b_plan
+	test -s $(PNR_B_PLAN)
+	$(PNR_FLOW) FLOW_VARIANT=b run ECO_INPUT=6_0_stepping_a.odb ECO_SDC=6_0_stepping_a.sdc \
+	  ECO_OUTPUT=6_1_fill.odb ECO_SYNTH_NETLIST=$(PNR_NETLIST) ECO_SPARE_PLAN=$(PNR_B_PLAN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/stepping_b.tcl RUN_LOG_NAME_STEM=6_0_stepping_b
 	test -s $(PNR_B_RESULTS)/6_1_fill.odb
 	cp $(PNR_B_RESULTS)/6_0_stepping_a.sdc $(PNR_B_RESULTS)/6_1_fill.sdc
@@ -244,6 +251,34 @@ pnr-stepping-b:
 	$(GDS_ZERO_DATES) $(PNR_B_RESULTS)/6_final.gds
 	for view in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
 	  test -s $(PNR_B_RESULTS)/$$view || { echo "missing $$view of stepping B"; exit 1; }; done
+
+# Slack at every point of the change, in both steppings, at SS and FF in
+# both modes, from each final database and its extracted parasitics. Each
+# session loads one corner and one mode.
+STEPPING_B_PATHS = $(PNR_B_RESULTS)/paths
+
+.PHONY: stepping-b-paths
+
+stepping-b-paths:
+	test -s $(PNR_B_RESULTS)/6_0_stepping_b_points.txt
+	test -s $(PNR_B_PLAN)
+	rm -rf $(STEPPING_B_PATHS)
+	mkdir -p $(STEPPING_B_PATHS)
+	for variant in base b; do for mode in func shift; do \
+	  printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/efu_$$mode.sdc \
+	    > $(PNR_WORK)/results/asap7/efu/$$variant/6_paths_$$mode.sdc; done; done
+	flop=$$(sed -n 's/^flop  *//p' $(PNR_B_PLAN)); pids=""; \
+	for stepping in A:base B:b; do for mode in func shift; do for corner in slow fast; do \
+	  name=$${stepping%:*}_$${mode}_$$corner; variant=$${stepping#*:}; \
+	  $(PNR_FLOW) FLOW_VARIANT=$$variant NUM_CORES=1 run ECO_INPUT=6_final.odb ECO_SDC=6_paths_$$mode.sdc CORNERS=$$corner \
+	    PATHS_SPEF=$(PNR_WORK)/results/asap7/efu/$$variant/6_final.spef \
+	    PATHS_POINTS=$(PNR_B_RESULTS)/6_0_stepping_b_points.txt PATHS_FLOP=$$flop \
+	    PATHS_OUT=$(STEPPING_B_PATHS)/$$name.txt RUN_SCRIPT=$(CURDIR)/flow/stepping_b_paths.tcl \
+	    RUN_LOG_NAME_STEM=6_paths_$$name > $(STEPPING_B_PATHS)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -n 3 $(STEPPING_B_PATHS)/*.log; exit 1; }
+	$(PYTHON) $(CURDIR)/scripts/stepping_b_paths.py $(STEPPING_B_PATHS) --out $(STEPPING_B_PATHS)/paths.rst
 
 final-copies-b:
 	mkdir -p $(FINAL_B_DIR)
