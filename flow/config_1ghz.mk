@@ -33,3 +33,13 @@ export PRE_CTS_TCL        = $(GRADE_SCRIPTS)/clock_tree_1ghz.tcl
 export EFU_RECOVERY_ROUTED_SLACK = 35
 export POST_DETAIL_ROUTE_TCL     = $(GRADE_SCRIPTS)/vt_recovery_routed.tcl
 export PRE_FILLCELL_TCL          = $(GRADE_SCRIPTS)/vt_recovery_routed.tcl
+
+# ------------------------------------------------------------------
+# Stepping B
+# ------------------------------------------------------------------
+
+# The sticky bit's set term loads the result registers, whose port paths
+# keep about 40 ps at SS. The four spares nearest to each place of the
+# bit, and to each cell that it joins, are tried by the timing of its
+# paths, and so are the four nearest copies of each source.
+export ECO_SPARE_CANDIDATES = 4

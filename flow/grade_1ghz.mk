@@ -11,3 +11,6 @@ GRADE_TITLE = 1.0 GHz grade
 # Hold repair adds delay only at ends under the hold margin. Padding the
 # ends that already met it cost the grade about 380 hold buffers.
 export HOLD_REPAIR_PADDING = 0
+
+# Section of the grade in the list of spare cells
+SPARES_SECTION = 2 The 1.0 GHz grade

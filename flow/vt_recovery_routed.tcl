@@ -2,8 +2,9 @@
 # vt_recovery_routed.tcl : threshold recovery on the routed block
 # ------------------------------------------------------------------
 
-# Runs before fill, on the database that the timing ECO wrote. A swap
-# between flavors keeps footprint and pins, so no wire is touched.
+# Runs twice on the routed block: after detailed routing, ahead of the
+# timing ECO, and again before fill, on the database that the ECO wrote.
+# A swap between flavors keeps footprint and pins, so no wire is touched.
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
