@@ -18,7 +18,8 @@ PNR_CONFIG  := $(CURDIR)/flow/config_$(GRADE).mk
 PNR_WORK    := $(CURDIR)/$(BUILD)/flow
 PNR_NETLIST := $(CURDIR)/$(BUILD)/synth/efu.v
 FINAL_DIR   := $(CURDIR)/$(BUILD)/final
-export PNR_WORK PNR_NETLIST PNR_CONFIG FINAL_DIR
+FINAL_B_DIR := $(CURDIR)/$(BUILD)/final_b
+export PNR_WORK PNR_NETLIST PNR_CONFIG FINAL_DIR FINAL_B_DIR
 endif
 
 include tools/tools.mk
@@ -123,8 +124,11 @@ picture: $(PLACED_DEF)
 
 # Stepping A's RTL and bench stay as they are. Stepping B's are a copy
 # with the patches in eco/ applied, and its design.json names the copy.
-B_BUILD   = $(BUILD)/b
-B_SOURCES = $(B_BUILD)/src
+# A grade's stepping B also gets the grade's own description of the
+# patched copy.
+B_BUILD       = $(BUILD)/b
+B_SOURCES     = $(B_BUILD)/src
+B_DESIGN_JSON = $(B_SOURCES)/$(notdir $(DESIGN_JSON))
 
 .PHONY: stepping-b-sources
 
@@ -133,7 +137,7 @@ stepping-b-sources:
 	mkdir -p $(B_SOURCES)
 	cp -r rtl tb design.json $(B_SOURCES)/
 	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -s -d $(B_SOURCES) < $$patch || exit 1; done
-	$(PYTHON) scripts/relocate_design.py $(B_SOURCES)
+	$(PYTHON) scripts/relocate_design.py $(B_SOURCES) $(if $(GRADE),--grade $(DESIGN_JSON))
 
 # ------------------------------------------------------------------
 # Stepping B against stepping A
@@ -159,7 +163,7 @@ FINAL_B_NETLIST = $(BUILD)/final_b/efu.v
 
 # Stepping B's synthesis, equivalence and four-state run read its patched
 # sources and keep their files under build/b.
-B_MAKE = $(MAKE) DESIGN_JSON=$(B_SOURCES)/design.json BUILD=$(B_BUILD)
+B_MAKE = $(MAKE) DESIGN_JSON=$(B_DESIGN_JSON) BUILD=$(B_BUILD)
 
 .PHONY: layouts own-checks spares-list equivalence-b release
 
@@ -171,10 +175,25 @@ layouts: synth
 	$(B_MAKE) synth
 	$(MAKE) pnr-stepping-b final-copies-b
 
-# The list is committed, so a rebuilt one must equal it.
+# The list is committed, so each layout's rebuilt section must equal
+# its section there. spares-doc writes the list from both layouts.
+SPARES_SECTION ?= 1 The 900 MHz block
+SPARES_REPORT   = $(PYTHON) scripts/spares_report.py --a $(FINAL_DEF) --b $(FINAL_B_DEF) \
+                  --section '$(SPARES_SECTION)' --out $(BUILD)/spares.rst
+
+.PHONY: spares-doc
+
 spares-list:
-	$(PYTHON) scripts/spares_report.py --a $(FINAL_DEF) --b $(FINAL_B_DEF) --out $(BUILD)/spares.rst
-	diff doc/spares.rst $(BUILD)/spares.rst
+	$(SPARES_REPORT) --compare doc/spares.rst
+
+spares-doc:
+	$(SPARES_REPORT)
+	$(MAKE) --no-print-directory GRADE=1ghz spares-section
+	{ $(PYTHON) scripts/spares_report.py --header; cat $(BUILD)/spares.rst $(BUILD)/1ghz/spares.rst; } > doc/spares.rst
+
+.PHONY: spares-section
+spares-section:
+	$(SPARES_REPORT)
 
 # Stepping B's final netlist against its patched RTL.
 equivalence-b:
@@ -227,12 +246,16 @@ release:
 signoff-1ghz:
 	$(MAKE) GRADE=1ghz grade-signoff
 
-# Synthesis and the whole layout flow to GDS
+# Synthesis and the whole layout flow to GDS, then stepping B as a
+# metal-only change of the grade's final database
 grade-layout: synth
 	$(MAKE) pnr-all
+	$(MAKE) stepping-b-sources
+	$(B_MAKE) synth
+	$(MAKE) pnr-stepping-b final-copies-b
 
-# The project's own checks on the grade's layout. Every check runs, and
-# the target fails at the end if any of them failed.
+# The project's own checks on both steppings of the grade. Every check
+# runs, and the target fails at the end if any of them failed.
 grade-own-checks:
 	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
 	status=0; \
@@ -243,17 +266,28 @@ grade-own-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
+	$(B_MAKE) reset-paths || status=1; \
+	CHECK_STEPPING=B CHECK_DEF=$(FINAL_B_DEF) CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
+	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DEF=$(FINAL_B_DEF) $(LAYOUT_CHECK) scripts/check_targets.tcl || status=1; \
+	$(B_MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_B_NETLIST)) || status=1; \
+	$(B_MAKE) xprop XPROP_NETLIST=$(abspath $(FINAL_B_NETLIST)) || status=1; \
+	$(MAKE) xor-below-m1 || status=1; \
+	$(MAKE) spares-list || status=1; \
+	$(MAKE) equivalence-b || status=1; \
+	$(MAKE) stepping-b-paths || status=1; \
 	exit $$status
 
-# Layout, own checks, hand-off views and the release run. The release
-# run is the whole sign-off with the release bars added, so the plain
-# run is not repeated before it.
+# Layout, own checks, hand-off views of both steppings and the release
+# runs. The release run is the whole sign-off with the release bars
+# added, so the plain run is not repeated before it.
 grade-signoff: grade-layout
 	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
 	status=0; \
 	$(MAKE) grade-own-checks || status=1; \
-	$(MAKE) handoff STEPPING=A || status=1; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/efu_$(GRADE).toml --release --out $(BUILD)/signoff/efu_$(GRADE)_release || status=1; \
+	signoff run signoff/efu_$(GRADE)_b.toml --release --out $(BUILD)/signoff/efu_$(GRADE)_b_release || status=1; \
 	exit $$status
 
 # The grade through placement, as CI runs it

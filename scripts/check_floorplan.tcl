@@ -224,11 +224,14 @@ regexp -line {^export MIN_ROUTING_LAYER\s*=\s*(\S+)} $text -> lowest
 regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $text -> highest
 
 set stray 0
+set shapes [odb::dbWireShapeItr]
+set shape  [odb::dbShape]
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] == "NULL" } {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
+  $shapes begin [$net getWire]
+  while { [$shapes next $shape] } {
     if { ![$shape isVia] } {
       set level [[$shape getTechLayer] getRoutingLevel]
       if { $level < 2 || $level > 7 } {
@@ -285,8 +288,12 @@ verdict utilization [expr { $unknown == 0 && abs($utilization - $::utilization_a
 # Spares
 # ------------------------------------------------------------------
 
+# A stepping B layout has connected some spares, so there only the
+# groups' cells are held to the list.
+set spares_may_connect [expr { [info exists ::env(CHECK_STEPPING)] && $::env(CHECK_STEPPING) == "B" }]
 set expected {AO22x1 1 BUFx2 1 INVx1 3 NAND2x1 2 NOR2x1 2 SDFHx1 1 TIELOx1 1 XOR2x1 1}
 set bad_groups {}
+set connected_groups {}
 set centres {}
 dict for {group members} $spare_groups {
   set counts [dict create]
@@ -321,13 +328,16 @@ dict for {group members} $spare_groups {
     }
   }
   set sorted [lsort -stride 2 [dict get $counts]]
-  if { $sorted != $expected || !$tied } {
+  if { !$tied } {
+    lappend connected_groups $group
+  }
+  if { $sorted != $expected || (!$tied && !$::spares_may_connect) } {
     lappend bad_groups "$group {$sorted} tied $tied"
   }
   lappend centres [list [expr { ($left + $right) / 2.0 }] [um $y]]
 }
 verdict spare_groups [expr { [dict size $spare_groups] > 0 && [llength $bad_groups] == 0 }] \
-  "[dict size $spare_groups] groups of 2 NAND2, 2 NOR2, 3 INV, AO22, XOR2, BUF, scan flop, tie; wrong: [llength $bad_groups] [lrange $bad_groups 0 2]"
+  "[dict size $spare_groups] groups of 2 NAND2, 2 NOR2, 3 INV, AO22, XOR2, BUF, scan flop, tie; wrong: [llength $bad_groups] [lrange $bad_groups 0 2]; with connected spares: [llength $connected_groups] [lrange $connected_groups 0 5]"
 
 set cell_area 0.0
 set cells {}
@@ -484,6 +494,16 @@ for { set index 0 } { $index < 9 } { incr index } {
       set ports {}
       foreach port [$gate_out getBTerms] {
         lappend ports [$port getName]
+      }
+
+      # A routed layout has an output buffer between the gate and the port.
+      foreach iterm [$gate_out getITerms] {
+        set buffer [$iterm getInst]
+        if { [$iterm isInputSignal] && [is_repeater $buffer] } {
+          foreach port [[[$buffer findITerm Y] getNet] getBTerms] {
+            lappend ports [$port getName]
+          }
+        }
       }
       if { $mode != "scan_mode" || [llength $ports] != 1 || [lindex $ports 0] != "scan_out\[$index\]" } {
         lappend chain_problems "chain $index ends on $ports gated by '$mode'"

@@ -3,11 +3,16 @@
 # relocate_design.py : point a copied design.json at its own sources
 # ------------------------------------------------------------------
 
+import argparse
 import json
 import os
 import sys
 
-folder = sys.argv[1]
+parser = argparse.ArgumentParser()
+parser.add_argument("folder")
+parser.add_argument("--grade", help="a grade's design description, whose own settings the copy also gets")
+arguments = parser.parse_args()
+folder = arguments.folder
 path = os.path.join(folder, "design.json")
 design = json.load(open(path))
 
@@ -27,3 +32,20 @@ design["bench"]["inc"] = [moved(name) for name in design["bench"]["inc"]]
 with open(path, "w") as stream:
     json.dump(design, stream, indent=2)
     stream.write("\n")
+
+# A grade keeps the patched sources and bench, and takes the keys in
+# which its own description differs from the block's, such as the clocks
+# and the flow settings.
+if arguments.grade:
+    base = json.load(open("design.json"))
+    grade = json.load(open(arguments.grade))
+    for key in ("files", "inc", "bench"):
+        if grade.get(key) != base.get(key):
+            sys.exit("relocate_design: %s differs from design.json in %s" % (arguments.grade, key))
+    for key, value in grade.items():
+        if base.get(key) != value:
+            design[key] = value
+    grade_path = os.path.join(folder, os.path.basename(arguments.grade))
+    with open(grade_path, "w") as stream:
+        json.dump(design, stream, indent=2)
+        stream.write("\n")
