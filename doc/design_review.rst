@@ -11,8 +11,9 @@ plan added the cases D1 to D3, and the cases F1 to F5 were found while the
 specification was written and the layout was signed off. Each fault below
 was shown with a failing case and the plan was corrected. Cases M1 and M2
 are mutants that the mutants check of the sign-off command left alive,
-which needed no change to the design, and case B1 is a limit of stepping
-B's testbench. The last column names the test or run that covers the
+which needed no change to the design, and cases B1 to B5 are limits of
+stepping B's testbench. Cases B2 to B5 were found when stepping B's bench
+was reviewed at the core clock of the 1.0 GHz grade. The last column names the test or run that covers the
 case. The runs are those of the top-level testbench (tb/efu_tb.sv, named
 by their ``+test`` plusarg), the numeric error sweep (model/sweep.py), the
 project's own checks (Makefile targets) and the checks of the sign-off
@@ -137,3 +138,23 @@ The findings are listed below with their severity.
      - In stepping B, a result and a write that clears ``OOR_STICKY`` never fall in one core cycle, because results leave in one phase of the three-cycle count and register accesses are served in another, so the bench cannot show that a set wins over a clear.
      - None. The rule is stated in the interface for completeness, and the bench checks that the outcome changes once as a result moves past a clearing write.
      - sticky run of stepping B's bench; the RTL's priority reaches the layout through the equivalence checks
+   * - B2
+     - minor
+     - At the 1.0 GHz grade, ``reg_clk``'s 5.0 ns is exactly five ``clk`` periods, so the bench's ``reg_clk`` never drifts against ``clk``. With ``+reg_phase_ps=3541`` every request of the sticky run's sweep is sampled 41 ps after a ``clk`` edge, inside the sweep's 50 ps margin, and the run stopped with "bench fault: no reg_clk edge for sweep group 0".
+     - A sweep pass whose requests would all be sampled within the margin first lets ``reg_clk`` slip once by half a ``clk`` period, as an asynchronous clock may. At 1.111 ns the slip never happens.
+     - sticky run at 1.0 ns in the bench, gatesim, coverage and mutants checks of the grade's stepping B sign-off; at 1.111 ns its log is the same, byte for byte, as the bench of release 1.0 gives
+   * - B3
+     - minor
+     - With a slow drift (``clk`` at 1.001, 0.999, 1.002 or 0.998 ns), the samples crossed the margin within a pass, after the pass had chosen its phase, and the sticky run failed with "no reg_clk edge for sweep group 0".
+     - Each sweep step lets ``reg_clk`` slip in the same way when none of its four request edges is clear of the margin.
+     - sticky run, seed 12, at those four periods on stepping B's RTL; its logs at 1.0 ns and 1.111 ns are unchanged by the step's slip
+   * - B4
+     - minor
+     - At a 1.25 ns ``clk`` (``+reg_phase_ps=3166``, seed 7), the slip left the sticky run's later core resets at a cycle alignment where every ``rst_n`` fall came just after a result edge, so no out-of-range result left during any of them and the run failed with "bench fault: no out-of-range result left while rst_n was low".
+     - None. 1.25 ns is no grade of the block, and the bench reports the lost case instead of passing without it. At 1.0 ns, out-of-range results left during 4 of the 6 core resets in each of the 32 runs tried (seeds 1 to 16 at two phases).
+     - the bench's own fault check in the core-reset part of the sticky run; sticky run at 1.0 ns
+   * - B5
+     - minor
+     - With ``clk`` slower than about 1.55 ns (2.0 and 2.5 ns were run), the sweep's lead of 8 ``reg_clk`` cycles gives fewer than the 29 ``clk`` cycles that its earliest result needs, and the sticky run fails with "bench fault: sweep capture edge already passed", in release 1.0's bench too.
+     - None. No grade of the block runs ``clk`` slower than 1.111 ns.
+     - the bench's own fault check in the sweep step

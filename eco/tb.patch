@@ -16,7 +16,7 @@ index 818e925..0069d05 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/efu_tb.sv b/tb/efu_tb.sv
-index fef6387..9d90431 100644
+index fef6387..dfe554b 100644
 --- a/tb/efu_tb.sv
 +++ b/tb/efu_tb.sv
 @@ -27,10 +27,14 @@ module efu_tb;
@@ -34,7 +34,15 @@ index fef6387..9d90431 100644
    localparam logic [31:0] STAGED           = 32'h0000_0004;
    localparam logic [63:0] DEFAULT_NAN      = 64'h7FF8_0000_0000_0000;
    localparam logic [4:0]  FLAG_INVALID     = 5'b10000;
-@@ -156,6 +160,7 @@ module efu_tb;
+@@ -112,6 +116,7 @@ module efu_tb;
+   logic        trace          = 1'b0;
+   int          clk_period_ps  = 1111;
+   int          reg_period_ps  = REG_PERIOD_PS;
++  int          reg_slip_ps    = 0;
+ 
+   // ==========================================================================
+   // Errors and random numbers
+@@ -156,6 +161,7 @@ module efu_tb;
    logic        clk_sample     = 1'b0;
    logic        clk_drive      = 1'b0;
    longint      edge_count     = 0;
@@ -42,7 +50,7 @@ index fef6387..9d90431 100644
    logic        reg_sample     = 1'b0;
    logic        reg_drive      = 1'b0;
    longint      reg_edge_count = 0;
-@@ -168,6 +173,7 @@ module efu_tb;
+@@ -168,6 +174,7 @@ module efu_tb;
        #(STROBE_PS * 1ps);
        clk_sample = 1'b0;
        edge_count++;
@@ -50,7 +58,29 @@ index fef6387..9d90431 100644
        clk = 1'b1;
        #(DRIVE_PS * 1ps);
        clk_drive = 1'b1;
-@@ -279,6 +285,37 @@ module efu_tb;
+@@ -177,7 +184,10 @@ module efu_tb;
+     end
+   endtask
+ 
++  // reg_slip_ps lengthens one low phase, which moves reg_clk against clk
++  // as an asynchronous clock may drift.
+   task automatic run_register_clock();
++    int slip;
+     #((reg_phase_ps - STROBE_PS) * 1ps);
+     forever begin
+       reg_sample = 1'b1;
+@@ -191,7 +201,9 @@ module efu_tb;
+       #((reg_period_ps / 2 - DRIVE_PS) * 1ps);
+       reg_drive = 1'b0;
+       reg_clk = 1'b0;
+-      #((reg_period_ps - reg_period_ps / 2 - STROBE_PS) * 1ps);
++      slip = reg_slip_ps;
++      reg_slip_ps = 0;
++      #((reg_period_ps - reg_period_ps / 2 - STROBE_PS + slip) * 1ps);
+     end
+   endtask
+ 
+@@ -279,6 +291,37 @@ module efu_tb;
      $readmemh(path, table_memory);
    endtask
  
@@ -88,7 +118,7 @@ index fef6387..9d90431 100644
    // append a vector set; vectors end at the first function word of all ones
    task automatic load_vector_set(input string name, output int first, output int count);
      string path = {case_directory, "/vectors_", name, ".hex"};
-@@ -304,6 +341,7 @@ module efu_tb;
+@@ -304,6 +347,7 @@ module efu_tb;
      end
      if (count == 0)
        fail({path, " holds no vectors"});
@@ -96,7 +126,7 @@ index fef6387..9d90431 100644
      vector_count = first + count;
      set_names.push_back(name);
      set_firsts.push_back(first);
-@@ -372,6 +410,8 @@ module efu_tb;
+@@ -372,6 +416,8 @@ module efu_tb;
    logic        burst_active     = 1'b0;
    longint      burst_captures [$];
    longint      burst_results [$];
@@ -105,7 +135,7 @@ index fef6387..9d90431 100644
  
    task automatic capture(input longint sample_edge);
      element_t element;
-@@ -469,6 +509,11 @@ module efu_tb;
+@@ -469,6 +515,11 @@ module efu_tb;
          fail("res_valid is high with no element in flight");
        else
          check_result(in_flight.pop_front(), sample_edge);
@@ -117,7 +147,7 @@ index fef6387..9d90431 100644
        hold_valid = 1'b1;
        hold_data  = res_data;
        hold_flags = res_flags;
-@@ -554,6 +599,8 @@ module efu_tb;
+@@ -554,6 +605,8 @@ module efu_tb;
    logic        last_read_known    = 1'b0;
    logic [31:0] last_read_word     = 32'b0;
    int          write_data_checks  = 0;
@@ -126,7 +156,7 @@ index fef6387..9d90431 100644
  
    // Until the port has seen the crossed acknowledge low after its reset, it
    // takes no request, so the first reg_ack comes at the eighth reg_clk edge
-@@ -640,6 +687,7 @@ module efu_tb;
+@@ -640,6 +693,7 @@ module efu_tb;
      reg_wdata = write_data;
      reg_req   = 1'b1;
      register_req_time = $realtime;
@@ -134,7 +164,7 @@ index fef6387..9d90431 100644
  
      // acknowledge
      do begin
-@@ -655,6 +703,7 @@ module efu_tb;
+@@ -655,6 +709,7 @@ module efu_tb;
      end while (reg_ack !== 1'b1);
      read_data         = reg_rdata;
      register_ack_time = $realtime;
@@ -142,7 +172,7 @@ index fef6387..9d90431 100644
      if (!write) begin
        last_read_word  = read_data;
        last_read_known = 1'b1;
-@@ -992,6 +1041,8 @@ module efu_tb;
+@@ -992,6 +1047,8 @@ module efu_tb;
      run_vectors(first, count, MIXED);
      if (name == "exp")
        run_admission(first, count);
@@ -151,7 +181,7 @@ index fef6387..9d90431 100644
    endtask
  
    // Design review case D1. op_valid rises 1 to 2P + 1 cycles after a lone
-@@ -1081,24 +1132,25 @@ module efu_tb;
+@@ -1081,24 +1138,25 @@ module efu_tb;
      end
      for (int func = 2; func <= 3; func++) begin
        for (int sign = 0; sign <= 1; sign++) begin
@@ -184,7 +214,7 @@ index fef6387..9d90431 100644
        add_vector(3'(func), {1'b0, 11'd2046, 52'b0}, 1'b0, 64'b0, 5'b0, 1'b0);
      end
  
-@@ -1106,8 +1158,9 @@ module efu_tb;
+@@ -1106,8 +1164,9 @@ module efu_tb;
      run_vectors(generated, vector_count - generated, MIXED);
      run_vectors(first, count, HELD);
  
@@ -196,7 +226,7 @@ index fef6387..9d90431 100644
    endtask
  
    // vectors whose coefficient and constant entries are all different
-@@ -1602,6 +1655,444 @@ module efu_tb;
+@@ -1602,6 +1661,467 @@ module efu_tb;
      $display("FIGURE cycles_per_result_with_read %0.3f", with_read);
    endtask
  
@@ -338,12 +368,20 @@ index fef6387..9d90431 100644
 +    logic        outcome;
 +    logic        expected;
 +
-+    // request edge in the group, clear of the clk edges
-+    @(posedge clk_drive);
++    // request edge in the group, clear of the clk edges, after a slip of
++    // reg_clk where a slow drift has brought every sample near an edge
 +    found = 1'b0;
-+    for (int lead = SWEEP_LEAD; lead < SWEEP_LEAD + 4 && !found; lead++) begin
-+      plan_request(lead, request_edge, first_edge, found_group, clear_of_edges, phase_ps);
-+      found = clear_of_edges && found_group == group;
++    for (int attempt = 0; attempt < 2 && !found; attempt++) begin
++      if (attempt > 0) begin
++        reg_slip_ps = clk_period_ps / 2;
++        repeat (2) @(posedge reg_drive);
++        $display("sweep step: reg_clk slipped by %0d ps", clk_period_ps / 2);
++      end
++      @(posedge clk_drive);
++      for (int lead = SWEEP_LEAD; lead < SWEEP_LEAD + 4 && !found; lead++) begin
++        plan_request(lead, request_edge, first_edge, found_group, clear_of_edges, phase_ps);
++        found = clear_of_edges && found_group == group;
++      end
 +    end
 +    if (!found) begin
 +      fail($sformatf("bench fault: no reg_clk edge for sweep group %0d", group));
@@ -406,9 +444,13 @@ index fef6387..9d90431 100644
 +      register_write(STATUS_ADDRESS, OOR_STICKY);
 +  endtask
 +
-+  // The reg_clk edges drift against clk by 1 ps every two cycles, so a
-+  // group stays within reach for about 5 us. A pass takes the group of
-+  // the family of edges furthest from a clk edge ahead of it.
++  // At 900 MHz the reg_clk edges drift against clk by 1 ps every two
++  // cycles, so a group stays within reach for about 5 us. A pass takes the
++  // group of the family of edges furthest from a clk edge ahead of it. A
++  // clk period that divides the reg_clk period gives no drift, so where
++  // every request would be sampled within SWEEP_MARGIN_PS of a clk edge,
++  // reg_clk first slips by half a clk period. A step does the same when a
++  // faster drift has brought its samples near an edge.
 +  task automatic sweep_pass(input int v);
 +    longint request_edge;
 +    longint first_edge;
@@ -418,13 +460,24 @@ index fef6387..9d90431 100644
 +    int     best_group = 0;
 +    logic   clear_of_edges;
 +
-+    @(posedge clk_drive);
-+    for (int lead = SWEEP_LEAD; lead < SWEEP_LEAD + 2; lead++) begin
-+      plan_request(lead, request_edge, first_edge, group, clear_of_edges, phase_ps);
-+      if (clear_of_edges && (best_phase < 0 || phase_ps < best_phase)) begin
-+        best_phase = phase_ps;
-+        best_group = group;
++    for (int attempt = 0; attempt < 2 && best_phase < 0; attempt++) begin
++      if (attempt > 0) begin
++        reg_slip_ps = clk_period_ps / 2;
++        repeat (2) @(posedge reg_drive);
++        $display("sweep pass: reg_clk slipped by %0d ps", clk_period_ps / 2);
 +      end
++      @(posedge clk_drive);
++      for (int lead = SWEEP_LEAD; lead < SWEEP_LEAD + 2; lead++) begin
++        plan_request(lead, request_edge, first_edge, group, clear_of_edges, phase_ps);
++        if (clear_of_edges && (best_phase < 0 || phase_ps < best_phase)) begin
++          best_phase = phase_ps;
++          best_group = group;
++        end
++      end
++    end
++    if (best_phase < 0) begin
++      fail("bench fault: no reg_clk edge clear of the clk edges for a sweep pass");
++      return;
 +    end
 +    $display("sweep pass in group %0d, request sampled %0d ps after a clk edge", best_group, best_phase);
 +    for (int target = -6; target <= 18; target += 3) begin
@@ -641,7 +694,7 @@ index fef6387..9d90431 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1667,6 +2158,8 @@ module efu_tb;
+@@ -1667,6 +2187,8 @@ module efu_tb;
        "reg_reset":                run_reg_reset();
        "scan_exit":                run_scan_exit();
        "workload":                 run_workload();
