@@ -63,9 +63,9 @@ lint:
 signoff-function:
 	signoff run signoff/efu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# Stepping B's patched RTL and bench.
+# Stepping B's patched RTL and bench, of the grade when GRADE is set.
 signoff-function-b: stepping-b-sources
-	signoff run signoff/efu_b.toml --only lock,design,bench --out $(BUILD)/signoff/function_b
+	signoff run signoff/efu$(if $(GRADE),_$(GRADE))_b.toml --only lock,design,bench --out $(BUILD)/signoff/function_b
 
 # ------------------------------------------------------------------
 # Surviving mutant of reconstruction
@@ -336,6 +336,7 @@ handoff-stepping:
 ci: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr-place equivalence-placed early \
     check-floorplan check-placed check-targets scan-shift xprop
 	$(MAKE) GRADE=1ghz grade-early
+	$(MAKE) GRADE=1ghz signoff-function-b
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.
 equivalence-placed: $(PNR_RESULTS)/3_place.v
