@@ -8,7 +8,7 @@
 # with NETLIST set in the environment. Exits 1 on a path or on no macro.
 
 set netlist $::env(NETLIST)
-set nldm    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set nldm    [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7/lib/NLDM
 
 foreach library [concat [glob $nldm/asap7sc7p5t_*_LVT_SS_*.lib*] \
                         [glob $nldm/asap7sc7p5t_*_RVT_SS_*.lib*] \
