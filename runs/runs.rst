@@ -57,6 +57,12 @@ Figures that rest on the typical-only SRAM views are estimates.
    1ghz-02                                                                                      grade-04b rebuilt
    release-   24a476a  GDS, grade  +42.4    0         +7.4   1        0     43,413    6,566     make signoff-1ghz from a clean
    1.2 [9]                                                                                      checkout, release bars passed
+   eco-b-     cd8862b  GDS, grade  +43.0    0         +7.4   .        0     43,413    6,566     metal only from grade-04b,
+   1ghz-01             B                                                                        spares chosen by timing
+   signoff-   cd8862b  GDS, grade  +43.0    0         +7.4   .        0     43,413    6,566     SIGNOFF FAIL: sticky run finds
+   1ghz-b-01           B                                                                        no reg_clk drift at 1.0 ns
+   signoff-   9124141  GDS, grade  +43.0    0         +7.4   .        0     43,413    6,566     SIGNOFF PASS (efu_1ghz_b)
+   1ghz-b-02           B
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate

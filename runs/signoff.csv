@@ -31,6 +31,22 @@ efu_1ghz,setup_slack_ns,0.042386
 efu_1ghz,synth_cells,39274
 efu_1ghz,timed_endpoints,24145
 efu_1ghz,wire_length_um,340149
+efu_1ghz_b,bench_cycles_per_result,3
+efu_1ghz_b,bench_cycles_per_result_with_read,3
+efu_1ghz_b,bench_latency_cycles,23
+efu_1ghz_b,cell_area_um2,6565.55
+efu_1ghz_b,core_area_um2,24471.5
+efu_1ghz_b,die_area_um2,25853.5
+efu_1ghz_b,excepted_endpoints,684
+efu_1ghz_b,exceptions,11
+efu_1ghz_b,hold_slack_ns,0.007415
+efu_1ghz_b,max_delays_ns,11
+efu_1ghz_b,period_ns,1
+efu_1ghz_b,power_mw,44.3505
+efu_1ghz_b,setup_slack_ns,0.043012
+efu_1ghz_b,synth_cells,38972
+efu_1ghz_b,timed_endpoints,24147
+efu_1ghz_b,wire_length_um,340453
 efu_b,bench_cycles_per_result,3
 efu_b,bench_cycles_per_result_with_read,3
 efu_b,bench_latency_cycles,23
