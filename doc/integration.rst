@@ -536,7 +536,53 @@ A it was measured on route-07's layout as release 1.0 rebuilt it. The
 macro views leak a fixed 1,160.1 uW at every corner. All power figures
 rest on the macros' typical views and are estimates.
 
-The grade's views are written by ``make signoff-1ghz`` into
-build/1ghz/handoff/A, with the same files and checks as section 10, and
-the derates of section 10 hold for them in the same way. Stepping B has
-not been built on the grade.
+The grade's stepping B is a metal-only change of the grade's routed
+database, made by the same scripts and patches as stepping B of section
+11. A top built for the grade takes its stepping B by swapping the GDS,
+netlist, timing models and SPEF, as in section 11. The two steppings of
+the grade are compared below, from the whole sign-off runs
+signoff-1ghz-02 and signoff-1ghz-b-02 and the layout record
+eco-b-1ghz-01.
+
+.. table:: Steppings A and B of the 1.0 GHz grade
+
+   ============================== ============================== ================================
+   Item                           Grade, stepping A              Grade, stepping B
+   ============================== ============================== ================================
+   Function                       stepping A's                   stepping B's (section 11)
+   Cells and placement            .                              the same as A, 0 cells added,
+                                                                 removed, moved or resized
+   Layers below M1                .                              the same as A (31 layers of the
+                                                                 kit's map, XOR empty)
+   Outline, pins, abstract        .                              the same as A
+   Metal                          .                              tie outputs and 11 spare cells
+                                                                 reconnected; 31 nets routed
+                                                                 again, 33 by the frozen check
+   Set term of the sticky bit     .                              AO22 (``spare_054_ao22``) on the
+                                                                 ``res_valid`` and ``res_oor``
+                                                                 port nets
+   Sticky flop                    .                              ``spare_101_flop``, leaf
+                                                                 ``clknet_leaf_13_clk``, chain 3,
+                                                                 position 188 of 703
+   Setup, func SS / TT / FF       +42.4 / +101.1 / +132.1 ps     +43.0 / +101.1 / +131.5 ps
+   Hold, func SS / TT / FF        +30.2 / +17.9 / +7.4 ps        +30.2 / +17.9 / +7.4 ps
+   Hold, shift SS / TT / FF       +28.9 / +17.7 / +7.4 ps        +30.2 / +17.7 / +7.4 ps
+   Worst change at the points of  .                              −1.7 ps setup at SS, on the
+   the change (func)                                             ``res_valid`` port path
+   Power at the workload, TT / SS 44.35 / 43.49 mW               44.35 / 43.49 mW
+   Leakage at SS, standard cells  412 uW (1,573 uW)              412 uW (1,573 uW)
+   (with the macro views)
+   Leakage at TT, standard cells  54 uW (1,214 uW)               54 uW (1,214 uW)
+   (with the macro views)
+   Static IR drop                 0.52%                          0.52%
+   ============================== ============================== ================================
+
+The spares of the sticky bit were chosen by the timing of their paths,
+so the set term loads the output buffers of ``res_valid`` and
+``res_oor`` rather than the result registers, whose weak outputs lost up
+to 41 ps of the port paths with a spare 17 um away. The spares used and
+left, and the pins moved, are listed in Spare cells of stepping B,
+section 2. The grade's views of both steppings are written by ``make
+signoff-1ghz`` into build/1ghz/handoff/A and build/1ghz/handoff/B, with
+the same files and checks as section 10, and the derates of section 10
+hold for them in the same way.

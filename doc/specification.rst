@@ -422,4 +422,8 @@ document, section 8). The functional SDC takes
 the period from one variable, and the crossing and reset bounds follow
 it. The provisions for stepping B in section 9 are kept in the grade (the
 threshold tie cells, the spare groups and the status register
-positions), but stepping B has not been built on it.
+positions), and the grade's stepping B is built from the grade's routed
+database by the same scripts and patches. Its spares are chosen by the
+timing of their paths on the grade's layout, so its set term is an AO22
+on the result port's nets where the 900 MHz block's is a NOR2 on the
+result registers' outputs (Spare cells of stepping B, section 2).
