@@ -442,7 +442,8 @@ Stepping B is a metal-only change of the routed database of stepping A
    Netlist                            .                              connections of the threshold and the sticky
                                                                      bit changed
    Timing models and SPEF             .                              differ from A only by the nets routed again
-   SDC                                .                              the same as A
+   SDC                                .                              the same as A but for the title
+                                                                     line, which names the stepping
    Whole sign-off run                 signoff-05                     eco-b-01
    ================================== ============================== ================================================
 

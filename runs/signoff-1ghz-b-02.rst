@@ -25,7 +25,9 @@ The frozen check compared the final DEF with grade-04b's and found no
 change in ports, placement, base layers, pins, pin order, outline or
 clock tree, with 0 cells added, removed, resized and moved. It counts
 33 nets routed again where the layout step destroyed the wires of 31,
-because the router also moved two neighbouring nets. The rtl check
+because the router also moved two neighbouring nets. A comparison of
+both final DEFs finds those two (``u_reduce._00387_`` and
+``u_reduce._10834_``) with new wires and unchanged pins. The rtl check
 proved 5,399 of 5,674 registers' next states and left the other 275, in
 the rounding stage as for stepping A, to 64 random runs of 20,000 cycles
 with no difference. The mutants check's one survivor is review case M1.
