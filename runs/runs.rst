@@ -63,6 +63,8 @@ Figures that rest on the typical-only SRAM views are estimates.
    1ghz-b-01           B                                                                        no reg_clk drift at 1.0 ns
    signoff-   9124141  GDS, grade  +43.0    0         +7.4   .        0     43,413    6,566     SIGNOFF PASS (efu_1ghz_b)
    1ghz-b-02           B
+   release-   38a3b2e  GDS, grade  +43.0    0         +7.4   .        0     43,413    6,566     make signoff-1ghz from a clean
+   1.3 [10]            A and B                                                                  checkout, release bars passed
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -111,3 +113,11 @@ is that of its global route, which grade-03b took over.
 grade-04b's layout and signoff-1ghz-02's figures. Release 1.0's
 steppings were rebuilt from commit 75af582 with their layouts and views
 unchanged.
+
+[10] The row is release-1.3, with the figures of the grade's stepping
+B. It repeated grade-04b and eco-b-1ghz-01 and the figures of
+signoff-1ghz-02 and signoff-1ghz-b-02. An earlier run of the same
+target at commit abebda0 failed only the record bar of stepping B,
+whose recorded figures were committed after it. Release 1.0's steppings
+were rebuilt from commits cd8862b and 38a3b2e with their layouts and
+views unchanged.
