@@ -30,7 +30,7 @@ endif
 SYNTH_SDC         ?= constraints/efu_func.sdc
 SYNTH_LIBRARY_DIR ?=
 SYNTH_PARAMETERS  ?=
-SYNTH_DIR         := $(BUILD)/synth
+SYNTH_DIR         := $(or $(SYNTH_BUILD),$(BUILD))/synth
 SYNTH_NETLIST     := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 SYNTH_INPUTS := $(sort $(SYNTH_SOURCES) \
