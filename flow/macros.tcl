@@ -26,13 +26,13 @@ set widths [table_widths $macros $dbu]
 # Macro origins sit on multiples of the M4 pitch (0.048 um) in y, so that
 # every M4 pin lies on a routing track in either orientation.
 set m4_pitch  0.048
-set row_start [west_zone_edge $block]
+set zone_edge [west_zone_edge $block]
 
-utl::info FLW 903 [format "West zone %.2f um, macro rows from x = %.3f um." \
-  [expr { $row_start - $core_left }] $row_start]
+utl::info FLW 903 [format "West zone %.2f um, rows from x = %.3f um (south) and %.3f um (north)." \
+  [expr { $zone_edge - $core_left }] [row_start $block south] [row_start $block north]]
 
 foreach row [list $::south_row $::north_row] side {south north} {
-  set x $row_start
+  set x [row_start $block $side]
   foreach entry $row {
     set table [lindex $entry 0]
     if { $table == "gap" } {

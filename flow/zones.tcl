@@ -6,15 +6,24 @@
 # Sizes in um
 # ------------------------------------------------------------------
 
-set ::west_zone_limit     56.0
-set ::pin_channel         14.0
+# A layout's settings may replace the outline-dependent values below
+# through the environment. Without them the 900 MHz block's are used.
+proc layout_setting { name default } {
+  if { [info exists ::env($name)] && [string trim $::env($name)] != "" } {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
+
+set ::west_zone_limit     [layout_setting EFU_WEST_ZONE_LIMIT 56.0]
+set ::pin_channel         [layout_setting EFU_PIN_CHANNEL 14.0]
 set ::macro_keepout        2.0
 set ::port_register_reach 15.0
 set ::spare_reach         20.0
 set ::spare_share_min      0.020
 set ::spare_share_max      0.030
 set ::spare_share_aim      0.025
-set ::utilization_aim      0.500
+set ::utilization_aim     [layout_setting EFU_UTILIZATION_AIM 0.500]
 set ::utilization_band     0.020
 
 # ------------------------------------------------------------------
@@ -25,9 +34,11 @@ set ::utilization_band     0.020
 # to c5, 6 is c6 and 7 and 8 are the constant high and low words. Each row
 # is listed from west to east as {table orientation}, and a gap entry
 # leaves a pin channel. R0 has the pins on the west edge, MY on the east
-# edge.
-set ::north_row {{7 MY} {gap} {8 R0} {0 MY} {gap} {1 R0}}
-set ::south_row {{gap} {6 R0} {2 MY} {gap} {3 R0} {4 MY} {gap} {5 R0}}
+# edge. A row starts at the east edge of the west zone, or ends at the
+# east core edge when its alignment is east.
+set ::north_row [layout_setting EFU_NORTH_ROW {{7 MY} {gap} {8 R0} {0 MY} {gap} {1 R0}}]
+set ::south_row [layout_setting EFU_SOUTH_ROW {{gap} {6 R0} {2 MY} {gap} {3 R0} {4 MY} {gap} {5 R0}}]
+set ::row_align [layout_setting EFU_ROW_ALIGN {north west south west}]
 
 # ------------------------------------------------------------------
 # Derived positions
@@ -93,6 +104,20 @@ proc west_zone_edge { block } {
                           [macro_row_length $::south_row $widths]) }]
   set width [expr { min($::west_zone_limit, $right - $left - $longest) }]
   return [expr { $left + floor($width / 0.054) * 0.054 }]
+}
+
+# West end of a macro row in um, on the site grid.
+proc row_start { block side } {
+  if { [dict get $::row_align $side] != "east" } {
+    return [west_zone_edge $block]
+  }
+  set dbu    [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set left   [expr { [$core xMin] / double($dbu) }]
+  set right  [expr { [$core xMax] / double($dbu) }]
+  set widths [table_widths [find_tables $block] $dbu]
+  set length [macro_row_length [set ::${side}_row] $widths]
+  return [expr { $left + floor(($right - $left - $length) / 0.054) * 0.054 }]
 }
 
 proc is_register { inst } {

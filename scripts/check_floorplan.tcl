@@ -86,7 +86,7 @@ set zone_edge [west_zone_edge $block]
 
 set misplaced {}
 foreach row [list $::south_row $::north_row] side {south north} {
-  set x $zone_edge
+  set x [row_start $block $side]
   foreach entry $row {
     set table [lindex $entry 0]
     if { $table == "gap" } {
@@ -105,7 +105,7 @@ foreach row [list $::south_row $::north_row] side {south north} {
   }
 }
 verdict macro_rows [expr { [llength $misplaced] == 0 }] \
-  "9 tables, R0 or MY, pin edges on 14 um channels; off plan: [llength $misplaced] $misplaced"
+  "9 tables, R0 or MY, pin edges on $::pin_channel um channels; off plan: [llength $misplaced] $misplaced"
 
 # ------------------------------------------------------------------
 # Keep-outs
