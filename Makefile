@@ -5,9 +5,11 @@
 PYTHON ?= python3
 BUILD  ?= build
 
-# A faster grade of the block (GRADE=1ghz) builds in a folder of its own,
-# from its own design description, flow settings and sign-off
-# configuration.
+# A faster grade of the block (GRADE=1ghz) or its compact derivative
+# (GRADE=compact) builds in a folder of its own, from its own design
+# description, flow settings and sign-off configuration. A grade that
+# keeps the block's netlist names the block's build folder as
+# SYNTH_BUILD, and its synthesis is then the block's.
 GRADE ?=
 
 ifneq ($(GRADE),)
@@ -16,7 +18,7 @@ BUILD       := build/$(GRADE)
 DESIGN_JSON := design_$(GRADE).json
 PNR_CONFIG  := $(CURDIR)/flow/config_$(GRADE).mk
 PNR_WORK    := $(CURDIR)/$(BUILD)/flow
-PNR_NETLIST := $(CURDIR)/$(BUILD)/synth/efu.v
+PNR_NETLIST := $(CURDIR)/$(or $(SYNTH_BUILD),$(BUILD))/synth/efu.v
 FINAL_DIR   := $(CURDIR)/$(BUILD)/final
 FINAL_B_DIR := $(CURDIR)/$(BUILD)/final_b
 export PNR_WORK PNR_NETLIST PNR_CONFIG FINAL_DIR FINAL_B_DIR
@@ -163,7 +165,7 @@ FINAL_B_NETLIST = $(BUILD)/final_b/efu.v
 
 # Stepping B's synthesis, equivalence and four-state run read its patched
 # sources and keep their files under build/b.
-B_MAKE = $(MAKE) DESIGN_JSON=$(B_DESIGN_JSON) BUILD=$(B_BUILD)
+B_MAKE = $(MAKE) DESIGN_JSON=$(B_DESIGN_JSON) BUILD=$(B_BUILD) SYNTH_BUILD=
 
 .PHONY: layouts own-checks spares-list equivalence-b release
 
@@ -189,7 +191,9 @@ spares-list:
 spares-doc:
 	$(SPARES_REPORT)
 	$(MAKE) --no-print-directory GRADE=1ghz spares-section
-	{ $(PYTHON) scripts/spares_report.py --header; cat $(BUILD)/spares.rst $(BUILD)/1ghz/spares.rst; } > doc/spares.rst
+	$(MAKE) --no-print-directory GRADE=compact spares-section
+	{ $(PYTHON) scripts/spares_report.py --header; \
+	  cat $(BUILD)/spares.rst $(BUILD)/1ghz/spares.rst $(BUILD)/compact/spares.rst; } > doc/spares.rst
 
 .PHONY: spares-section
 spares-section:
@@ -240,11 +244,16 @@ release:
 # ------------------------------------------------------------------
 
 # The 1.0 GHz grade is stepping A's RTL, outline, pins and macros, built
-# in build/1ghz from its own synthesis at its own period.
-.PHONY: signoff-1ghz grade-layout grade-own-checks grade-signoff grade-early
+# in build/1ghz from its own synthesis at its own period. The compact
+# derivative is the block's netlist on a smaller outline, built in
+# build/compact.
+.PHONY: signoff-1ghz signoff-compact grade-layout grade-own-checks grade-signoff grade-early grade-check-floorplan
 
 signoff-1ghz:
 	$(MAKE) GRADE=1ghz grade-signoff
+
+signoff-compact:
+	$(MAKE) GRADE=compact grade-signoff
 
 # Synthesis and the whole layout flow to GDS, then stepping B as a
 # metal-only change of the grade's final database
@@ -297,6 +306,11 @@ grade-early:
 	$(MAKE) pnr-place
 	signoff run signoff/efu_$(GRADE).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+grade-check-floorplan:
+	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
+	CHECK_DEF=$(PNR_RESULTS)/3_place.def CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
+	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
@@ -337,6 +351,9 @@ ci: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr
     check-floorplan check-placed check-targets scan-shift xprop
 	$(MAKE) GRADE=1ghz grade-early
 	$(MAKE) GRADE=1ghz signoff-function-b
+	signoff run signoff/efu_compact.toml --only lock --out build/compact/signoff/lock
+	$(MAKE) GRADE=compact grade-early
+	$(MAKE) GRADE=compact grade-check-floorplan
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.
 equivalence-placed: $(PNR_RESULTS)/3_place.v
