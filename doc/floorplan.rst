@@ -517,3 +517,157 @@ count. The hand-off views are written from the final database, each corner in a
 session of its own and from the final SDC without its
 ``set_driving_cell`` lines, so that the model does not count the clock
 port's driver into its arcs.
+
+11. Compact derivative
+======================
+
+11.1 Design
+-----------
+
+``efu_compact`` is the 900 MHz block on a smaller outline. Its netlist,
+function, clocks, modes, constraints, pins and macros are those of the
+block, and only the outline and what follows from it differ: the macro
+arrangement, the zones, the pin spans, the spare grid and the power grid's
+extent. It is laid out by the same scripts as the block, with the settings
+of ``flow/config_compact.mk``, in ``build/compact``.
+
+11.2 Outline
+------------
+
+The outline is sized for 60% utilization when placement starts, from the
+same start total as section 2.1 (12,250 um2). At 60% this asks for a core
+of 20,417 um2, which at 1.3:1 is 162.9 um by 125.3 um. Rounded to sites and
+rows as in section 2.2, the outline is listed below.
+
+.. table:: Outline of the derivative
+
+   ========== =================== ============== ==============
+   Outline    Size (um)           Grid           Area (um2)
+   ========== =================== ============== ==============
+   Core       162.918 x 125.280   3,017 x 464     20,410
+   Die        167.238 x 129.600                   21,674
+   ========== =================== ============== ==============
+
+The die lies 26 um2 inside the specification's limit of 21,700 um2. The
+aspect ratio is 1.300, and the start total over the core is 60.0%. The
+tap and end cells scale with the rows (about 100 um2), which leaves the
+utilization at about 59.9%.
+
+11.3 Constraints of the smaller core
+------------------------------------
+
+Each macro is 42.0 um tall and may only be placed unrotated or mirrored
+(section 3.2), so a column of three does not fit in 125.3 um and the
+macros stay in two rows on the north and south core edges. The band
+between the rows is 41.3 um, or 37.3 um inside the keep-outs, against
+47.7 um in the block. Release 1.0's rows (94.9 um north, 117.2 um south)
+would leave a west zone of 45.6 um and a band as long as the south row.
+
+The array is the largest unit (2,919 um2 at synthesis, about 3,300 um2
+once placed and repaired), so a band of 37.3 um by 117 um would hold it
+at about 75% density. The derivative therefore shortens one row and opens
+the rest of the core beside the band, so that the array can spread into a
+second region next to the channels that feed it.
+
+11.4 Macro arrangement
+----------------------
+
+The arrangement follows the data flow. The reduction in the west zone
+sends one address to every table. The seven coefficient tables feed the
+array and the two constant tables feed reconstruction, which is also in
+the west zone. Each constant table is therefore placed unrotated at the
+west end of a row, with its pins facing the west zone, where its capture
+registers sit beside reconstruction. The coefficient tables follow in
+facing pairs, c0 to c3 in the north row and c4, c5 and c6 in the south
+row. c6 is mirrored at the east end of the south row and faces the open
+region to the south-east, which the array shares. The rows start at the
+same x, the east edge of the west zone. The rows are listed below, from
+west to east.
+
+.. table:: Macro rows of the derivative (lower left corner)
+
+   ===== ============== ================= ============= =================
+   Row   Table          Macro             Orientation   x, y (um)
+   ===== ============== ================= ============= =================
+   North constant high  fakeram_256x64    R0            53.460, 85.440
+   North c0             fakeram_256x64    MY            70.180, 85.440
+   North c1             fakeram_256x64    R0            100.900, 85.440
+   North c2             fakeram_256x64    MY            117.620, 85.440
+   North c3             fakeram_256x64    R0            148.340, 85.440
+   South constant low   fakeram_256x64    R0            53.460, 2.160
+   South c4             fakeram_256x64    MY            70.180, 2.160
+   South c5             fakeram_256x64    R0            100.900, 2.160
+   South c6             fakeram7_256x32   MY            117.620, 2.160
+   ===== ============== ================= ============= =================
+
+The north row is 111.6 um long and ends 0.018 um inside the east core
+edge. The south row is 72.5 um long. The west zone is 51.3 um wide (the
+core width less the longer row, on the site grid), and the register port
+and scan pins share its north and south edges. Three 14 um channels
+remain, two in the north row and one in the south row, and each holds the
+capture registers and hold buffers of two macros as in section 3.2.
+
+The regions left for the standard cells are listed below.
+
+.. table:: Regions of the derivative
+
+   ============ ================================= ============ ======================================
+   Region       Place                             Area (um2)   Contents
+   ============ ================================= ============ ======================================
+   West zone    x below 53.5 um, full height      6,430        port registers, classification,
+                                                               reduction, reconstruction, register
+                                                               port, constant capture registers
+   Band         y from 46.2 to 83.4 um, east of   4,160        multipliers, operand selects,
+                the west zone                                  element pipelines
+   South-east   x above 128.0 um, y below 46.2 um 1,630        array and c6 capture registers
+   Channels     three, 14 um by 42 um             1,760        capture registers, hold buffers
+   ============ ================================= ============ ======================================
+
+11.5 Arrangements judged at placement
+-------------------------------------
+
+Two other arrangements are placed with the same settings and judged
+against the one above at placement and at global route, from the placed
+slack, the congestion map and the layout picture.
+
+.. table:: Arrangements
+
+   ==== ====================================================== ==============================
+   Name Rows                                                   Regions
+   ==== ====================================================== ==============================
+   P1   release 1.0's rows (section 3.2), both from the west   west zone 45.6 um, band 117 um
+        zone                                                   long, no open region
+   P2   the rows of section 11.4                               as listed in section 11.4
+   P3   the rows of section 11.4, with the south row at the    open region south-west, between
+        east core edge and a channel east of c6                the west zone and the south row
+   ==== ====================================================== ==============================
+
+11.6 Pins, grid and spares
+--------------------------
+
+Pins keep their edges, order, layers and track rule (section 4). The 158
+pins of the west edge spread over the 125.3 um core height at 0.768 um
+(16 M4 tracks), against 0.816 um in the block. The 85 pins of the
+register port spread over the west zone at 0.576 um and the 20 scan pins
+at 2.4 um.
+
+The power grid keeps the layers, widths and pitches of section 5, so each
+strap serves the same width of cells. The block draws about the same
+power on 83% of the core area, so the current in each M8 and M9 strap
+pair rises by about a fifth. The block's drop was 0.52% of the supply,
+so the derivative is expected well within the 3% limit. The macro straps
+are unchanged.
+
+The spare grid is derived as in section 7, from the cell area at global
+placement and the smaller core. The same share (2.5%) asks for about 121
+groups, so the pitch falls to about 11 um.
+
+11.7 Settings
+-------------
+
+``flow/config_compact.mk`` includes the block's settings and changes the
+outline, the macro rows and the utilization aim of the floorplan check.
+The scripts read the rows, the channel width, the west zone's limit and
+the utilization aim from these settings, and fall back to the block's
+values when a setting is absent, so the block and the 1.0 GHz grade are
+built as before.
