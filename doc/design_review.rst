@@ -13,7 +13,10 @@ was shown with a failing case and the plan was corrected. Cases M1 and M2
 are mutants that the mutants check of the sign-off command left alive,
 which needed no change to the design, and cases B1 to B5 are limits of
 stepping B's testbench. Cases B2 to B5 were found when stepping B's bench
-was reviewed at the core clock of the 1.0 GHz grade. The last column names the test or run that covers the
+was reviewed at the core clock of the 1.0 GHz grade. Cases C1 to C7 were
+found when the floorplan of the compact derivative (floorplan
+description, section 11) was reviewed against the specification before
+its layout. The last column names the test or run that covers the
 case. The runs are those of the top-level testbench (tb/efu_tb.sv, named
 by their ``+test`` plusarg), the numeric error sweep (model/sweep.py), the
 project's own checks (Makefile targets) and the checks of the sign-off
@@ -158,3 +161,38 @@ The findings are listed below with their severity.
      - With ``clk`` slower than about 1.55 ns (2.0 and 2.5 ns were run), the sweep's lead of 8 ``reg_clk`` cycles gives fewer than the 29 ``clk`` cycles that its earliest result needs, and the sticky run fails with "bench fault: sweep capture edge already passed", in release 1.0's bench too.
      - None. No grade of the block runs ``clk`` slower than 1.111 ns.
      - the bench's own fault check in the sweep step
+   * - C1
+     - serious
+     - The plan of the compact derivative sized its outline for 60% and a die of at most 21,700 um2, but the specification held only the block's 50% and named neither the derivative nor its limits, so the floorplan check at 50% within 2 points would fail on a start utilization of 59.9%.
+     - The specification's section 11 states the derivative, its 60% start and its die limit, and names the limits file that both steppings' sign-off configurations include. The floorplan check takes the derivative's aim from its settings.
+     - ``signoff run signoff/efu_compact.toml`` (die area goal), floorplan check on the derivative's placed layout (utilization 60% within 2 points)
+   * - C2
+     - minor
+     - The die is 26 um2 inside the limit. A core of 465 rows would give 21,719 um2 with a start utilization of 59.8%, which the floorplan check alone would pass.
+     - None in the check. The die area is the sign-off command's goal on the derivative's DEF, and the project writes no copy of that check. The outline is derived in the floorplan description, section 11.2.
+     - ``signoff run signoff/efu_compact.toml`` and its ``--early`` run in CI on the placed DEF
+   * - C3
+     - minor
+     - The region table counted the 2 um keep-outs as room for cells: the channels hold 1,320 um2 of rows, not 1,760, and all regions 13,360 um2, not 13,980.
+     - The table gives the regions net of the keep-outs.
+     - placement records of the derivative (placed cell area over the free area)
+   * - C4
+     - minor
+     - Release 1.0's rows (P1) were said to leave no open region, but the north row ends 22.4 um from the east edge and leaves 896 um2 beside the band, so the array would be at about 63% there, not 75%. No rule chose among the arrangements.
+     - The plan gives P1's region, and fixes the rule before the runs: no overflow at global route, then the best setup slack there, then fewer hold buffers within 5 ps.
+     - placement and global-route records of P1, P2 and P3
+   * - C5
+     - minor
+     - The south-east region of P2 touches only c6's pins, whose data waits in a hold register, while the c0/c1 and c4/c5 channels, which feed the first multiply stage directly, both lie at x = 88.9 to 98.9 um, so two multiply-add units compete for one column of the band.
+     - The plan calls the region relief for density only, and adds P3, whose south row puts the c4/c5 channel between the two north channels.
+     - placement and global-route records of P2 and P3, with the worst paths from the read capture registers
+   * - C6
+     - minor
+     - The band of the block was quoted as 47.7 um, which matches neither its height between the rows (53.1 um) nor inside the keep-outs (49.1 um), and section 3.1 gave its top as 91.9 um against 95.3 um from the macro table.
+     - Both sections now give the heights from the macro table.
+     - floorplan check (macro rows and keep-outs)
+   * - C7
+     - minor
+     - The plan took the block's drop as 0.52%, against 0.48% in section 5, and gave the estimate for the derivative as a result.
+     - The plan quotes 0.48% and gives about 0.6% as an estimate until the sign-off run measures it.
+     - IR check of ``signoff run signoff/efu_compact.toml``

@@ -78,7 +78,7 @@ The block has three zones, listed below.
                                                        reduction, reconstruction, register
                                                        port
    Macro rows   north and south edges, from x = 56.3   nine table macros in facing pairs
-   Array band   between the rows, y from 44.2 to 91.9  multipliers, operand selects,
+   Array band   between the rows, y from 46.2 to 95.3  multipliers, operand selects,
                                                        element pipelines
    ============ ====================================== ====================================
 
@@ -529,7 +529,10 @@ function, clocks, modes, constraints, pins and macros are those of the
 block, and only the outline and what follows from it differ: the macro
 arrangement, the zones, the pin spans, the spare grid and the power grid's
 extent. It is laid out by the same scripts as the block, with the settings
-of ``flow/config_compact.mk``, in ``build/compact``.
+of ``flow/config_compact.mk``, in ``build/compact``. Its limits are the
+block's, with the outline goal of the specification's section 11 (a die
+of at most 21,700 um2), and it is signed off in both steppings by
+``signoff/efu_compact.toml`` and ``signoff/efu_compact_b.toml``.
 
 11.2 Outline
 ------------
@@ -548,8 +551,9 @@ rows as in section 2.2, the outline is listed below.
    Die        167.238 x 129.600                   21,674
    ========== =================== ============== ==============
 
-The die lies 26 um2 inside the specification's limit of 21,700 um2. The
-aspect ratio is 1.300, and the start total over the core is 60.0%. The
+The die lies 26 um2 inside the specification's limit of 21,700 um2, so
+one more row (21,719 um2) would break it. The die area is judged by the
+sign-off command against that limit. The aspect ratio is 1.300, and the start total over the core is 60.0%. The
 tap and end cells scale with the rows (about 100 um2), which leaves the
 utilization at about 59.9%.
 
@@ -560,14 +564,16 @@ Each macro is 42.0 um tall and may only be placed unrotated or mirrored
 (section 3.2), so a column of three does not fit in 125.3 um and the
 macros stay in two rows on the north and south core edges. The band
 between the rows is 41.3 um, or 37.3 um inside the keep-outs, against
-47.7 um in the block. Release 1.0's rows (94.9 um north, 117.2 um south)
-would leave a west zone of 45.6 um and a band as long as the south row.
+53.1 um and 49.1 um in the block. Release 1.0's rows (94.9 um north,
+117.2 um south) would leave a west zone of 45.6 um, a band as long as the
+south row and a region of 896 um2 east of the north row.
 
 The array is the largest unit (2,919 um2 at synthesis, about 3,300 um2
-once placed and repaired), so a band of 37.3 um by 117 um would hold it
-at about 75% density. The derivative therefore shortens one row and opens
-the rest of the core beside the band, so that the array can spread into a
-second region next to the channels that feed it.
+once placed and repaired). In release 1.0's rows it would fill the band
+and that region at about 63%. The derivative shortens one row and opens
+the rest of the core beside the band, which lowers the array's density
+to about 57%. The open region relieves density only: the array's first
+stage is fed from the channels of the pairs, which open into the band.
 
 11.4 Macro arrangement
 ----------------------
@@ -607,28 +613,35 @@ and scan pins share its north and south edges. Three 14 um channels
 remain, two in the north row and one in the south row, and each holds the
 capture registers and hold buffers of two macros as in section 3.2.
 
-The regions left for the standard cells are listed below.
+The regions left for the standard cells, net of the keep-outs, are
+listed below.
 
 .. table:: Regions of the derivative
 
    ============ ================================= ============ ======================================
    Region       Place                             Area (um2)   Contents
    ============ ================================= ============ ======================================
-   West zone    x below 53.5 um, full height      6,430        port registers, classification,
+   West zone    x below 53.5 um, full height      6,250        port registers, classification,
                                                                reduction, reconstruction, register
                                                                port, constant capture registers
    Band         y from 46.2 to 83.4 um, east of   4,160        multipliers, operand selects,
                 the west zone                                  element pipelines
    South-east   x above 128.0 um, y below 46.2 um 1,630        array and c6 capture registers
-   Channels     three, 14 um by 42 um             1,760        capture registers, hold buffers
+   Channels     three, 10 um by 44 um             1,320        capture registers, hold buffers
    ============ ================================= ============ ======================================
+
+Together these are 13,360 um2, which the 6,470 um2 of cells of a routed
+block would fill to 48% (37% in the block).
 
 11.5 Arrangements judged at placement
 -------------------------------------
 
 Two other arrangements are placed with the same settings and judged
 against the one above at placement and at global route, from the placed
-slack, the congestion map and the layout picture.
+slack, the congestion map and the layout picture. The rule is fixed before
+the runs: among the arrangements whose global route ends without
+overflow, the one with the best setup slack at global route is taken,
+and within 5 ps of it the one with fewer hold buffers.
 
 .. table:: Arrangements
 
@@ -636,10 +649,11 @@ slack, the congestion map and the layout picture.
    Name Rows                                                   Regions
    ==== ====================================================== ==============================
    P1   release 1.0's rows (section 3.2), both from the west   west zone 45.6 um, band 117 um
-        zone                                                   long, no open region
+        zone                                                   long, 896 um2 north-east
    P2   the rows of section 11.4                               as listed in section 11.4
-   P3   the rows of section 11.4, with the south row at the    open region south-west, between
-        east core edge and a channel east of c6                the west zone and the south row
+   P3   north row of section 11.4; south row constant low R0,  c4 and c5 channel between the two
+        c6 MY on a channel of its own, c4 MY, channel, c5 R0   north channels, 1,016 um2
+                                                               south-east
    ==== ====================================================== ==============================
 
 11.6 Pins, grid and spares
@@ -653,10 +667,11 @@ at 2.4 um.
 
 The power grid keeps the layers, widths and pitches of section 5, so each
 strap serves the same width of cells. The block draws about the same
-power on 83% of the core area, so the current in each M8 and M9 strap
-pair rises by about a fifth. The block's drop was 0.52% of the supply,
-so the derivative is expected well within the 3% limit. The macro straps
-are unchanged.
+power on 83% of the core area, so the current density rises by a fifth
+and the current of each M8 and M9 strap pair by about 9%. The block's
+drop was 0.48% on each rail (section 5), which scales to an estimate of
+about 0.6%, well within the 3% limit. The drop of the derivative is
+measured by the sign-off run. The macro straps are unchanged.
 
 The spare grid is derived as in section 7, from the cell area at global
 placement and the smaller core. The same share (2.5%) asks for about 121

@@ -427,3 +427,21 @@ database by the same scripts and patches. Its spares are chosen by the
 timing of their paths on the grade's layout, so its set term is an AO22
 on the result port's nets where the 900 MHz block's is a NOR2 on the
 result registers' outputs (Spare cells of stepping B, section 2).
+
+11. Compact derivative
+======================
+
+The compact derivative (``efu_compact``) is the 900 MHz block on a smaller
+outline, for a top that places many copies. Its RTL, netlist, testbench,
+clocks, modes, constraints, pins and macros are the block's, so every port
+behaves as in the block cycle by cycle. Its outline is sized for 60%
+utilization at the start of placement at 1.3:1, spares included, and its
+die must not exceed 21,700 um2. All other limits are the block's. The
+limits stand in ``signoff/efu_compact.limits.toml``, which the sign-off
+configurations of both steppings include.
+
+Both steppings are built and delivered. Stepping B of the derivative is
+the patches of section 9 applied to the derivative's routed database by
+the same scripts, with its own spares list and hand-off views. The
+floorplan of the derivative is derived in the floorplan description,
+section 11.
