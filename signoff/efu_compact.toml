@@ -84,14 +84,14 @@ reason = "read word held in the core until the acknowledge returns low; reg_clk 
 [[fault]]
 name    = "floorplan_macro_r90"
 build   = "python3 tests/faults/rotate_macro.py build/compact/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/compact/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/compact/flow/results/asap7/efu/base/2_floorplan.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_floorplan.tcl"
+command = "CHECK_DEF=build/compact/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/compact/flow/results/asap7/efu/base/2_floorplan.def make --no-print-directory GRADE=compact layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_floorplan.tcl"
 says    = "FAIL  macro_rows"
 needs   = ["build/compact/flow/results/asap7/efu/base/3_place.def", "build/compact/flow/results/asap7/efu/base/2_floorplan.def"]
 
 [[fault]]
 name    = "floorplan_pin_east"
 build   = "python3 tests/faults/move_pin.py build/compact/flow/results/asap7/efu/base/3_place.def 'op_data[0]'"
-command = "CHECK_DEF=build/compact/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/compact/flow/results/asap7/efu/base/2_floorplan.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_floorplan.tcl"
+command = "CHECK_DEF=build/compact/flow/results/asap7/efu/base/3_place.def CHECK_FLOORPLAN_DEF=build/compact/flow/results/asap7/efu/base/2_floorplan.def make --no-print-directory GRADE=compact layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_floorplan.tcl"
 says    = "FAIL  pin_edges"
 needs   = ["build/compact/flow/results/asap7/efu/base/3_place.def", "build/compact/flow/results/asap7/efu/base/2_floorplan.def"]
 
@@ -99,7 +99,7 @@ needs   = ["build/compact/flow/results/asap7/efu/base/3_place.def", "build/compa
 [[fault]]
 name    = "placed_cell_off_core"
 build   = "python3 tests/faults/cell_off_core.py build/compact/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/compact/flow/results/asap7/efu/base/3_place.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_placed.tcl"
+command = "CHECK_DEF=build/compact/flow/results/asap7/efu/base/3_place.def make --no-print-directory GRADE=compact layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_placed.tcl"
 says    = "FAIL  placement"
 needs   = ["build/compact/flow/results/asap7/efu/base/3_place.def"]
 
@@ -107,7 +107,7 @@ needs   = ["build/compact/flow/results/asap7/efu/base/3_place.def"]
 [[fault]]
 name    = "targets_slvt_share"
 build   = "python3 tests/faults/swap_to_slvt.py build/compact/flow/results/asap7/efu/base/3_place.def"
-command = "CHECK_DEF=build/compact/flow/results/asap7/efu/base/3_place.def make --no-print-directory layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_targets.tcl"
+command = "CHECK_DEF=build/compact/flow/results/asap7/efu/base/3_place.def make --no-print-directory GRADE=compact layout-check CHECK_THREADS=1 CHECK_SCRIPT=scripts/check_targets.tcl"
 says    = "FAIL  slvt_share"
 needs   = ["build/compact/flow/results/asap7/efu/base/3_place.def"]
 
