@@ -22,11 +22,10 @@ export CORE_AREA = 2.16 2.16 165.078 127.440
 # Threshold recovery
 # ------------------------------------------------------------------
 
-# Cells whose worst path keeps 45 ps go to a slower flavor before the
-# tree, and combinational cells whose worst path keeps 35 ps on extracted
-# parasitics go again after detailed routing and before fill.
-export EFU_RECOVERY_SLACK        = 45
-export PRE_CTS_TCL               = $(COMPACT_SCRIPTS)/clock_tree_1ghz.tcl
+# Combinational cells whose worst path keeps 35 ps on extracted parasitics
+# go to a slower flavor after detailed routing and again before fill. The
+# grade's recovery before the tree is left out: here it saved no leakage
+# that this one does not, and its hook grew the clock tree by a third.
 export EFU_RECOVERY_ROUTED_SLACK = 35
 export POST_DETAIL_ROUTE_TCL     = $(COMPACT_SCRIPTS)/vt_recovery_routed.tcl
 export PRE_FILLCELL_TCL          = $(COMPACT_SCRIPTS)/vt_recovery_routed.tcl
