@@ -587,3 +587,135 @@ section 2. The grade's views of both steppings are written by ``make
 signoff-1ghz`` into build/1ghz/handoff/A and build/1ghz/handoff/B, with
 the same files and checks as section 10, and the derates of section 10
 hold for them in the same way.
+
+14. Compact derivative
+======================
+
+The compact derivative (``efu_compact``) is the 900 MHz block on an
+outline of 21,674 um2 in place of 25,853 um2 (Specification, section 11).
+Its function, netlist, constraints, clocks, modes, scan chains and cycle
+behaviour are stepping A's, so a top takes it as the block with a new
+abstract. The figures below come from the whole sign-off runs
+signoff-compact-02 and signoff-compact-b-01 and from the derivative's
+hand-off views, which ``make signoff-compact`` writes into
+build/compact/handoff/A and build/compact/handoff/B with the files and
+checks of section 10.
+
+14.1 Abstract
+-------------
+
+The outline is a plain rectangle, with the lower left corner of the die
+at the origin and the same ring of 2.16 um between core and die edge as
+the block. Its corners are listed below.
+
+.. table:: Outline of the derivative
+
+   ======= ================== =================== ==================== ============
+   Outline Lower left (um)    Upper right (um)    Size (um)            Area (um2)
+   ======= ================== =================== ==================== ============
+   Die     0, 0               167.238, 129.600    167.238 x 129.600    21,674.0
+   Core    2.160, 2.160       165.078, 127.440    162.918 x 125.280    20,410.4
+   ======= ================== =================== ==================== ============
+
+The pins keep their edges, layers, order and shape (section 3). Only
+their pitch and place change with the shorter edges, as listed below
+against the block.
+
+.. table:: Pin positions of the derivative against the block
+
+   ================= ====== ====== ================= ================= ================= =================
+   Interface         Edge   Layer  Pitch, block (um) Pitch (um)        Centres, block    Centres (um)
+                                                                       (um)
+   ================= ====== ====== ================= ================= ================= =================
+   Operand           west   M4     0.816             0.768             y 72.780 to       y 66.732 to
+                                                                       134.796           125.100
+   Core clock, reset west   M4     0.816             0.768             y 71.964, 71.148  y 65.964, 65.196
+   Result            west   M4     0.816             0.768             y 6.684 to 70.332 y 4.524 to 64.428
+   Register port     north  M5     0.624             0.576             x 2.796 to 55.212 x 2.748 to 51.132
+   Scan              south  M5     2.640             2.400             x 4.812 to 54.972 x 4.572 to 50.172
+   ================= ====== ====== ================= ================= ================= =================
+
+The supply pins are the M9 straps of the same mesh (section 4.1), 15 a
+net on the narrower die against 17. The macros stand in the two rows of
+Floorplan and Clocking, section 11.4, so the obstructions of the
+abstract differ from the block's.
+
+14.2 Against the block
+----------------------
+
+The derivative is compared below with route-07, the layout of the
+block's release 1.0, as sign-off measured both. The block's slack at TT
+and FF and in shift comes from ``signoff run signoff/efu.toml --only
+slack`` on route-07's layout as release 1.0 rebuilt it.
+
+.. table:: The derivative against route-07
+
+   ============================== ================== ================== ==================
+   Item                           Block (route-07)   Derivative, A      Derivative, B
+   ============================== ================== ================== ==================
+   Die area                       25,853 um2         21,674 um2         21,674 um2
+   Placed standard cells          42,580             42,345             42,345
+   Standard-cell area             6,470 um2          6,449 um2          6,449 um2
+   Hold buffers                   705                339                339
+   LVT / RVT / SLVT cells         8,878 / 30,371 /   6,170 / 34,668 /   the same cells
+                                  3,331              1,507
+   Wire length                    331,760 um         316,086 um         316,362 um
+   Logic power at TT: clock,      5.42 mW: 1.61,     5.24 mW: 1.49,     5.24 mW: 1.49,
+   registers, other cells         3.05, 0.76         3.05, 0.70         3.05, 0.70
+   Power at the workload, TT      41.30 mW           41.12 mW           41.12 mW
+   Leakage at SS, standard cells  482 uW (1,642 uW)  296 uW (1,456 uW)  296 uW (1,456 uW)
+   (with the macro views)
+   Leakage at TT, standard cells  66 uW (1,227 uW)   38 uW (1,198 uW)   38 uW (1,198 uW)
+   (with the macro views)
+   Static IR drop, worst rail     0.43%              0.67% (VSS)        0.67% (VSS)
+   Setup, func SS / TT / FF       +43.0 / +196.8 /   +36.1 / +173.2 /   +36.1 / +173.1 /
+                                  +230.8 ps          +225.8 ps          +225.5 ps
+   Setup, shift SS / TT / FF      +3,516 / +3,658 /  +3,551 / +3,689 /  +3,551 / +3,689 /
+                                  +3,738 ps          +3,765 ps          +3,765 ps
+   Hold, SS / TT / FF, both modes +33.4 / +20.2 /    +27.9 / +16.3 /    +27.9 / +16.3 /
+                                  +11.3 ps           +8.9 ps            +8.9 ps
+   ============================== ================== ================== ==================
+
+The die is 16.2% smaller. The cells are the block's netlist after the
+derivative's repair, so their count and area stay within 0.6%. The
+hold repair adds delay only at ends under its margin, which halves the
+hold buffers, and the threshold recovery on the routed block moves
+cells with slack to spare to RVT, which takes the standard cells'
+leakage down (runs/compact-02.rst). The shorter distances save 4.7% of
+wire and 0.18 mW of logic power, most of it in the clock network. Setup
+at SS is 6.9 ps lower, at the reduction's ``stage3_t`` cone in the
+narrower west zone, and the hold margins are lower because the repair
+no longer pads ends that already meet the 10 ps margin of the flow. The
+drop is higher because the same current flows through 15 M9 straps a
+net instead of 17, and stays well within the 3% limit. The macros'
+power is the views' own and the specification's estimate, the same in
+every layout, and all power figures are estimates.
+
+14.3 Timing models
+------------------
+
+The derivative's views are written like the block's (section 10): one
+session a corner, from the final SDC without ``set_driving_cell``, with
+the same derates. A top that swaps the block for the derivative takes
+the derivative's models and SPEF, since its clock arrival at the port
+registers differs. The mean arrival of ``clk`` at the port registers is
+192.6, 142.2 and 114.2 ps at SS, TT and FF, and that of ``reg_clk`` 106.2,
+78.3 and 62.6 ps. No port register strays more than 7.2 ps from its
+mean.
+
+14.4 Stepping B
+---------------
+
+The derivative's stepping B is a metal-only change of its routed
+database by the scripts and patches of section 11. Its spares were
+chosen by the timing of their paths on the derivative's layout. The
+set term of the sticky bit is a NOR2 (``spare_076_nor2_0``) on the QN
+outputs of the result registers, 5.0 um from them, and the bit sits in
+``spare_107_flop`` on the leaf ``clknet_leaf_15_clk``, at position 698
+of the 703 flops of chain 4. The change connects 11 spare cells and
+moves 5 pins of stepping A's cells, and 32 nets are routed again. Its
+worst loss at the points of the change is 32.1 ps of setup at SS on the
+``res_oor`` port path, which keeps 95.8 ps (runs/eco-b-compact-01.rst).
+The spares used and left are listed in Spare cells of stepping B,
+section 3. A top takes the derivative's stepping B by swapping its GDS,
+netlist, timing models and SPEF, as in section 11.

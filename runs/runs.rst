@@ -65,6 +65,29 @@ Figures that rest on the typical-only SRAM views are estimates.
    1ghz-b-02           B
    release-   38a3b2e  GDS, grade  +43.0    0         +7.4   .        0     43,413    6,566     make signoff-1ghz from a clean
    1.3 [10]            A and B                                                                  checkout, release bars passed
+   compact-   5b59abe  global      +26.3    0         +10.0  1        .     41,468    6,350     release 1.0's rows on the 60%
+   01 P1      [11]     route                                                                    core: more hold buffers
+   compact-   5b59abe  global      +25.7    0         +10.2  4        .     41,424    6,348     constant tables facing the
+   01 P2      [11]     route                                                                    west zone: chosen
+   compact-   5b59abe  global      +19.4    0         +10.1  2        .     41,402    6,343     staggered channels: 6 ps
+   01 P3      [11]     route                                                                    behind, rejected
+   compact-   5b59abe  GDS         +39.5    0         +8.6   4        0     42,560    6,472     both recovery steps: tree
+   02a                                                                                          grows, signoff-compact-01
+   compact-   5b59abe  GDS, flow   +21.5    0         .      3        0     42,713    .         no recovery, padded hold
+   02b        [12]                                                                              repair: 708 hold buffers
+   compact-   5b59abe  GDS, flow   +26.4    0         .      1        0     42,345    .         no recovery: 248 uW of
+   02c        [12]                                                                              leakage at SS
+   compact-   11e88d0  GDS         +36.1    0         +8.9   1        0     42,345    6,449     recovery on the routed block
+   02d                                                                                          only: the derivative's layout
+   eco-b-     11e88d0  GDS,        .        .         .      .        0     42,345    6,449     metal only from 02d, spares
+   compact-01          compact B                                                                chosen by timing
+   signoff-   5b59abe  GDS         +39.5    0         +8.6   4        0     42,560    6,472     SIGNOFF FAIL: planted faults
+   compact-01                                                                                   without the settings
+   signoff-   11e88d0  GDS         +36.1    0         +8.9   1        0     42,345    6,449     SIGNOFF PASS (efu_compact)
+   compact-02
+   signoff-   11e88d0  GDS,        +36.1    0         +8.9   .        0     42,345    6,449     SIGNOFF PASS (efu_compact_b)
+   compact-b-          compact B
+   01
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -121,3 +144,13 @@ target at commit abebda0 failed only the record bar of stepping B,
 whose recorded figures were committed after it. Release 1.0's steppings
 were rebuilt from commits cd8862b and 38a3b2e with their layouts and
 views unchanged.
+
+[11] The compact rows are the derivative's, on its own outline
+(21,674 um2 against 25,853 um2), timed at the block's limits. The
+compact-01 rows are at global route, with the flow's own estimate after
+the repair at the tree; their hold column is the flow's hold slack at
+that stage and their overflow counts the edges over adjusted capacity
+after the router's passes, none short of tracks.
+
+[12] compact-02b and compact-02c are figures of the flow's final report
+on its own extraction. They were not signed off.

@@ -63,3 +63,35 @@ efu_b,setup_slack_ns,0.043022
 efu_b,synth_cells,37951
 efu_b,timed_endpoints,24147
 efu_b,wire_length_um,331982
+efu_compact,bench_cycles_per_result,3
+efu_compact,bench_cycles_per_result_with_read,3
+efu_compact,bench_latency_cycles,23
+efu_compact,cell_area_um2,6449
+efu_compact,core_area_um2,20410.4
+efu_compact,die_area_um2,21674
+efu_compact,excepted_endpoints,680
+efu_compact,exceptions,11
+efu_compact,hold_slack_ns,0.008913
+efu_compact,max_delays_ns,11.111
+efu_compact,period_ns,1.111
+efu_compact,power_mw,41.1234
+efu_compact,setup_slack_ns,0.036113
+efu_compact,synth_cells,37744
+efu_compact,timed_endpoints,24145
+efu_compact,wire_length_um,316086
+efu_compact_b,bench_cycles_per_result,3
+efu_compact_b,bench_cycles_per_result_with_read,3
+efu_compact_b,bench_latency_cycles,23
+efu_compact_b,cell_area_um2,6449
+efu_compact_b,core_area_um2,20410.4
+efu_compact_b,die_area_um2,21674
+efu_compact_b,excepted_endpoints,684
+efu_compact_b,exceptions,11
+efu_compact_b,hold_slack_ns,0.008935
+efu_compact_b,max_delays_ns,11.111
+efu_compact_b,period_ns,1.111
+efu_compact_b,power_mw,41.1236
+efu_compact_b,setup_slack_ns,0.036122
+efu_compact_b,synth_cells,37951
+efu_compact_b,timed_endpoints,24147
+efu_compact_b,wire_length_um,316362
