@@ -48,6 +48,30 @@ further from its cones. The pictures show reduction in the north-west,
 reconstruction in the south-west and the array filling the band, the
 channels' mouths and, in P2, the open south-east region.
 
+The paths from the 512 read capture registers into the array, which
+the review's case C5 asked for, were timed on each placed layout in a
+laypnr session of its own (``report_checks`` and ``find_timing_paths``
+from ``u_tables.tab_*``, placement parasitics, SS). Their worst slack
+by table is listed below.
+
+.. table:: Worst setup slack from the read capture registers, placed (ps)
+
+   ====== ================= ======== ======== ========
+   Table  First stage fed   P1       P2       P3
+   ====== ================= ======== ======== ========
+   c0     unit 1            +309.5   +253.4   +247.3
+   c1     unit 1            +56.5    +121.9   +103.1
+   c2     unit 2            +190.1   +279.8   +293.8
+   c3     unit 2            +145.3   +140.9   +108.6
+   c4     unit 0            +270.0   +233.2   +311.3
+   c5     unit 0            +62.9    +59.8    +78.2
+   c6     ``c6_hold``       +769.1   +775.0   +689.7
+   ====== ================= ======== ======== ========
+
+The c5 registers feed unit 0 with the least slack in every arrangement.
+P3's staggered channel gives them 18 ps more than P2, but no capture
+path is near the limit, and P3 lost more in reduction.
+
 No arrangement left an edge short of tracks, and the edges over their
 adjusted capacity (1, 4 and 2) all had free tracks, as in route-07. The
 rule of section 11.5 therefore chose by setup slack at global route:
