@@ -682,7 +682,36 @@ groups, so the pitch falls to about 11 um.
 
 ``flow/config_compact.mk`` includes the block's settings and changes the
 outline, the macro rows and the utilization aim of the floorplan check.
+Of the 1.0 GHz grade's steps it takes the hold repair that adds delay
+only at ends under the margin and the threshold recovery on the routed
+block (section 8.5), and leaves out the recovery before the tree.
 The scripts read the rows, the channel width, the west zone's limit and
 the utilization aim from these settings, and fall back to the block's
 values when a setting is absent, so the block and the 1.0 GHz grade are
 built as before.
+
+11.8 Results
+------------
+
+The three arrangements of section 11.5 were placed and routed globally
+with the same settings. Their figures at global route are listed below
+(runs/compact-01.rst).
+
+.. table:: Arrangements at global route
+
+   ==== ================== ============== ==================== ===================
+   Name Setup WNS at SS    Hold buffers   Edges over capacity  Edges short of
+                                                               tracks
+   ==== ================== ============== ==================== ===================
+   P1   +26.3 ps           444            1                    0
+   P2   +25.7 ps           345            4                    0
+   P3   +19.4 ps           390            2                    0
+   ==== ================== ============== ==================== ===================
+
+No arrangement left an edge short of tracks, so the rule of section 11.5
+chose P2, 0.6 ps behind P1 with 99 fewer hold buffers. With the settings
+of section 11.7, P2 routes with no violation and is signed off with
++36.1 ps of setup at SS, +8.9 ps of hold at FF, a die of 21,674 um2 and
+a static drop of 0.67%, against the estimate of about 0.6% in section 11.6
+(runs/signoff-compact-02.rst). The worst setup path is in reduction, in
+the west zone, as in the block.
