@@ -88,6 +88,9 @@ Figures that rest on the typical-only SRAM views are estimates.
    signoff-   11e88d0  GDS,        +36.1    0         +8.9   .        0     42,345    6,449     SIGNOFF PASS (efu_compact_b)
    compact-b-          compact B
    01
+   release-   37e571c  GDS,        +36.1    0         +8.9   1        0     42,345    6,449     make signoff-compact from a
+   1.4 [13]            compact A                                                                clean checkout, release bars
+                       and B                                                                    passed
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -154,3 +157,9 @@ after the router's passes, none short of tracks.
 
 [12] compact-02b and compact-02c are figures of the flow's final report
 on its own extraction. They were not signed off.
+
+[13] The row is release-1.4, with the figures of the derivative's
+stepping A. It repeated layout 02d and eco-b-compact-01 and the figures
+of signoff-compact-02 and signoff-compact-b-01. Release 1.0's and
+release 1.3's steppings were rebuilt from commit 8ec0784 with their
+layouts and views unchanged.

@@ -44,5 +44,8 @@ The worst setup path runs in reduction, from ``stage2_rcp[2]`` to
 macro's write data input (``u_tables.g_table[7]``, ``wd_in[40]``) at
 FF. The rtl check proved 5,396 of the 5,668 register next states
 equal to the RTL. Its note leaves 272 of 17,610 compare points, in the
-rounding stage, to 64 random runs of 20,000 cycles, as for the block. The macros' timing and power
+rounding stage, to 64 random runs of 20,000 cycles, as for the block. The
+gatesim check ran the bench on the synthesized and the final netlists,
+and the workload run on the final netlist prints ``FIGURE
+cycles_per_result 3.000`` and ``FIGURE latency_cycles 23``. The macros' timing and power
 rest on their typical-only views, so those parts are estimates.
