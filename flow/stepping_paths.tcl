@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------
-# stepping_b_paths.tcl : slack at the points of stepping B's change
+# stepping_paths.tcl : slack at the points of a metal-only change
 # ------------------------------------------------------------------
 
 # One corner and one mode a session, on a final database and its
-# extracted parasitics, so that stepping A and stepping B are read alike.
+# extracted parasitics, so that the steppings before and after are read
+# alike.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -31,8 +32,7 @@ foreach pin $points {
   puts $out [format "point %s %s %s" $pin [shown $pin slack_max] [shown $pin slack_min]]
 }
 
-# The sticky flop's clock arrival against the other registers of its
-# leaf
+# The new flop's clock arrival against the other registers of its leaf
 proc iterm_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

@@ -1,6 +1,10 @@
 # ------------------------------------------------------------------
-# stepping_b_common.tcl : queries and edits of the stepping B scripts
+# stepping_common.tcl : queries, edits and steps of the metal-only steppings
 # ------------------------------------------------------------------
+
+# A stepping's own file sets change_roles, the kind of spare for each
+# role, and change_sources, the copies that its gates take, and defines
+# role_kind, role_target, role_anchors, source_parity and connect_change.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -9,7 +13,7 @@ set touched  [dict create]
 set original [dict create]
 
 proc fail { message } {
-  utl::error FLW 981 "Stepping B: $message"
+  utl::error FLW 981 "Metal-only change: $message"
 }
 
 proc find_inst { name } {
@@ -245,15 +249,15 @@ proc midpoint { args } {
 
 # The flow gives every load of a tie net its own tie cell, so the loads
 # of the wrapper's bits are read from the synthesized netlist, where the
-# wrapper's cells still drive them. Each load moves to the nearest
-# tie-low output.
-proc connect_threshold { } {
+# wrapper's cells still drive them. Each load is returned as instance,
+# pin and bit.
+proc threshold_loads { } {
   set stream [open $::env(ECO_SYNTH_NETLIST)]
   set synthesized [read $stream]
   close $stream
 
   set statements [split $synthesized ";"]
-  set threshold_loads {}
+  set loads {}
   foreach bit {0 1} {
     set pattern "u_oor_threshold\\.g_bit\\\[$bit\\\]\\.g_high\\.u_tie\\s*\\(\\s*\\.H\\((\[^)\]*)\\)"
     if { ![regexp $pattern $synthesized -> tie_net] } {
@@ -266,49 +270,19 @@ proc connect_threshold { } {
       }
       foreach {-> pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $statement] {
         if { $net == $tie_net && $pin != "H" } {
-          lappend threshold_loads [list [string trimleft $inst_name \\] $pin $bit]
+          lappend loads [list [string trimleft $inst_name \\] $pin $bit]
         }
       }
     }
   }
-  if { [llength $threshold_loads] == 0 } {
+  if { [llength $loads] == 0 } {
     fail "the threshold's bits 1 and 0 have no loads"
   }
-
-  set tie_low_cells {}
-  foreach inst [$::block getInsts] {
-    if { [string match TIELO* [[$inst getMaster] getName]] } {
-      lappend tie_low_cells $inst
-    }
-  }
-
-  set ::threshold_pins {}
-  foreach load $threshold_loads {
-    lassign $load inst_name pin bit
-    set inst  [find_inst $inst_name]
-    set iterm [pin_of $inst $pin]
-    set tie   [driver_of [$iterm getNet]]
-    if { $tie == "NULL" || ![string match TIEHI* [[$tie getMaster] getName]] } {
-      fail "$inst_name/$pin (threshold bit $bit) is not on a tie-high cell"
-    }
-    set best "NULL"
-    set best_distance 1e18
-    foreach low $tie_low_cells {
-      set d [distance [center $low] [center $inst]]
-      if { $d < $best_distance } {
-        set best $low
-        set best_distance $d
-      }
-    }
-    reconnect $iterm [net_of $best L]
-    lappend ::threshold_pins $iterm
-    utl::info FLW 982 [format "Threshold bit %d: %s/%s from %s to %s (%.1f um)" \
-      $bit $inst_name $pin [$tie getName] [$best getName] [expr { $best_distance / $::dbu }]]
-  }
+  return $loads
 }
 
 # ------------------------------------------------------------------
-# Nets that the sticky bit joins
+# Nets of the STATUS clear term
 # ------------------------------------------------------------------
 
 # STATUS bit 0's clear term is an AND of the completed access, the write
@@ -444,124 +418,25 @@ proc spares_by_distance { kind point count held } {
   return $spares
 }
 
-# Each role of the sticky bit, with the kind of spare that serves it.
-# The flop sits among the registers that it talks to, and each gate
-# between the flop and the sources of its inputs.
-set sticky_roles {
-  flop         flop
-  set_gate     nor2
-  write_gate   nor2
-  access_gate  nand2
-  access_inv   inv
-  clear_gate_n nand2
-  clear_inv    inv
-  keep_gate    nor2
-  next_gate    ao22
-  read_inv     inv
-  read_gate    ao22
-}
-
-# Copies that the sticky bit's gates take: the source net and the role
-# whose gate loads it.
-set sticky_sources {
-  valid_copy  {result_valid QN set_gate}
-  oor_copy    {result_oor   QN set_gate}
-  we_copy     {request_we   QN write_gate}
-  wd1_copy    {request_wd1  QN write_gate}
-  reset_copy  {reset_select Y  next_gate}
-}
-
-# The set term is a NOR2 of the result registers' QN copies, or with
-# set_polarity 1 an AO22 of their true copies whose second term stays on
-# its tie-low net. A true copy further down the result port's path
-# spares the register's own weak output the new load.
-proc set_polarity { plan } {
-  expr { [dict exists $plan set_polarity] ? [dict get $plan set_polarity] : 0 }
-}
-
-proc role_kind { plan role } {
-  if { $role == "set_gate" && [set_polarity $plan] } {
-    return ao22
-  }
-  dict get $::sticky_roles $role
-}
-
-proc source_parity { plan source } {
-  expr { $source in {valid_copy oor_copy} ? [set_polarity $plan] : 0 }
-}
-
 # The plan's spares as instances.
 proc plan_spares { plan } {
   set spare [dict create]
   dict for {role name} $plan {
-    if { [dict exists $::sticky_roles $role] } {
+    if { [dict exists $::change_roles $role] } {
       dict set spare $role [find_inst $name]
     }
   }
   return $spare
 }
 
-proc role_target { plan role } {
-  set spare [plan_spares $plan]
-  switch $role {
-    flop         { midpoint $::stage_error $::hold_bit $::result_oor $::request_wd1 }
-    set_gate     { midpoint $::result_valid $::result_oor [dict get $spare flop] }
-    write_gate   { midpoint $::request_we $::request_wd1 [dict get $spare flop] }
-    access_gate  { midpoint [driver_of $::complete_net] [driver_of $::select_net] [dict get $spare flop] }
-    access_inv   { midpoint [dict get $spare access_gate] [dict get $spare flop] }
-    clear_gate_n { midpoint [dict get $spare access_inv] [dict get $spare write_gate] [dict get $spare flop] }
-    clear_inv    { midpoint [dict get $spare clear_gate_n] [dict get $spare flop] }
-    keep_gate    { midpoint [dict get $spare clear_inv] [dict get $spare flop] }
-    next_gate    { midpoint [dict get $spare set_gate] [dict get $spare keep_gate] [dict get $spare flop] }
-    read_inv     { midpoint [dict get $spare flop] $::hold_bit }
-    read_gate    { midpoint [dict get $spare read_inv] $::hold_bit }
-  }
-}
-
-# Cells that a role's gate joins outside the sticky bit, near which its
-# spare may also sit.
-proc role_anchors { plan role } {
-  switch $role {
-    set_gate    { list [driver_of [find_net [dict get $plan valid_copy]]] [driver_of [find_net [dict get $plan oor_copy]]] }
-    write_gate  { list [driver_of [find_net [dict get $plan we_copy]]] [driver_of [find_net [dict get $plan wd1_copy]]] }
-    access_gate { list [driver_of $::complete_net] [driver_of $::select_net] }
-    read_gate   { list $::hold_bit }
-    default     { list }
-  }
-}
-
 proc source_point { plan source } {
-  lassign [dict get $::sticky_sources $source] register pin role
+  lassign [dict get $::change_sources $source] register pin role
   center [find_inst [dict get $plan $role]]
 }
 
 proc source_net { source } {
-  lassign [dict get $::sticky_sources $source] register pin role
+  lassign [dict get $::change_sources $source] register pin role
   net_of [set ::$register] $pin
-}
-
-# Spares by distance alone, in the order of the roles, from a given flop
-# or from the nearest one.
-proc distance_plan { { flop "" } { polarity 0 } } {
-  set plan [dict create]
-  if { $polarity } {
-    dict set plan set_polarity 1
-  }
-  set held {}
-  dict for {role kind} $::sticky_roles {
-    if { $role == "flop" && $flop != "" } {
-      set inst [find_inst $flop]
-    } else {
-      set inst [lindex [spares_by_distance [role_kind $plan $role] [role_target $plan $role] 1 $held] 0]
-    }
-    dict set plan $role [$inst getName]
-    lappend held [$inst getName]
-  }
-  dict for {source entry} $::sticky_sources {
-    set copy [nearest_copy [source_net $source] [source_parity $plan $source] [source_point $plan $source]]
-    dict set plan $source [$copy getName]
-  }
-  return $plan
 }
 
 proc read_plan { path } {
@@ -573,7 +448,7 @@ proc read_plan { path } {
     }
   }
   close $stream
-  foreach key [concat [dict keys $::sticky_roles] [dict keys $::sticky_sources]] {
+  foreach key [concat [dict keys $::change_roles] [dict keys $::change_sources]] {
     if { ![dict exists $plan $key] } {
       fail "the plan $path names no $key"
     }
@@ -590,93 +465,13 @@ proc write_plan { plan path } {
 }
 
 # ------------------------------------------------------------------
-# Sticky bit
-# ------------------------------------------------------------------
-
-# set  = res_valid & res_oor            NOR2 of both QN outputs, or AO22
-#                                       of both true copies
-# keep = sticky & ~clear                NOR2 of QN and clear
-# next = reset_n & (set | keep)         AO22 with reset_n on both terms
-# The new nets are named apart from the RTL's, so that no net of the
-# layout takes an RTL name for a different node.
-proc connect_sticky { plan } {
-  set spare [plan_spares $plan]
-  dict with spare {}
-  set copy [dict create]
-  foreach source [dict keys $::sticky_sources] {
-    dict set copy $source [find_net [dict get $plan $source]]
-  }
-
-  set oor_set     [new_net stepping_b_oor_set]
-  set write_one   [new_net stepping_b_oor_write_one]
-  set access_n    [new_net stepping_b_oor_access_n]
-  set access      [new_net stepping_b_oor_access]
-  set clear_n     [new_net stepping_b_oor_clear_n]
-  set clear       [new_net stepping_b_oor_clear]
-  set keep        [new_net stepping_b_oor_keep]
-  set next        [new_net stepping_b_oor_next]
-  set sticky      [new_net stepping_b_oor_sticky]
-  set read_next   [new_net stepping_b_status_1]
-  set qn          [net_of $flop QN]
-
-  if { [set_polarity $plan] } {
-    reconnect [pin_of $set_gate A1] [dict get $copy valid_copy]
-    reconnect [pin_of $set_gate A2] [dict get $copy oor_copy]
-  } else {
-    reconnect [pin_of $set_gate A] [dict get $copy valid_copy]
-    reconnect [pin_of $set_gate B] [dict get $copy oor_copy]
-  }
-  reconnect [pin_of $set_gate Y] $oor_set
-
-  reconnect [pin_of $write_gate A] [dict get $copy we_copy]
-  reconnect [pin_of $write_gate B] [dict get $copy wd1_copy]
-  reconnect [pin_of $write_gate Y] $write_one
-
-  reconnect [pin_of $access_gate A] $::complete_net
-  reconnect [pin_of $access_gate B] $::select_net
-  reconnect [pin_of $access_gate Y] $access_n
-  reconnect [pin_of $access_inv A]  $access_n
-  reconnect [pin_of $access_inv Y]  $access
-
-  reconnect [pin_of $clear_gate_n A] $access
-  reconnect [pin_of $clear_gate_n B] $write_one
-  reconnect [pin_of $clear_gate_n Y] $clear_n
-  reconnect [pin_of $clear_inv A]    $clear_n
-  reconnect [pin_of $clear_inv Y]    $clear
-
-  reconnect [pin_of $keep_gate A] $qn
-  reconnect [pin_of $keep_gate B] $clear
-  reconnect [pin_of $keep_gate Y] $keep
-
-  set reset_net [dict get $copy reset_copy]
-  reconnect [pin_of $next_gate A1] $reset_net
-  reconnect [pin_of $next_gate A2] $oor_set
-  reconnect [pin_of $next_gate B1] $reset_net
-  reconnect [pin_of $next_gate B2] $keep
-  reconnect [pin_of $next_gate Y]  $next
-  reconnect [pin_of $flop D]       $next
-
-  # STATUS bit 1 read: the holding flop's old input already reads 0 when
-  # STATUS is selected, so the bit is ORed in with the select.
-  set hold_input [net_of $::hold_bit D]
-  reconnect [pin_of $read_inv A]  $qn
-  reconnect [pin_of $read_inv Y]  $sticky
-  reconnect [pin_of $read_gate A1] $::select_net
-  reconnect [pin_of $read_gate A2] $sticky
-  reconnect [pin_of $read_gate B1] $hold_input
-  reconnect [pin_of $read_gate B2] $hold_input
-  reconnect [pin_of $read_gate Y]  $read_next
-  reconnect [pin_of $::hold_bit D] $read_next
-}
-
-# ------------------------------------------------------------------
 # Timing points of the change
 # ------------------------------------------------------------------
 
-# Every pin that the change connected but the threshold's constant
-# inputs, whose cells are timed at their outputs instead, and the driver
-# of every net of stepping A that gained a load, since its other paths
-# see that load.
+# Every pin that the change connected, and the driver of every net of
+# the stepping before that gained a load, since its other paths see that
+# load. A threshold pin on a tie cell is timed at its cell's outputs
+# instead, and one on a signal at both.
 proc change_points { } {
   set points {}
   dict for {iterm net} $::original {
@@ -686,12 +481,15 @@ proc change_points { } {
           lappend points [iterm_name $output]
         }
       }
-    } else {
-      lappend points [iterm_name $iterm]
+      set driver [driver_of [$iterm getNet]]
+      if { $driver == "NULL" || [string match TIE* [[$driver getMaster] getName]] } {
+        continue
+      }
     }
+    lappend points [iterm_name $iterm]
   }
   dict for {name net} $::touched {
-    if { [string match stepping_b_* $name] } {
+    if { [info exists ::trial_nets] && $name in $::trial_nets } {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -726,5 +524,241 @@ proc chain_position { flop } {
     } else {
       fail "[$net getName] on the scan chain of [$flop getName] is driven by [$master getName]"
     }
+  }
+}
+
+# ------------------------------------------------------------------
+# Spares chosen by timing
+# ------------------------------------------------------------------
+
+# How many spares and copies a trial takes for each role, and the
+# repair's margins, from the layout's settings
+proc plan_settings { } {
+  set ::candidates 1
+  if { [info exists ::env(ECO_SPARE_CANDIDATES)] } {
+    set ::candidates $::env(ECO_SPARE_CANDIDATES)
+  }
+  set ::setup_margin 0
+  if { [info exists ::env(SETUP_SLACK_MARGIN)] } {
+    set ::setup_margin $::env(SETUP_SLACK_MARGIN)
+  }
+  set ::hold_margin 0
+  if { [info exists ::env(HOLD_SLACK_MARGIN)] } {
+    set ::hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+}
+
+proc slack_of { pin kind } {
+  set value [get_property [get_pins $pin] $kind]
+  if { ![string is double -strict $value] || abs($value) > 1e20 } {
+    return ""
+  }
+  return $value
+}
+
+# A point's floor is the repair's margin, or the stepping before's own
+# slack at the same parasitics where that is lower, so that a path that
+# already lies under the margin may not lose more. The score of a plan
+# is the smallest slack above the floor over every point of the change,
+# for setup and for hold.
+proc floor_of { pin kind margin } {
+  if { [dict exists $::baseline "$pin $kind"] } {
+    return [expr { min($margin, [dict get $::baseline "$pin $kind"]) }]
+  }
+  return $margin
+}
+
+proc score_of { points } {
+  set score 1e30
+  set worst ""
+  foreach pin $points {
+    foreach {kind margin label} [list slack_max $::setup_margin setup slack_min $::hold_margin hold] {
+      set slack [slack_of $pin $kind]
+      if { $slack == "" } {
+        continue
+      }
+      set above [expr { $slack - [floor_of $pin $kind $margin] }]
+      if { $above < $score } {
+        set score $above
+        set worst "$pin $label"
+      }
+    }
+  }
+  list $score $worst
+}
+
+proc trial { plan } {
+  connect_change $plan
+  estimate_parasitics -placement
+  lassign [score_of [change_points]] score worst
+  undo_connections
+  incr ::trials
+  return [list $score $worst]
+}
+
+# The pins that drive a net
+proc driver_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend pins [iterm_name $iterm]
+    }
+  }
+  return $pins
+}
+
+# Slack of the stepping before at the given pins, at placement parasitics
+proc baseline_slacks { pins } {
+  estimate_parasitics -placement
+  set baseline [dict create]
+  foreach pin [lsort -unique $pins] {
+    foreach kind {slack_max slack_min} {
+      set slack [slack_of $pin $kind]
+      if { $slack != "" } {
+        dict set baseline "$pin $kind" $slack
+      }
+    }
+  }
+  return $baseline
+}
+
+proc try_plan { candidate label } {
+  lassign [trial $candidate] score worst
+  utl::info FLW 991 [format "Trial %s: margin %.1f ps at %s" $label $score $worst]
+  if { $score > $::best_score } {
+    set ::plan $candidate
+    set ::best_score $score
+    set ::best_worst $worst
+  }
+}
+
+# Spares for one role: those nearest to its place in the plan, and those
+# nearest to each cell outside the change that its gate joins.
+proc role_candidates { plan role } {
+  set held {}
+  dict for {other name} $plan {
+    if { [dict exists $::change_roles $other] && $other != $role } {
+      lappend held $name
+    }
+  }
+  set kind [role_kind $plan $role]
+  set found {}
+  foreach point [list [role_target $plan $role] {*}[lmap anchor [role_anchors $plan $role] { center $anchor }]] {
+    foreach spare [spares_by_distance $kind $point $::candidates $held] {
+      if { [$spare getName] ni $found } {
+        lappend found [$spare getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc try_sources { sources } {
+  foreach source $sources {
+    set parity [source_parity $::plan $source]
+    foreach copy [copies_by_distance [source_net $source] $parity [source_point $::plan $source] $::candidates] {
+      if { [$copy getName] != [dict get $::plan $source] } {
+        try_plan [dict replace $::plan $source [$copy getName]] "$source [$copy getName]"
+      }
+    }
+  }
+}
+
+# Every role but those given, at each spare near its place
+proc try_roles { skipped } {
+  dict for {role kind} $::change_roles {
+    if { $role in $skipped } {
+      continue
+    }
+    foreach name [role_candidates $::plan $role] {
+      if { $name != [dict get $::plan $role] } {
+        try_plan [dict replace $::plan $role $name] "$role $name"
+      }
+    }
+  }
+}
+
+proc shown_slack { value } {
+  expr { $value == "" ? "-" : [format %.1f $value] }
+}
+
+# The plan's slack at every point of the change, against the stepping
+# before
+proc report_points { } {
+  puts [format "%-56s %10s %10s %10s %10s" "Point of the change" "Setup before" "Setup after" "Hold before" "Hold after"]
+  foreach pin [change_points] {
+    set row [list $pin]
+    foreach kind {slack_max slack_min} {
+      set before ""
+      if { [dict exists $::baseline "$pin $kind"] } {
+        set before [dict get $::baseline "$pin $kind"]
+      }
+      lappend row [shown_slack $before] [shown_slack [slack_of $pin $kind]]
+    }
+    puts [format "%-56s %10s %10s %10s %10s" {*}$row]
+  }
+}
+
+# ------------------------------------------------------------------
+# Routing and extraction of the change
+# ------------------------------------------------------------------
+
+# Each spare of a plan with its distance from its target, and the list of
+# spares used
+proc report_spares { plan } {
+  set spare [plan_spares $plan]
+  set partial [dict create]
+  dict for {role kind} $::change_roles {
+    set inst [dict get $spare $role]
+    utl::info FLW 984 [format "Spare %s for %s, %.1f um from its target" [$inst getName] $role \
+      [expr { [distance [center $inst] [role_target $partial $role]] / $::dbu }]]
+    dict set partial $role [$inst getName]
+  }
+}
+
+proc spares_used { plan } {
+  set used {}
+  dict for {role kind} $::change_roles {
+    lappend used [dict get $plan $role]
+  }
+  utl::info FLW 985 "Spares used: [join $used {, }]"
+}
+
+# Every net that gained or lost a pin is routed again, the spare tie
+# nets included, so that no old wire is left on a pin that has moved to
+# another net.
+proc route_touched { label drc_report } {
+  set routed 0
+  dict for {name net} $::touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr routed
+  }
+  utl::info FLW 986 "$label: $routed nets routed again."
+
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  check_placement
+}
+
+# Extracted timing at every corner, with the paths through the named nets
+proc extracted_timing { spef nets } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  foreach name $nets {
+    report_checks -through [get_nets $name] -path_delay max -digits 1
+    report_checks -through [get_nets $name] -path_delay min -digits 1
   }
 }

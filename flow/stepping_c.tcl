@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------
+# stepping_c.tcl : stepping C as a metal-only change of stepping B
+# ------------------------------------------------------------------
+
+# Reads stepping B's final routed database and changes connections only:
+# no cell is added, removed, moved or resized. CONTROL.OOR_HIGH is built
+# from the spare cells of the plan, or by distance where no plan is
+# given, and drives the threshold's bits 1 and 0.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir stepping_common.tcl]
+source [file join $flow_dir stepping_c_roles.tcl]
+
+find_control_nets
+
+if { [info exists ::env(ECO_SPARE_PLAN)] && $::env(ECO_SPARE_PLAN) != "" } {
+  set plan [read_plan $::env(ECO_SPARE_PLAN)]
+} else {
+  set plan [distance_plan]
+}
+
+report_spares $plan
+connect_change $plan
+spares_used $plan
+
+set flop [find_inst [dict get $plan flop]]
+lassign [chain_position $flop] chain_input position
+utl::info FLW 987 "Control flop [$flop getName]: clock [[net_of $flop CLK] getName], scan chain from $chain_input, position $position"
+
+set stream [open $::env(RESULTS_DIR)/6_0_stepping_c_points.txt w]
+puts $stream [join [change_points] "\n"]
+close $stream
+
+route_touched "Stepping C" $::env(REPORTS_DIR)/6_0_stepping_c_drc.rpt
+extracted_timing $::env(RESULTS_DIR)/6_0_stepping_c.spef {stepping_c_oor_high stepping_c_next stepping_c_control_0}
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
