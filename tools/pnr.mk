@@ -150,11 +150,12 @@ final-copies:
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Stepping A is the flow's base variant, and stepping B the metal-only
-# ECO of it in variant b.
+# Stepping A is the flow's base variant, and steppings B and C the
+# metal-only changes in variants b and c.
 HANDOFF_STEPPING  ?= A
 HANDOFF_VARIANT_A  = base
 HANDOFF_VARIANT_B  = b
+HANDOFF_VARIANT_C  = c
 HANDOFF_VARIANT    = $(HANDOFF_VARIANT_$(HANDOFF_STEPPING))
 HANDOFF_RESULTS    = $(PNR_WORK)/results/asap7/efu/$(HANDOFF_VARIANT)
 HANDOFF_BUILD     := $(abspath $(or $(BUILD),build))
@@ -172,7 +173,7 @@ HANDOFF_FLOW = $(PNR_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) VIEWS_DIR=$(HANDOFF_D
 .PHONY: handoff-database handoff-layout handoff-models
 
 handoff-database:
-	@test -n "$(HANDOFF_VARIANT)" || { echo "stepping $(HANDOFF_STEPPING): not A or B"; exit 1; }
+	@test -n "$(HANDOFF_VARIANT)" || { echo "stepping $(HANDOFF_STEPPING): not A, B or C"; exit 1; }
 	@for file in 6_final.odb 6_final.def 6_final.gds; do \
 	  test -s $(HANDOFF_RESULTS)/$$file || \
 	    { echo "stepping $(HANDOFF_STEPPING): no $(HANDOFF_RESULTS)/$$file"; exit 1; }; done
@@ -216,75 +217,97 @@ pnr-views:
 	$(MAKE) -f $(CURDIR)/Makefile handoff STEPPING=A
 
 # ------------------------------------------------------------------
-# Stepping B
+# Metal-only steppings
 # ------------------------------------------------------------------
 
-# Stepping B is a flow variant that starts from stepping A's final
-# database. The spares are chosen first on a scratch session of that
-# database, and the change is then made on its own database, written as
-# the fill stage's output. The variant then runs only the final report
-# and the GDS merge. The synthesized netlist of A names the threshold's
-# loads.
-PNR_B_RESULTS = $(PNR_WORK)/results/asap7/efu/b
-PNR_B_PLAN    = $(PNR_B_RESULTS)/6_0_stepping_b_plan.txt
-FINAL_B_DIR  ?= $(CURDIR)/build/final_b
-
-.PHONY: pnr-stepping-b final-copies-b
-
-pnr-stepping-b:
-	test -s $(PNR_RESULTS)/6_final.odb
-	rm -rf $(PNR_B_RESULTS) $(PNR_WORK)/logs/asap7/efu/b $(PNR_WORK)/reports/asap7/efu/b
-	mkdir -p $(PNR_B_RESULTS)
-	cp $(PNR_RESULTS)/6_final.odb $(PNR_B_RESULTS)/6_0_stepping_a.odb
-	cp $(PNR_RESULTS)/6_final.sdc $(PNR_B_RESULTS)/6_0_stepping_a.sdc
-	$(PNR_FLOW) FLOW_VARIANT=b run ECO_INPUT=6_0_stepping_a.odb ECO_SDC=6_0_stepping_a.sdc \
-	  ECO_SYNTH_NETLIST=$(PNR_NETLIST) ECO_SPARE_PLAN=$(PNR_B_PLAN) \
-	  RUN_SCRIPT=$(CURDIR)/flow/stepping_b_plan.tcl RUN_LOG_NAME_STEM=6_0_stepping_b_plan
-	test -s $(PNR_B_PLAN)
-	$(PNR_FLOW) FLOW_VARIANT=b run ECO_INPUT=6_0_stepping_a.odb ECO_SDC=6_0_stepping_a.sdc \
-	  ECO_OUTPUT=6_1_fill.odb ECO_SYNTH_NETLIST=$(PNR_NETLIST) ECO_SPARE_PLAN=$(PNR_B_PLAN) \
-	  RUN_SCRIPT=$(CURDIR)/flow/stepping_b.tcl RUN_LOG_NAME_STEM=6_0_stepping_b
-	test -s $(PNR_B_RESULTS)/6_1_fill.odb
-	cp $(PNR_B_RESULTS)/6_0_stepping_a.sdc $(PNR_B_RESULTS)/6_1_fill.sdc
-	cp $(PNR_B_RESULTS)/6_0_stepping_a.sdc $(PNR_B_RESULTS)/6_final.sdc
-	$(PNR_FLOW) FLOW_VARIANT=b do-6_report do-gds
-	$(GDS_ZERO_DATES) $(PNR_B_RESULTS)/6_final.gds
+# A metal-only stepping is a flow variant that starts from the final
+# database of the stepping before it: B from A (the base variant), and C
+# of the compact derivative from B. The spares are chosen first on a
+# scratch session of that database, and the change is then made on its
+# own database, written as the fill stage's output. The variant then
+# runs only the final report and the GDS merge. The synthesized netlist
+# of A names the threshold's loads.
+# $(call pnr_metal_only,variant,variant before,name of the stepping before)
+define pnr_metal_only
+	test -s $(PNR_WORK)/results/asap7/efu/$(2)/6_final.odb
+	rm -rf $(PNR_WORK)/results/asap7/efu/$(1) $(PNR_WORK)/logs/asap7/efu/$(1) $(PNR_WORK)/reports/asap7/efu/$(1)
+	mkdir -p $(PNR_WORK)/results/asap7/efu/$(1)
+	cp $(PNR_WORK)/results/asap7/efu/$(2)/6_final.odb $(PNR_WORK)/results/asap7/efu/$(1)/6_0_$(3).odb
+	cp $(PNR_WORK)/results/asap7/efu/$(2)/6_final.sdc $(PNR_WORK)/results/asap7/efu/$(1)/6_0_$(3).sdc
+	$(PNR_FLOW) FLOW_VARIANT=$(1) run ECO_INPUT=6_0_$(3).odb ECO_SDC=6_0_$(3).sdc \
+	  ECO_SYNTH_NETLIST=$(PNR_NETLIST) ECO_SPARE_PLAN=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/stepping_$(1)_plan.tcl RUN_LOG_NAME_STEM=6_0_stepping_$(1)_plan
+	test -s $(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt
+	$(PNR_FLOW) FLOW_VARIANT=$(1) run ECO_INPUT=6_0_$(3).odb ECO_SDC=6_0_$(3).sdc \
+	  ECO_OUTPUT=6_1_fill.odb ECO_SYNTH_NETLIST=$(PNR_NETLIST) \
+	  ECO_SPARE_PLAN=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/stepping_$(1).tcl RUN_LOG_NAME_STEM=6_0_stepping_$(1)
+	test -s $(PNR_WORK)/results/asap7/efu/$(1)/6_1_fill.odb
+	cp $(PNR_WORK)/results/asap7/efu/$(1)/6_0_$(3).sdc $(PNR_WORK)/results/asap7/efu/$(1)/6_1_fill.sdc
+	cp $(PNR_WORK)/results/asap7/efu/$(1)/6_0_$(3).sdc $(PNR_WORK)/results/asap7/efu/$(1)/6_final.sdc
+	$(PNR_FLOW) FLOW_VARIANT=$(1) do-6_report do-gds
+	$(GDS_ZERO_DATES) $(PNR_WORK)/results/asap7/efu/$(1)/6_final.gds
 	for view in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
-	  test -s $(PNR_B_RESULTS)/$$view || { echo "missing $$view of stepping B"; exit 1; }; done
+	  test -s $(PNR_WORK)/results/asap7/efu/$(1)/$$view || { echo "missing $$view of variant $(1)"; exit 1; }; done
+endef
 
-# Slack at every point of the change, in both steppings, at SS and FF in
-# both modes, from each final database and its extracted parasitics. Each
-# session loads one corner and one mode.
-STEPPING_B_PATHS = $(PNR_B_RESULTS)/paths
-
-.PHONY: stepping-b-paths
-
-stepping-b-paths:
-	test -s $(PNR_B_RESULTS)/6_0_stepping_b_points.txt
-	test -s $(PNR_B_PLAN)
-	rm -rf $(STEPPING_B_PATHS)
-	mkdir -p $(STEPPING_B_PATHS)
-	for variant in base b; do for mode in func shift; do \
+# Slack at every point of a change, in the stepping before and after it,
+# at SS and FF in both modes, from each final database and its extracted
+# parasitics. Each session loads one corner and one mode.
+# $(call stepping_paths,variant,variant before,stepping letters before:after)
+define stepping_paths
+	test -s $(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_points.txt
+	test -s $(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt
+	rm -rf $(PNR_WORK)/results/asap7/efu/$(1)/paths
+	mkdir -p $(PNR_WORK)/results/asap7/efu/$(1)/paths
+	for variant in $(2) $(1); do for mode in func shift; do \
 	  printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/efu_$$mode.sdc \
 	    > $(PNR_WORK)/results/asap7/efu/$$variant/6_paths_$$mode.sdc; done; done
-	flop=$$(sed -n 's/^flop  *//p' $(PNR_B_PLAN)); pids=""; \
-	for stepping in A:base B:b; do for mode in func shift; do for corner in slow fast; do \
+	flop=$$(sed -n 's/^flop  *//p' $(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt); pids=""; \
+	for stepping in $(word 1,$(subst :, ,$(3))):$(2) $(word 2,$(subst :, ,$(3))):$(1); do for mode in func shift; do for corner in slow fast; do \
 	  name=$${stepping%:*}_$${mode}_$$corner; variant=$${stepping#*:}; \
 	  $(PNR_FLOW) FLOW_VARIANT=$$variant NUM_CORES=1 run ECO_INPUT=6_final.odb ECO_SDC=6_paths_$$mode.sdc CORNERS=$$corner \
 	    PATHS_SPEF=$(PNR_WORK)/results/asap7/efu/$$variant/6_final.spef \
-	    PATHS_POINTS=$(PNR_B_RESULTS)/6_0_stepping_b_points.txt PATHS_FLOP=$$flop \
-	    PATHS_OUT=$(STEPPING_B_PATHS)/$$name.txt RUN_SCRIPT=$(CURDIR)/flow/stepping_b_paths.tcl \
-	    RUN_LOG_NAME_STEM=6_paths_$$name > $(STEPPING_B_PATHS)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	    PATHS_POINTS=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_points.txt PATHS_FLOP=$$flop \
+	    PATHS_OUT=$(PNR_WORK)/results/asap7/efu/$(1)/paths/$$name.txt RUN_SCRIPT=$(CURDIR)/flow/stepping_paths.tcl \
+	    RUN_LOG_NAME_STEM=6_paths_$$name > $(PNR_WORK)/results/asap7/efu/$(1)/paths/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	test $$status -eq 0 || { tail -n 3 $(STEPPING_B_PATHS)/*.log; exit 1; }
-	$(PYTHON) $(CURDIR)/scripts/stepping_b_paths.py $(STEPPING_B_PATHS) --out $(STEPPING_B_PATHS)/paths.rst
+	test $$status -eq 0 || { tail -n 3 $(PNR_WORK)/results/asap7/efu/$(1)/paths/*.log; exit 1; }
+	$(PYTHON) $(CURDIR)/scripts/stepping_paths.py $(PNR_WORK)/results/asap7/efu/$(1)/paths --steppings $(subst :, ,$(3)) \
+	  --out $(PNR_WORK)/results/asap7/efu/$(1)/paths/paths.rst
+endef
+
+PNR_B_RESULTS = $(PNR_WORK)/results/asap7/efu/b
+PNR_C_RESULTS = $(PNR_WORK)/results/asap7/efu/c
+FINAL_B_DIR  ?= $(CURDIR)/build/final_b
+FINAL_C_DIR  ?= $(CURDIR)/build/final_c
+
+.PHONY: pnr-stepping-b pnr-stepping-c stepping-b-paths stepping-c-paths final-copies-b final-copies-c
+
+pnr-stepping-b:
+	$(call pnr_metal_only,b,base,stepping_a)
+
+pnr-stepping-c:
+	$(call pnr_metal_only,c,b,stepping_b)
+
+stepping-b-paths:
+	$(call stepping_paths,b,base,A:B)
+
+stepping-c-paths:
+	$(call stepping_paths,c,b,B:C)
 
 final-copies-b:
 	mkdir -p $(FINAL_B_DIR)
 	cp $(PNR_B_RESULTS)/6_final.def $(FINAL_B_DIR)/efu.def
 	cp $(PNR_B_RESULTS)/6_final.gds $(FINAL_B_DIR)/efu.gds
 	cp $(PNR_B_RESULTS)/6_final.v   $(FINAL_B_DIR)/efu.v
+
+final-copies-c:
+	mkdir -p $(FINAL_C_DIR)
+	cp $(PNR_C_RESULTS)/6_final.def $(FINAL_C_DIR)/efu.def
+	cp $(PNR_C_RESULTS)/6_final.gds $(FINAL_C_DIR)/efu.gds
+	cp $(PNR_C_RESULTS)/6_final.v   $(FINAL_C_DIR)/efu.v
 
 # ------------------------------------------------------------------
 # Whole flow
