@@ -102,17 +102,23 @@ exponent only. The threshold differs between the steppings, as given below.
 
 .. table:: Out-of-range threshold
 
-   ======== =========== ========================
-   Stepping Threshold   Biased exponent at or above
-   ======== =========== ========================
-   A        2^20        1043
-   B        2^17        1040
-   ======== =========== ========================
+   ======== ================ ===========================
+   Stepping Threshold        Biased exponent at or above
+   ======== ================ ===========================
+   A        2^20             1043
+   B        2^17             1040
+   C        2^17 or 2^20     1040 when ``OOR_HIGH`` is 0,
+                             1043 when it is 1 (section 4.7)
+   ======== ================ ===========================
 
 Such a result is replaced by microcode. ``res_data`` then holds the operand
 unchanged and ``res_flags`` is 0. Infinities and NaNs never set
-``res_oor``. In stepping B every result that leaves with ``res_oor`` high
-also sets ``OOR_STICKY`` (section 4.6).
+``res_oor``. In steppings B and C every result that leaves with ``res_oor``
+high also sets ``OOR_STICKY`` (section 4.6).
+
+Stepping C is built only for the compact derivative. After a core reset,
+and until a 1 is written to ``CONTROL`` bit 0, it behaves exactly as
+stepping B, cycle by cycle and bit by bit.
 
 4. Register port
 ================
@@ -156,6 +162,8 @@ addresses read 0 and ignore writes.
    Address           Name                    Access Contents
    ================= ======================= ====== ==================================================
    0x0000            ``STATUS``              R/W1C  status bits, table below
+   0x0001            ``CONTROL``             R/W    stepping C: control bits, table below; steppings A
+                                                    and B: unmapped
    0x2000 + 0x200·n  table n, entry e, half  R/W    ``0x2000 + 0x200·n + 2·e + h`` for table n = 0 to
    + 2·e + h                                        8, entry e = 0 to 255 and half h (0 low, 1 high)
    ================= ======================= ====== ==================================================
@@ -187,13 +195,30 @@ The ``STATUS`` bits are listed below. Bits not listed read 0.
    ===== ================ ====== ==========================================================
    0     ``STAGE_ERROR``  W1C    a high-half write without a matching staged low half was
                                  dropped
-   1     ``OOR_STICKY``   W1C    stepping B: a result has left with ``res_oor`` high
-                                 (section 4.6); stepping A: reads 0 and ignores writes
+   1     ``OOR_STICKY``   W1C    steppings B and C: a result has left with ``res_oor``
+                                 high (section 4.6); stepping A: reads 0 and ignores
+                                 writes
    2     ``STAGED``       R      a low half is staged and waits for its high half
    ===== ================ ====== ==========================================================
 
 Writing 1 to a W1C bit clears it. Writing 0 leaves it. If a bit is set by
 the hardware in the same core cycle in which a write clears it, it stays set.
+
+The ``CONTROL`` bits of stepping C are listed below. Bits 31 to 1 read 0
+and ignore writes. ``CONTROL`` is selected at address 0x0001 alone, so every
+other address outside the tables (0x0002 to 0x1FFF and 0x3200 to 0xFFFF,
+0x0003 and 0x8001 included) stays unmapped, and 0x2001 stays the high half
+of table 0, entry 0. ``CONTROL`` is a register of its own and not a ``STATUS`` bit, so
+the write-one-to-clear writes of ``STATUS`` never change it.
+
+.. table:: CONTROL register (stepping C)
+
+   ===== ============== ====== ====== ===============================================================
+   Bit   Name           Access Reset  Meaning
+   ===== ============== ====== ====== ===============================================================
+   0     ``OOR_HIGH``   R/W    0      out-of-range threshold of sin and cos: 0 selects 2^17 (biased
+                                      exponent 1040), 1 selects 2^20 (1043)
+   ===== ============== ====== ====== ===============================================================
 
 4.3 Table writes and reads
 --------------------------
@@ -214,6 +239,8 @@ once. Its high half reads 0 and ignores writes without setting
 other.
 
 A table read of half h returns bits 32h+31 to 32h of the stored word.
+An access to ``STATUS`` or ``CONTROL`` clears the staging register's valid
+bit like any other access that is not a low-half write.
 
 4.4 Order against elements in flight
 ------------------------------------
@@ -237,8 +264,8 @@ meet on a macro port. Their order is defined as follows:
 The outcome of a register access cut by a reset of either domain is given
 in section 6.
 
-4.6 Out-of-range sticky bit (stepping B)
-----------------------------------------
+4.6 Out-of-range sticky bit (steppings B and C)
+-----------------------------------------------
 
 ``OOR_STICKY`` is a core-side register bit. In the rules below, edge n is
 the ``clk`` edge that presents a result, and the core cycle that serves a
@@ -287,6 +314,47 @@ The bit's reset is taken from the core reset synchronizer, because the
 spare flop that holds it has no reset pin. Like every other core register
 it is in a core scan chain.
 
+4.7 Out-of-range threshold select (stepping C)
+----------------------------------------------
+
+``OOR_HIGH`` is a core-side register bit, clocked by ``clk`` without a clock
+gate. The library writes ``CONTROL``
+once at boot, after the tables are loaded and before the first sin or cos
+operand, and again after every core reset, because a core reset clears it.
+The compare reads the bit in the cycle after an operand is captured, so the
+threshold is fixed for each operand at its capture and every operand keeps
+its outcome while it is in flight. The rules below use the core cycle that
+serves a register access, as in section 4.6.
+
+.. table:: Operands against a write of CONTROL
+
+   ================================================= ===========================================================
+   Case                                              Outcome
+   ================================================= ===========================================================
+   write of ``CONTROL`` served in the core cycle     the bit takes write data bit 0 at edge m + 1
+   from edge m to m + 1
+   operand captured at edge m + 1 or later           compared against the new threshold
+   operand captured at edge m or earlier             compared against the old threshold
+   operand captured at a ``clk`` edge at or after    compared against the new threshold
+   the ``reg_clk`` edge that raises ``reg_ack`` of
+   the write
+   operand captured at a ``clk`` edge before the     compared against the old threshold
+   ``reg_clk`` edge that samples ``reg_req`` of the
+   write high
+   operand captured between those two edges          either threshold, because the master cannot see the
+                                                     serving cycle
+   read of ``CONTROL``                               returns the bit as it stands in the serving cycle
+   write of ``CONTROL``                              while ``reg_ack`` is high, ``reg_rdata`` repeats the word of
+                                                     the last read, as for any write (section 4.1)
+   write of ``STATUS``, any data                     ``OOR_HIGH`` is unchanged
+   write of ``CONTROL``, any data                    ``STATUS`` is unchanged, but ``STAGED`` is cleared as by
+                                                     any access
+   ================================================= ===========================================================
+
+A result's ``res_oor`` and ``OOR_STICKY`` follow the threshold that its
+operand was compared against. ``OOR_HIGH`` is in a core scan chain, and the
+core reset that must end scan (section 7) clears it.
+
 5. Clocks
 =========
 
@@ -316,7 +384,12 @@ synchronizer on ``clk``. The register port keeps running.
    ``res_valid``               low from the second ``clk`` edge after ``rst_n`` falls until the
                                first new result
    staging register            cleared
-   ``STATUS``                  bits cleared (``OOR_STICKY`` in stepping B too)
+   ``STATUS``                  bits cleared (``OOR_STICKY`` in steppings B and C too)
+   ``CONTROL``                 stepping C: ``OOR_HIGH`` cleared at the second ``clk`` edge after
+                               ``rst_n`` falls, so operands captured after the release are compared
+                               against 2^17 until ``CONTROL`` is written again; a write of
+                               ``CONTROL`` that the core completed before the reset is lost, and one
+                               that it had not completed is carried out after the release
    table contents              kept
    register access in flight   if the core had completed it, ``reg_ack`` rises once the core has
                                left reset and a read returns the word; otherwise the core carries
@@ -351,13 +424,31 @@ results are not affected.
    register access in flight   abandoned; a write may or may not have reached the tables
    staging register            cleared within one ``reg_clk`` cycle and three ``clk`` cycles after
                                ``reg_rst_n`` falls
-   ``STATUS``                  kept (``OOR_STICKY`` in stepping B too)
+   ``STATUS``                  kept (``OOR_STICKY`` in steppings B and C too)
+   ``CONTROL``                 stepping C: kept, and operands go on using it; a write of
+                               ``CONTROL`` in flight may or may not be carried out, and if it is,
+                               it takes effect no later than one ``reg_clk`` cycle and three
+                               ``clk`` cycles after ``reg_rst_n`` falls, so operands captured
+                               before then may use either threshold
    release                     a request raised in the first ``reg_clk`` cycle after release is
                                carried out normally; the port takes no request until it has seen
                                the crossed acknowledge low, so ``reg_ack`` of the first request
                                after release rises at the eighth ``reg_clk`` edge at the earliest,
                                edge 1 being the first that samples ``reg_rst_n`` high
    =========================== ======================================================================
+
+6.3 Both resets
+---------------
+
+When the two resets overlap, the core side follows section 6.1 and the port
+side section 6.2. When ``reg_rst_n`` falls at least one ``reg_clk`` cycle and
+three ``clk`` cycles before the core leaves reset (the fifth ``clk`` edge
+after ``rst_n`` rises), the port reset has dropped the request by then, so
+an access in flight is not carried out after the releases. In stepping C
+``CONTROL`` then reads 0 after both releases, since any write that the core
+completed before the core reset is cleared by it. With a shorter overlap
+the access in flight may still be carried out when the core leaves reset,
+as in section 6.2.
 
 7. Scan
 =======
@@ -372,6 +463,11 @@ output, so a chain may invert the pattern between its input and output.
 
 To leave scan without writing the tables, ``rst_n`` is held low for at least
 one ``clk`` edge before ``scan_mode`` falls and for four edges after it.
+The chains also load the register port's request, address and data
+registers, which can hold a request that the core would carry out once it
+leaves reset. To drop it, ``reg_rst_n`` is held low with ``rst_n``, and
+``scan_en`` is low, until two ``reg_clk`` edges have passed after
+``scan_mode`` falls. In stepping C this also leaves ``OOR_HIGH`` at 0.
 
 8. Timing at the ports
 ======================

@@ -374,6 +374,91 @@ The cells used and left are listed in doc/spares.rst, which
 The nets that gained or lost a pin are routed again, and the layers below
 M1 of the two steppings' GDS are compared by ``make xor-below-m1``.
 
+9.2 Stepping C of the compact derivative
+----------------------------------------
+
+Stepping C lets the math library choose the sin and cos out-of-range
+threshold at run time, between 2^17 (stepping B) and 2^20 (stepping A),
+through ``CONTROL.OOR_HIGH`` at register address 0x0001 (interface
+description, sections 4.2 and 4.7). It is built only for the compact
+derivative, as a metal-only change of the derivative's stepping B routed
+database, and its core reset value gives stepping B's behaviour.
+
+Its RTL is stepping B's with the patch eco/c/rtl.patch, and its testbench
+adds eco/c/tb.patch. ``make GRADE=compact stepping-c-sources`` applies the
+patches of section 9.1 and then these two to a copy under
+build/compact/c/src. The RTL keeps ``efu_tie_const`` at 1040 and takes
+threshold bits 1 and 0 from the new bit instead of from its tie cells.
+1040 and 1043 differ only in those two bits. The next state and the read
+are
+
+   next = reset_n AND (write ? data bit 0 : bit)
+
+   read = (``STATUS`` selected ? status : table word) OR (``CONTROL``
+   selected AND bit)
+
+with write = completed access AND write AND ``CONTROL`` selected, where
+``CONTROL`` selected is true at address 0x0001 alone. The completed access
+is ANDed with ``reset_n`` in the handshake, so it is low in every cycle in
+which ``reset_n`` is low. The read holding register is loaded only by a
+completed read, through its clock gate, and the tables' word of an
+unmapped address is 0 before it, which the read relies on. The register is
+held in one spare scan flop in a core scan chain, on a ``clk`` leaf that
+the tree reaches without a clock gate, and its logic is built from spare
+gates as below. The spare groups hold an AO22 and a third inverter where
+the requirements list a MUX2, which ASAP7 lacks (floorplan description,
+section 7).
+
+.. table:: Spare gates of OOR_HIGH
+
+   ============== ============================================================
+   Gate           Function
+   ============== ============================================================
+   NAND2, NOR2    ``CONTROL`` selected, complemented: the other inputs of
+                  every AND gate on the ``STATUS`` select's path from the
+                  root to address bit 0, and the complement of address bit
+                  0 that the tree takes there
+   NAND2          completed access AND write, complemented
+   NOR2           write of ``CONTROL``
+   NOR2           bit AND NOT write, from the flop's QN
+   AO22           next state: write AND data bit 0, OR ``reset_n`` AND the
+                  term above
+   INV            the bit, from the flop's QN, to the four threshold pins
+                  and the read
+   INV            ``CONTROL`` selected
+   AO22           read holding register bit 0: its old input, ORed with the
+                  bit AND ``CONTROL`` selected
+   ============== ============================================================
+
+During a core reset the completed access is low, so the write term is 0
+and ``reset_n`` on the other term clears the bit. The ``STATUS`` select is
+true only when every address bit is 0. Where every gate on its path to
+address bit 0 is an AND, the other inputs of those gates are together
+true exactly when bits 15 to 1 are 0, and their AND with bit 0 selects
+0x0001 alone. The script reads the tree from the database, stops if a
+gate on the path is not an AND, and takes the bit-0 input of the tree in
+its polarity there. The equivalence of C's final netlist with C's RTL
+proves the decode. In the derivative the path holds two AND gates with
+six other inputs, which take six decode gates. The inverter's output takes the four pins that stepping B
+moved to a tie-low output, so the operand's path through the compare gains
+no gate. The change adds these paths:
+
+- the flop through its inverter and the compare into the registers of the
+  first reduction stage (a ``clk`` path of one cycle). The compare lies in
+  the stage from edge 0 to edge 1, after the operand capture register, not
+  on the port's path into it
+- the address, write flag and write data registers of the ``reg_clk``
+  request through the decode into the flop and into read holding bit 0,
+  qualified by the handshake as for ``STATUS`` (section 7.1)
+- the completed access and the core reset synchronizer into the flop
+- the flop into read holding bit 0
+
+The spares are chosen by the timing of these paths at placement
+parasitics, from the spares nearest to each gate's inputs. The flop's
+clock leaf, scan chain and position and every spare used are given in
+the record of the change (runs/eco-c-compact-01.rst) and in the spare
+list (doc/spares.rst, section 4).
+
 10. 1.0 GHz grade
 =================
 
@@ -438,10 +523,15 @@ behaves as in the block cycle by cycle. Its outline is sized for 60%
 utilization at the start of placement at 1.3:1, spares included, and its
 die must not exceed 21,700 um2. All other limits are the block's. The
 limits stand in ``signoff/efu_compact.limits.toml``, which the sign-off
-configurations of both steppings include.
+configurations of all three steppings include (``efu_compact``,
+``efu_compact_b`` and ``efu_compact_c``).
 
-Both steppings are built and delivered. Stepping B of the derivative is
+All three steppings are built and delivered. Stepping B of the derivative is
 the patches of section 9 applied to the derivative's routed database by
 the same scripts, with its own spares list and hand-off views. The
 floorplan of the derivative is derived in the floorplan description,
 section 11.
+
+Stepping C of the derivative (section 9.2) is a metal-only change of its
+stepping B, signed off at the same limits, with a frozen check against its
+stepping A.
