@@ -26,11 +26,33 @@ connect_change $plan
 spares_used $plan
 
 set flop [find_inst [dict get $plan flop]]
+lassign [clock_source $flop] clock_port clock_cells
+if { $clock_port != "clk" } {
+  fail "the control flop [$flop getName] is clocked from $clock_port"
+}
 lassign [chain_position $flop] chain_input position
-utl::info FLW 987 "Control flop [$flop getName]: clock [[net_of $flop CLK] getName], scan chain from $chain_input, position $position"
+utl::info FLW 987 "Control flop [$flop getName]: clock [[net_of $flop CLK] getName] from port $clock_port through $clock_cells buffers, scan chain from $chain_input, position $position"
 
 set stream [open $::env(RESULTS_DIR)/6_0_stepping_c_points.txt w]
 puts $stream [join [change_points] "\n"]
+close $stream
+
+# The operand's path from the capture registers through the compare into
+# the first stage's out-of-range register, the flop's path through its
+# inverter and the compare, and the port's path into the capture
+# registers, which the change leaves alone
+set oor_register [find_register u_reduce.stage1_oor]
+set operand_registers {}
+foreach name [fanin_cone_registers [net_of $oor_register D]] {
+  if { $name != [$flop getName] } {
+    lappend operand_registers $name
+  }
+}
+set capture_registers [lsearch -all -inline $operand_registers {u_reduce.capture_data*}]
+set stream [open $::env(RESULTS_DIR)/6_0_stepping_c_named.txt w]
+puts $stream [join [list operand_through_the_compare $operand_registers "" [$oor_register getName]] "\t"]
+puts $stream [join [list flop_through_the_compare [$flop getName] [iterm_name [pin_of [find_inst [dict get $plan control_inv]] Y]] ""] "\t"]
+puts $stream [join [list port_to_the_capture_registers {op_data*} "" $capture_registers] "\t"]
 close $stream
 
 route_touched "Stepping C" $::env(REPORTS_DIR)/6_0_stepping_c_drc.rpt

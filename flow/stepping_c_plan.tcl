@@ -58,7 +58,8 @@ if { $candidates > 1 } {
     try_plan [distance_plan [$flop getName]] "flop [$flop getName]"
   }
 
-  # Each gate in turn, then every source
+  # Each gate in turn, the inverter to the threshold pins also by the
+  # compare, then every source
   try_roles {flop}
   try_sources [dict keys $change_sources]
 }

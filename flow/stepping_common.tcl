@@ -232,6 +232,32 @@ proc fanin_registers { net depth } {
   return [lsort -unique $found]
 }
 
+# The registers in the fan-in cone of a net, each gate visited once
+proc fanin_cone_registers { net } {
+  set found {}
+  set seen [dict create]
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [driver_of $current]
+    if { $driver == "NULL" || [dict exists $seen [$driver getName]] } {
+      continue
+    }
+    dict set seen [$driver getName] 1
+    if { [[$driver getMaster] isSequential] } {
+      lappend found [$driver getName]
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  lsort -unique $found
+}
+
 proc midpoint { args } {
   set x 0.0
   set y 0.0
@@ -500,6 +526,29 @@ proc change_points { } {
     }
   }
   lsort -unique $points
+}
+
+# The clock of a flop traced back to its port through buffers and
+# inverters: the port and the number of cells. A clock gate on the way
+# fails, since a gated leaf can miss the writes and the reset.
+proc clock_source { flop } {
+  set cells 0
+  set net [net_of $flop CLK]
+  while { 1 } {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $cells]
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      fail "[$net getName] on the clock of [$flop getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if { ![regexp {^(BUF|HB|INV|CKINV|CLKBUF)} $master] } {
+      fail "the clock of [$flop getName] passes [$driver getName] ($master)"
+    }
+    incr cells
+    set net [net_of $driver A]
+  }
 }
 
 # The scan chain that a flop sits on, traced back to its scan input

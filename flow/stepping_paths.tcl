@@ -32,6 +32,50 @@ foreach pin $points {
   puts $out [format "point %s %s %s" $pin [shown $pin slack_max] [shown $pin slack_min]]
 }
 
+# Paths that the change names, one a line: a label, the cells or ports
+# they start from, a pin they pass and the cells they end at, separated
+# by tabs, of which the pin or the end may be empty
+proc path_slack { from through to kind } {
+  set arguments [list -path_delay $kind]
+  set starts [concat [get_cells -quiet $from] [get_ports -quiet $from]]
+  if { [llength $starts] == 0 } {
+    return "-"
+  }
+  lappend arguments -from $starts
+  if { $through != "" } {
+    set pins [get_pins -quiet $through]
+    if { [llength $pins] == 0 } {
+      return "-"
+    }
+    lappend arguments -through $pins
+  }
+  if { $to != "" } {
+    set ends [get_cells -quiet $to]
+    if { [llength $ends] == 0 } {
+      return "-"
+    }
+    lappend arguments -to $ends
+  }
+  set found [find_timing_paths {*}$arguments]
+  if { [llength $found] == 0 } {
+    return "-"
+  }
+  set value [get_property [lindex $found 0] slack]
+  if { ![string is double -strict $value] || abs($value) > 1e20 } {
+    return "-"
+  }
+  format %.1f $value
+}
+
+if { [info exists ::env(PATHS_NAMED)] && [file exists $::env(PATHS_NAMED)] } {
+  set stream [open $::env(PATHS_NAMED)]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    lassign [split $line "\t"] label from through to
+    puts $out [format "path %s %s %s" $label [path_slack $from $through $to max] [path_slack $from $through $to min]]
+  }
+  close $stream
+}
+
 # The new flop's clock arrival against the other registers of its leaf
 proc iterm_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

@@ -33,6 +33,8 @@ def number(text):
 
 slack = {}
 clock = {}
+named = {}
+labels = None
 points = None
 for stepping in STEPPINGS:
     for mode in MODES:
@@ -43,11 +45,15 @@ for stepping in STEPPINGS:
             except OSError as error:
                 fail(f"cannot read {path}: {error}")
             names = []
+            found = []
             for line in lines:
                 fields = line.split()
                 if fields[:1] == ["point"] and len(fields) == 4:
                     names.append(fields[1])
                     slack[(stepping, mode, corner, fields[1])] = (number(fields[2]), number(fields[3]))
+                elif fields[:1] == ["path"] and len(fields) == 4:
+                    found.append(fields[1])
+                    named[(stepping, mode, corner, fields[1])] = (number(fields[2]), number(fields[3]))
                 elif fields[:1] == ["clock"] and len(fields) == 8:
                     clock[(stepping, mode, corner)] = fields[1:]
                 else:
@@ -56,6 +62,10 @@ for stepping in STEPPINGS:
                 points = names
             elif names != points:
                 fail(f"{path} lists other points")
+            if labels is None:
+                labels = found
+            elif found != labels:
+                fail(f"{path} lists other named paths")
             if (stepping, mode, corner) not in clock:
                 fail(f"{path} has no clock line")
 if not points:
@@ -103,6 +113,23 @@ with open(arguments.out, "w") as stream:
                      f"stepping {STEPPINGS[0]} and stepping {STEPPINGS[1]}. A point that no timed path reaches reads -.\n\n")
         table(stream, f"Slack at the points of the change, {mode}", header, rows,
               [max(len(point) for point in points + ["Point"])] + [10, 8, 9, 8] * 2)
+    if labels:
+        rows = []
+        for name in labels:
+            for mode in MODES:
+                row = [name, mode]
+                for corner, _ in CORNERS:
+                    for index in (0, 1):
+                        for stepping in STEPPINGS:
+                            row.append(shown(named[(stepping, mode, corner, name)][index]))
+                rows.append(row)
+        header = ["Path", "Mode"]
+        for _, label in CORNERS:
+            header += [f"{label} setup {STEPPINGS[0]}", STEPPINGS[1], f"{label} hold {STEPPINGS[0]}", STEPPINGS[1]]
+        stream.write("The worst slack in ps of the paths that the change names, by mode and\n"
+                     "corner. A path that is not timed reads -.\n\n")
+        table(stream, "Named paths", header, rows,
+              [max(len(name) for name in labels + ["Path"]), 5] + [10, 8, 9, 8] * 2)
     rows = []
     for mode in MODES:
         for corner, label in CORNERS:
