@@ -269,6 +269,7 @@ define stepping_paths
 	  $(PNR_FLOW) FLOW_VARIANT=$$variant NUM_CORES=1 run ECO_INPUT=6_final.odb ECO_SDC=6_paths_$$mode.sdc CORNERS=$$corner \
 	    PATHS_SPEF=$(PNR_WORK)/results/asap7/efu/$$variant/6_final.spef \
 	    PATHS_POINTS=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_points.txt PATHS_FLOP=$$flop \
+	    PATHS_NAMED=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_named.txt \
 	    PATHS_OUT=$(PNR_WORK)/results/asap7/efu/$(1)/paths/$$name.txt RUN_SCRIPT=$(CURDIR)/flow/stepping_paths.tcl \
 	    RUN_LOG_NAME_STEM=6_paths_$$name > $(PNR_WORK)/results/asap7/efu/$(1)/paths/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; done; done; \
