@@ -21,14 +21,15 @@ PNR_WORK    := $(CURDIR)/$(BUILD)/flow
 PNR_NETLIST := $(CURDIR)/$(or $(SYNTH_BUILD),$(BUILD))/synth/efu.v
 FINAL_DIR   := $(CURDIR)/$(BUILD)/final
 FINAL_B_DIR := $(CURDIR)/$(BUILD)/final_b
-export PNR_WORK PNR_NETLIST PNR_CONFIG FINAL_DIR FINAL_B_DIR
+FINAL_C_DIR := $(CURDIR)/$(BUILD)/final_c
+export PNR_WORK PNR_NETLIST PNR_CONFIG FINAL_DIR FINAL_B_DIR FINAL_C_DIR
 endif
 
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: test ci signoff lint vectors sweep check-vectors signoff-function signoff-function-b early check-floorplan check-placed check-targets reset-paths picture
+.PHONY: test ci signoff lint vectors sweep check-vectors signoff-function signoff-function-b signoff-function-c early check-floorplan check-placed check-targets reset-paths picture
 
 # ------------------------------------------------------------------
 # Model, tables and vectors
@@ -68,6 +69,10 @@ signoff-function:
 # Stepping B's patched RTL and bench, of the grade when GRADE is set.
 signoff-function-b: stepping-b-sources
 	signoff run signoff/efu$(if $(GRADE),_$(GRADE))_b.toml --only lock,design,bench --out $(BUILD)/signoff/function_b
+
+# Stepping C's, of the compact derivative
+signoff-function-c: stepping-c-sources
+	signoff run signoff/efu_compact_c.toml --only lock,design,bench --out $(BUILD)/signoff/function_c
 
 # ------------------------------------------------------------------
 # Surviving mutant of reconstruction
@@ -142,6 +147,26 @@ stepping-b-sources:
 	$(PYTHON) scripts/relocate_design.py $(B_SOURCES) $(if $(GRADE),--grade $(DESIGN_JSON))
 
 # ------------------------------------------------------------------
+# Stepping C sources
+# ------------------------------------------------------------------
+
+# Stepping C of the compact derivative is stepping B's copy with the
+# patches in eco/c/ applied on top, so B's patches are never copied.
+C_BUILD       = $(BUILD)/c
+C_SOURCES     = $(C_BUILD)/src
+C_DESIGN_JSON = $(C_SOURCES)/$(notdir $(DESIGN_JSON))
+
+.PHONY: stepping-c-sources
+
+stepping-c-sources:
+	rm -rf $(C_SOURCES)
+	mkdir -p $(C_SOURCES)
+	cp -r rtl tb design.json $(C_SOURCES)/
+	for patch in $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/c/*.patch)); do \
+	  patch -p1 -s -d $(C_SOURCES) < $$patch || exit 1; done
+	$(PYTHON) scripts/relocate_design.py $(C_SOURCES) $(if $(GRADE),--grade $(DESIGN_JSON))
+
+# ------------------------------------------------------------------
 # Stepping B against stepping A
 # ------------------------------------------------------------------
 
@@ -191,13 +216,16 @@ spares-list:
 spares-doc:
 	$(SPARES_REPORT)
 	$(MAKE) --no-print-directory GRADE=1ghz spares-section
-	$(MAKE) --no-print-directory GRADE=compact spares-section
+	$(MAKE) --no-print-directory GRADE=compact spares-section spares-section-c
 	{ $(PYTHON) scripts/spares_report.py --header; \
-	  cat $(BUILD)/spares.rst $(BUILD)/1ghz/spares.rst $(BUILD)/compact/spares.rst; } > doc/spares.rst
+	  cat $(BUILD)/spares.rst $(BUILD)/1ghz/spares.rst $(BUILD)/compact/spares.rst $(BUILD)/compact/spares_c.rst; } > doc/spares.rst
 
-.PHONY: spares-section
+.PHONY: spares-section spares-section-c
 spares-section:
 	$(SPARES_REPORT)
+
+spares-section-c:
+	$(SPARES_C_REPORT)
 
 # Stepping B's final netlist against its patched RTL.
 equivalence-b:
@@ -287,16 +315,23 @@ grade-own-checks:
 	$(MAKE) stepping-b-paths || status=1; \
 	exit $$status
 
-# Layout, own checks, hand-off views of both steppings and the release
+# Layout, own checks, hand-off views of every stepping and the release
 # runs. The release run is the whole sign-off with the release bars
-# added, so the plain run is not repeated before it.
+# added, so the plain run is not repeated before it. A grade with a
+# stepping C (GRADE_STEPPINGS in its settings) builds it after B.
+GRADE_STEPPINGS ?= A B
+
 grade-signoff: grade-layout
 	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
 	status=0; \
+	$(if $(filter C,$(GRADE_STEPPINGS)),$(MAKE) grade-layout-c || status=1;) \
 	$(MAKE) grade-own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(if $(filter C,$(GRADE_STEPPINGS)),$(MAKE) grade-own-checks-c || status=1;) \
+	$(MAKE) handoff STEPPING='$(GRADE_STEPPINGS)' || status=1; \
 	signoff run signoff/efu_$(GRADE).toml --release --out $(BUILD)/signoff/efu_$(GRADE)_release || status=1; \
 	signoff run signoff/efu_$(GRADE)_b.toml --release --out $(BUILD)/signoff/efu_$(GRADE)_b_release || status=1; \
+	$(if $(filter C,$(GRADE_STEPPINGS)),signoff run signoff/efu_$(GRADE)_c.toml --release \
+	  --out $(BUILD)/signoff/efu_$(GRADE)_c_release || status=1;) \
 	exit $$status
 
 # The grade through placement, as CI runs it
@@ -310,6 +345,70 @@ grade-check-floorplan:
 	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
 	CHECK_DEF=$(PNR_RESULTS)/3_place.def CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
 	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------
+# Stepping C of the compact derivative
+# ------------------------------------------------------------------
+
+# Stepping C is built from stepping B's final database, so it follows
+# grade-layout. Its synthesis, equivalence and four-state run read its
+# patched sources and keep their files under build/compact/c.
+C_MAKE          = $(MAKE) DESIGN_JSON=$(C_DESIGN_JSON) BUILD=$(C_BUILD) SYNTH_BUILD=
+FINAL_C_DEF     = $(BUILD)/final_c/efu.def
+FINAL_C_NETLIST = $(BUILD)/final_c/efu.v
+PLAN_FLOP       = $$(sed -n 's/^flop  *//p' $(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt)
+
+.PHONY: grade-layout-c grade-own-checks-c equivalence-c xor-below-m1-c mutants-c
+
+grade-layout-c:
+	@test "$(GRADE)" = compact || { echo "stepping C is built for GRADE=compact"; exit 1; }
+	$(MAKE) stepping-c-sources
+	$(C_MAKE) synth
+	$(MAKE) pnr-stepping-c final-copies-c
+
+# Stepping C's final netlist against its patched RTL. Both connected
+# spare flops are named after the registers that they hold.
+equivalence-c:
+	$(C_MAKE) equivalence EQUIVALENCE_NETLIST=$(abspath $(FINAL_C_NETLIST)) \
+	  EQUIVALENCE_SPARE_REGISTER=u_regport.oor_sticky=$(call PLAN_FLOP,b),u_regport.oor_high_flag=$(call PLAN_FLOP,c)
+
+# Every layer below M1 must be the same as in steppings A and B.
+xor-below-m1-c:
+	status=0; \
+	$(PYTHON) scripts/xor_below_m1.py --layermap $(LAYER_MAP) $(BUILD)/final/efu.gds $(BUILD)/final_c/efu.gds || status=1; \
+	$(PYTHON) scripts/xor_below_m1.py --layermap $(LAYER_MAP) $(BUILD)/final_b/efu.gds $(BUILD)/final_c/efu.gds || status=1; \
+	exit $$status
+
+# Each patch in tests/mutants/c/ spoils stepping C's RTL in a copy of its
+# sources, and the bench must fail on it.
+MUTANT_C_BUILD = $(C_BUILD)/mutants
+
+mutants-c:
+	@test "$(GRADE)" = compact || { echo "stepping C is built for GRADE=compact"; exit 1; }
+	$(PYTHON) scripts/run_mutants.py --sources $(C_SOURCES) --mutants tests/mutants/c --work $(MUTANT_C_BUILD) \
+	  --config signoff/efu_compact_c.toml
+
+SPARES_C_SECTION = 4 The compact derivative, stepping C
+SPARES_C_REPORT  = $(PYTHON) scripts/spares_report.py --a $(FINAL_B_DEF) --b $(FINAL_C_DEF) --steppings B C \
+                   --section '$(SPARES_C_SECTION)' --out $(BUILD)/spares_c.rst
+
+# The project's own checks on stepping C. Every check runs, and the
+# target fails at the end if any of them failed.
+grade-own-checks-c:
+	@test "$(GRADE)" = compact || { echo "stepping C is built for GRADE=compact"; exit 1; }
+	status=0; \
+	$(C_MAKE) reset-paths || status=1; \
+	CHECK_STEPPING=C CHECK_DEF=$(FINAL_C_DEF) CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
+	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DEF=$(FINAL_C_DEF) $(LAYOUT_CHECK) scripts/check_targets.tcl || status=1; \
+	$(C_MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_C_NETLIST)) || status=1; \
+	$(C_MAKE) xprop XPROP_NETLIST=$(abspath $(FINAL_C_NETLIST)) || status=1; \
+	$(MAKE) xor-below-m1-c || status=1; \
+	$(SPARES_C_REPORT) --compare doc/spares.rst || status=1; \
+	$(MAKE) equivalence-c || status=1; \
+	$(MAKE) stepping-c-paths || status=1; \
+	$(MAKE) mutants-c || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -354,6 +453,7 @@ ci: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr
 	signoff run signoff/efu_compact.toml --only lock --out build/compact/signoff/lock
 	$(MAKE) GRADE=compact grade-early
 	$(MAKE) GRADE=compact grade-check-floorplan
+	$(MAKE) GRADE=compact signoff-function-c
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.
 equivalence-placed: $(PNR_RESULTS)/3_place.v

@@ -29,3 +29,6 @@ export EFU_SOUTH_ROW       = {8 R0} {4 MY} {gap} {5 R0} {6 MY}
 
 # Hold repair adds delay only at ends under the hold margin.
 export HOLD_REPAIR_PADDING = 0
+
+# Stepping C, a metal-only change of stepping B
+GRADE_STEPPINGS = A B C

@@ -288,9 +288,9 @@ verdict utilization [expr { $unknown == 0 && abs($utilization - $::utilization_a
 # Spares
 # ------------------------------------------------------------------
 
-# A stepping B layout has connected some spares, so there only the
-# groups' cells are held to the list.
-set spares_may_connect [expr { [info exists ::env(CHECK_STEPPING)] && $::env(CHECK_STEPPING) == "B" }]
+# A layout of a metal-only stepping has connected some spares, so there
+# only the groups' cells are held to the list.
+set spares_may_connect [expr { [info exists ::env(CHECK_STEPPING)] && $::env(CHECK_STEPPING) in {B C} }]
 set expected {AO22x1 1 BUFx2 1 INVx1 3 NAND2x1 2 NOR2x1 2 SDFHx1 1 TIELOx1 1 XOR2x1 1}
 set bad_groups {}
 set connected_groups {}

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# run_mutants.py : the bench against hand-made mutants of the RTL
+# ------------------------------------------------------------------
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--sources", required=True, help="the patched sources that each mutant spoils in a copy")
+parser.add_argument("--mutants", required=True, help="folder of mutant patches, NAME.patch")
+parser.add_argument("--work", required=True, help="folder for the copies and the bench runs")
+parser.add_argument("--config", required=True, help="sign-off configuration whose bench is run")
+arguments = parser.parse_args()
+
+
+def fail(message):
+    print("FAIL  run_mutants: " + message)
+    sys.exit(1)
+
+
+# The sign-off command's bench check prints one line for each run that
+# fails, and its verdict as the last line.
+def bench(sources, out):
+    command = ["signoff", "run", arguments.config, "--only", "bench", "-D", "sources=" + sources, "--out", out]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    lines = result.stdout.splitlines()
+    verdict = next((line for line in reversed(lines) if line.startswith("SIGNOFF ")), None)
+    if verdict is None:
+        fail("no verdict from the bench on %s:\n%s" % (sources, "\n".join(lines[-10:])))
+    killed = sorted(set(re.findall(r"^\s+fail run/(\S+):", result.stdout, re.M)))
+    return verdict, killed
+
+
+mutants = sorted(glob.glob(os.path.join(arguments.mutants, "*.patch")))
+if not mutants:
+    fail("no mutant in %s" % arguments.mutants)
+if not os.path.isdir(arguments.sources):
+    fail("no sources in %s" % arguments.sources)
+shutil.rmtree(arguments.work, ignore_errors=True)
+os.makedirs(arguments.work)
+
+# Without a mutant every run must pass, or a kill would mean nothing.
+arguments.sources = arguments.sources.rstrip("/")
+verdict, killed = bench(arguments.sources, os.path.join(arguments.work, "clean"))
+if killed or "FAIL" in verdict:
+    fail("the bench fails without a mutant: %s %s" % (verdict, " ".join(killed)))
+print("clean sources: %s" % verdict)
+
+survivors = []
+for path in mutants:
+    name = os.path.basename(path)[:-len(".patch")]
+    copy = os.path.join(arguments.work, name, "src")
+    shutil.copytree(arguments.sources, copy)
+    with open(path) as stream:
+        applied = subprocess.run(["patch", "-p1", "-s", "-d", copy], stdin=stream)
+    if applied.returncode != 0:
+        fail("mutant %s does not apply" % name)
+    # The copied design descriptions still name the sources' files.
+    for description in glob.glob(os.path.join(copy, "design*.json")):
+        with open(description) as stream:
+            text = stream.read()
+        if arguments.sources not in text:
+            fail("%s names no file of %s" % (description, arguments.sources))
+        with open(description, "w") as stream:
+            stream.write(text.replace(arguments.sources, copy))
+    verdict, killed = bench(copy, os.path.join(arguments.work, name, "signoff"))
+    if killed:
+        print("killed    %-32s by %s" % (name, ", ".join(killed)))
+    else:
+        print("SURVIVED  %-32s %s" % (name, verdict))
+        survivors.append(name)
+
+if survivors:
+    fail("%d of %d mutants survived: %s" % (len(survivors), len(mutants), ", ".join(survivors)))
+print("PASS  run_mutants: %d of %d mutants killed" % (len(mutants), len(mutants)))
