@@ -37,20 +37,24 @@ set stream [open $::env(RESULTS_DIR)/6_0_stepping_c_points.txt w]
 puts $stream [join [change_points] "\n"]
 close $stream
 
-# The operand's path from the capture registers through the compare into
-# the first stage's out-of-range register, the flop's path through its
-# inverter and the compare, and the port's path into the capture
-# registers, which the change leaves alone
-set oor_register [find_register u_reduce.stage1_oor]
-set operand_registers {}
-foreach name [fanin_cone_registers [net_of $oor_register D]] {
-  if { $name != [$flop getName] } {
-    lappend operand_registers $name
+# The operand's path from the capture registers into the registers that
+# the compare feeds, the flop's path through its inverter and the
+# compare, and the port's path into the capture registers, which the
+# change leaves alone
+set compare_registers {}
+foreach cell $threshold_cells {
+  lappend compare_registers {*}[fanout_cone_registers $cell]
+}
+set compare_registers [lsort -unique $compare_registers]
+set capture_registers {}
+foreach inst [$block getInsts] {
+  if { [string match {u_reduce.capture_*} [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential] } {
+    lappend capture_registers [$inst getName]
   }
 }
-set capture_registers [lsearch -all -inline $operand_registers {u_reduce.capture_data*}]
+utl::info FLW 996 "The compare feeds [join $compare_registers {, }]"
 set stream [open $::env(RESULTS_DIR)/6_0_stepping_c_named.txt w]
-puts $stream [join [list operand_through_the_compare $operand_registers "" [$oor_register getName]] "\t"]
+puts $stream [join [list operand_to_the_compare_registers $capture_registers "" $compare_registers] "\t"]
 puts $stream [join [list flop_through_the_compare [$flop getName] [iterm_name [pin_of [find_inst [dict get $plan control_inv]] Y]] ""] "\t"]
 puts $stream [join [list port_to_the_capture_registers {op_data*} "" $capture_registers] "\t"]
 close $stream

@@ -258,6 +258,35 @@ proc fanin_cone_registers { net } {
   lsort -unique $found
 }
 
+# The registers that a cell's outputs reach, each gate visited once
+proc fanout_cone_registers { inst } {
+  set found {}
+  set seen [dict create [$inst getName] 1]
+  set queue [list $inst]
+  while { [llength $queue] > 0 } {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach output [$current getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if { ![$iterm isInputSignal] || [dict exists $seen [$load getName]] } {
+          continue
+        }
+        dict set seen [$load getName] 1
+        if { [[$load getMaster] isSequential] } {
+          lappend found [$load getName]
+        } else {
+          lappend queue $load
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
 proc midpoint { args } {
   set x 0.0
   set y 0.0
