@@ -37,10 +37,10 @@ def vector_line(function, word, tables, threshold):
         function, word, result, flags, oor, reduced.coef_index, reduced.const_index)
 
 
-def write_vectors(path, cases, tables, threshold):
+def write_vectors(path, cases, tables, threshold, name_threshold=False):
     with open(path, "w") as stream:
         stream.write(VECTOR_HEADER)
-        if threshold != THRESHOLD_A:
+        if name_threshold or threshold != THRESHOLD_A:
             stream.write("// oor_threshold %d\n" % threshold)
         for function, word in cases:
             stream.write(vector_line(function, word, tables, threshold))
@@ -72,8 +72,12 @@ def main():
     }
     for name, cases in sets.items():
         write_vectors(os.path.join(arguments.out, "vectors_%s.hex" % name), cases, tables, THRESHOLD_A)
+
+    # stepping C selects either threshold, so its set repeats oor_b at 2^20
     write_vectors(os.path.join(arguments.out, "vectors_oor_b.hex"),
                   operands.stepping_b_cases(), tables, THRESHOLD_B)
+    write_vectors(os.path.join(arguments.out, "vectors_oor_c.hex"),
+                  operands.stepping_b_cases(), tables, THRESHOLD_A, name_threshold=True)
 
 
 if __name__ == "__main__":

@@ -191,7 +191,7 @@ def out_of_range_cases():
 
 
 def stepping_b_cases(seed=16):
-    """Out-of-range set for the 2^17 threshold, with every binade up to 2^20."""
+    """Out-of-range set for the 2^17 and 2^20 thresholds, with every binade up to 2^20."""
     generator = random.Random(seed)
     cases = out_of_range_cases()
     seen = set(cases)
