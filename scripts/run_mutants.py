@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
@@ -16,6 +17,7 @@ parser.add_argument("--sources", required=True, help="the patched sources that e
 parser.add_argument("--mutants", required=True, help="folder of mutant patches, NAME.patch")
 parser.add_argument("--work", required=True, help="folder for the copies and the bench runs")
 parser.add_argument("--config", required=True, help="sign-off configuration whose bench is run")
+parser.add_argument("--jobs", type=int, default=4, help="mutants run at once")
 arguments = parser.parse_args()
 
 
@@ -52,24 +54,33 @@ if killed or "FAIL" in verdict:
     fail("the bench fails without a mutant: %s %s" % (verdict, " ".join(killed)))
 print("clean sources: %s" % verdict)
 
-survivors = []
-for path in mutants:
+def run_mutant(path):
     name = os.path.basename(path)[:-len(".patch")]
     copy = os.path.join(arguments.work, name, "src")
     shutil.copytree(arguments.sources, copy)
     with open(path) as stream:
         applied = subprocess.run(["patch", "-p1", "-s", "-d", copy], stdin=stream)
     if applied.returncode != 0:
-        fail("mutant %s does not apply" % name)
+        return name, None, "does not apply"
+
     # The copied design descriptions still name the sources' files.
     for description in glob.glob(os.path.join(copy, "design*.json")):
         with open(description) as stream:
             text = stream.read()
         if arguments.sources not in text:
-            fail("%s names no file of %s" % (description, arguments.sources))
+            return name, None, "%s names no file of %s" % (description, arguments.sources)
         with open(description, "w") as stream:
             stream.write(text.replace(arguments.sources, copy))
     verdict, killed = bench(copy, os.path.join(arguments.work, name, "signoff"))
+    return name, killed, verdict
+
+
+survivors = []
+with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+    results = list(pool.map(run_mutant, mutants))
+for name, killed, verdict in results:
+    if killed is None:
+        fail("mutant %s: %s" % (name, verdict))
     if killed:
         print("killed    %-32s by %s" % (name, ", ".join(killed)))
     else:
