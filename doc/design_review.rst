@@ -16,7 +16,10 @@ stepping B's testbench. Cases B2 to B5 were found when stepping B's bench
 was reviewed at the core clock of the 1.0 GHz grade. Cases C1 to C7 were
 found when the floorplan of the compact derivative (floorplan
 description, section 11) was reviewed against the specification before
-its layout. The last column names the test or run that covers the
+its layout, and cases V1 to V9 when the plan of the derivative's
+stepping C (specification, section 9.2, and interface description,
+sections 4.2, 4.7 and 6) was reviewed against the requirements, the
+specification and the interface description before its layout. The last column names the test or run that covers the
 case. The runs are those of the top-level testbench (tb/efu_tb.sv, named
 by their ``+test`` plusarg), the numeric error sweep (model/sweep.py), the
 project's own checks (Makefile targets) and the checks of the sign-off
@@ -196,3 +199,48 @@ The findings are listed below with their severity.
      - The plan took the block's drop as 0.52%, against 0.48% in section 5, and gave the estimate for the derivative as a result.
      - The plan quotes 0.48% and gives about 0.6% as an estimate until the sign-off run measures it.
      - IR check of ``signoff run signoff/efu_compact.toml``
+   * - V1
+     - serious
+     - The plan built the ``CONTROL`` select from the ``STATUS`` select's terms "but the one with address bit 0". In a tree whose bit-0 gate also takes other address bits, dropping that gate drops those bits too, so 0x0003, 0x2001 or 0x8001 would alias ``CONTROL``, and taking bit 0 "from its register's QN output" named a pin, not a polarity.
+     - The select is defined by its function, true at 0x0001 alone. The script takes the other inputs of every AND gate on the path from the tree's root to bit 0, stops if a gate on that path is not an AND, and takes bit 0 in the polarity that the tree uses there. In the derivative the path holds an AND3 and an AND5 with six other inputs.
+     - equivalence of C's final netlist with C's RTL (``make GRADE=compact equivalence-c``); oor run, the check that every address one bit away from 0x0001, and 0x0002, neither writes nor reads ``OOR_HIGH``; mutants control_at_0003 and control_bit0, bit1, bit13 and bit15_ignored (``make GRADE=compact mutants-c``)
+   * - V2
+     - serious
+     - The next-state gates leave ``reset_n`` out of the write term, which would differ from the equation in a cycle with ``reset_n`` low and a completed write.
+     - None in the gates. The completed access is ANDed with ``reset_n`` in the handshake, so it is low in every cycle in which ``reset_n`` is low; the specification now says so.
+     - equivalence of C's final netlist with C's RTL; core_reset run, the checks that a core reset clears ``OOR_HIGH``; mutant core_reset_ignored
+   * - V3
+     - serious
+     - The gate table uses two AO22, and the requirements' spare group holds a MUX2 and no AO22.
+     - None. ASAP7 has no MUX2, so each group holds an AO22 and a third inverter in its place (case R9). The specification now says so beside the table.
+     - floorplan check (spare groups) on C's final DEF
+   * - V4
+     - minor
+     - With ``reg_rst_n`` falling shortly before the core leaves reset, the core can still carry out a pending ``CONTROL`` write, so "reads 0 after both releases" does not hold, and no time bounded a write cut by the port reset.
+     - Interface section 6.3 gives the overlap after which the access is dropped and ``CONTROL`` reads 0, and section 6.2 the time after which a cut write has taken effect if at all.
+     - reg_reset run, the check that both resets leave ``OOR_HIGH`` 0 with or without a write in flight; the short overlap, where either outcome is allowed, is not run
+   * - V5
+     - minor
+     - After a scan load, chain 8 can hold a pending request that the core carries out after a core reset alone, so leaving scan with only ``rst_n`` low could write ``CONTROL`` or a table.
+     - Interface section 7 now holds ``reg_rst_n`` low with ``rst_n``, and ``scan_en`` low, until two ``reg_clk`` edges after ``scan_mode`` falls. This applies to every stepping.
+     - scan_exit run, the check that leaving scan through a core reset leaves ``OOR_HIGH`` 0. No run loads a pending ``CONTROL`` write through chain 8, since the chains exist only in the stitched netlist; listed as open
+   * - V6
+     - minor
+     - "After a core reset it behaves exactly as stepping B" fails for a write of 1 to 0x0001, the ``OOR_STICKY`` row and section 4.6 named stepping B alone, and the specification counted two steppings of the derivative.
+     - The interface now says "until a 1 is written to ``CONTROL`` bit 0" and names stepping C in those places, and the specification names the three configurations. C's bench moves B's unmapped-address check off 0x0001.
+     - tables run on C's sources
+   * - V7
+     - minor
+     - The plan asked only for a flop on a ``clk`` leaf, and a leaf behind a clock gate would miss the boot write and the reset.
+     - The change traces the flop's clock to the ``clk`` port through buffers and inverters and stops at anything else. ``spare_113_flop`` is reached through four buffers.
+     - stepping C's layout log (runs/eco-c-compact-01.rst); the trace stopped on a register behind a clock gate in a trial session
+   * - V8
+     - minor
+     - The read term is correct only if the read holding register loads only on a completed read and the tables' zero for an unmapped address comes before it.
+     - None in the gates. Both hold in the RTL and the netlist, and the specification now states them.
+     - equivalence of C's final netlist with C's RTL; every run's check that ``reg_rdata`` repeats the last read word while a write is acknowledged; mutant readback_ungated
+   * - V9
+     - minor
+     - The requirements put the compare on the operand port's path, while the plan times the flop's path over a full cycle, and the plan gave no slack for the compare's stage and no timing after the route.
+     - The specification states that the compare lies in the stage from edge 0 to edge 1. The change times, after its route, the operand's path into the registers that the compare feeds, the flop's path through the compare and the port's path into the capture registers, in B and in C.
+     - ``make GRADE=compact stepping-c-paths`` (runs/eco-c-compact-01-paths.rst); sign-off of stepping C

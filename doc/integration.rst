@@ -719,3 +719,38 @@ worst loss at the points of the change is 32.1 ps of setup at SS on the
 The spares used and left are listed in Spare cells of stepping B,
 section 3. A top takes the derivative's stepping B by swapping its GDS,
 netlist, timing models and SPEF, as in section 11.
+
+14.5 Stepping C
+---------------
+
+The derivative's stepping C lets the math library choose the sin and cos
+out-of-range threshold at run time, 2^17 as in stepping B or 2^20 as in
+stepping A, through ``CONTROL.OOR_HIGH`` at register address 0x0001
+(Interface, sections 4.2 and 4.7). It is a metal-only change of the
+derivative's stepping B (Specification, section 9.2), so a top takes it
+by swapping the GDS, netlist, timing models and SPEF of stepping B, and
+its floorplan, routing and supply stay as they are. The abstract and
+the SDC are stepping B's.
+
+The library writes ``CONTROL`` once at boot, after the tables are loaded
+and before the first sin or cos operand, and again after every core
+reset, since a core reset clears ``OOR_HIGH`` to 0 (2^17). A reset stepping
+C therefore behaves as stepping B until the library writes a 1. The
+register-port reset keeps the bit. A write of ``CONTROL`` takes effect for
+every operand captured after its ``reg_ack`` has risen and for none
+captured before its ``reg_req`` was sampled, and an operand keeps the
+threshold of its capture while it is in flight, so the library need not
+drain the unit before the write. ``STATUS`` writes never change
+``CONTROL``, and ``CONTROL`` writes never change ``STATUS``. To leave
+scan, both resets are held low as in the Interface, section 7.
+
+The change uses 14 spare cells that stepping B left: one scan flop,
+``spare_113_flop``, on the leaf ``clknet_leaf_16_clk`` at position 362
+of the 703 flops of chain 4, six gates of the address decode, four of
+the write and the next state, the inverter to the threshold pins and two
+gates of the read. It
+moves the four threshold pins that stepping B tied low and the D pin of
+read holding bit 0, and routes 36 nets again (runs/eco-c-compact-01.rst).
+The spares used and left are listed in Spare cells of steppings B and C,
+section 4.
+

@@ -91,6 +91,11 @@ Figures that rest on the typical-only SRAM views are estimates.
    release-   37e571c  GDS,        +36.1    0         +8.9   1        0     42,345    6,449     make signoff-compact from a
    1.4 [13]            compact A                                                                clean checkout, release bars
                        and B                                                                    passed
+   eco-c-     69e8553  GDS,        .        .         .      .        0     42,345    6,449     metal only from compact B,
+   compact-01          compact C                                                                spares chosen by timing
+   signoff-   722f72a  GDS,        +36.1    0         +9.0   .        0     42,345    6,449     SIGNOFF PASS (efu_compact_c)
+   compact-c-          compact C
+   01
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate

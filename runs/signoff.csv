@@ -95,3 +95,19 @@ efu_compact_b,setup_slack_ns,0.036122
 efu_compact_b,synth_cells,37951
 efu_compact_b,timed_endpoints,24147
 efu_compact_b,wire_length_um,316362
+efu_compact_c,bench_cycles_per_result,3
+efu_compact_c,bench_cycles_per_result_with_read,3
+efu_compact_c,bench_latency_cycles,23
+efu_compact_c,cell_area_um2,6449
+efu_compact_c,core_area_um2,20410.4
+efu_compact_c,die_area_um2,21674
+efu_compact_c,excepted_endpoints,688
+efu_compact_c,exceptions,11
+efu_compact_c,hold_slack_ns,0.008957
+efu_compact_c,max_delays_ns,11.111
+efu_compact_c,period_ns,1.111
+efu_compact_c,power_mw,41.1239
+efu_compact_c,setup_slack_ns,0.036091
+efu_compact_c,synth_cells,38015
+efu_compact_c,timed_endpoints,24149
+efu_compact_c,wire_length_um,316751
