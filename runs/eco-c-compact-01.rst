@@ -153,3 +153,45 @@ arrival of the others).
    FF     B        109.0        109.2 / 109.6 / 110.1
    FF     C        109.0        109.2 / 109.7 / 110.2
    ====== ======== ============ ======================
+
+4. Checks on the layout
+=======================
+
+The project's own checks ran on stepping C's final layout and netlist,
+each as ``make GRADE=compact grade-own-checks-c`` runs it, with the
+results below.
+
+.. table:: Own checks of stepping C
+
+   ======================== ============================================================
+   Check                    Result
+   ======================== ============================================================
+   Floorplan                PASS 10 of 10 on the final DEF with ``CHECK_STEPPING=C``:
+                            12 groups with connected spares, chains 704, 703 (x7), 88
+   Targets                  PASS, SLVT 3.56% by count, 2.73% by area, 1.300:1
+   Reset paths              RESET PATHS PASS on C's synthesized netlist
+   Scan shift               SCAN SHIFT PASS, all nine chains at their lengths
+   Four-state reset         XPROP PASS on C's RTL and final netlist
+   Equivalence              EQUIVALENT, C's final netlist against C's RTL, with
+                            ``u_regport.oor_sticky`` on ``spare_107_flop`` and
+                            ``u_regport.oor_high_flag`` on ``spare_113_flop``
+   XOR below M1             PASS, 31 layers below M1 equal to A's GDS and to B's
+   Spare list               section 4 of doc/spares.rst equals the layouts
+   Slack at the points      written, as in section 2
+   Mutants of C's RTL       every mutant of tests/mutants/c killed (release-1.5)
+   ======================== ============================================================
+
+The clock trace of the change was seen to stop on a bad input: a
+session on C's final database that traced ``u_reduce.stage1_oor``
+ended with "the clock of u_reduce.stage1_oor$_DFF_P_ passes
+u_reduce.u_stage1_gate.u_icg (ICGx2_ASAP7_75t_L)". The mutant runner
+was seen to fail on a patch that changes only a comment.
+
+5. Not run
+==========
+
+The slack of the plan's trials rests on the flow's placement estimate,
+and that of the points on the flow's extraction, not on sign-off's. No
+run loads a pending ``CONTROL`` write through scan chain 8 before
+leaving scan (design review, case V5), and the short overlap of both
+resets, where either outcome is allowed, is not run (case V4).
