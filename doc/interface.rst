@@ -213,12 +213,15 @@ the write-one-to-clear writes of ``STATUS`` never change it.
 
 .. table:: CONTROL register (stepping C)
 
-   ===== ============== ====== ====== ===============================================================
-   Bit   Name           Access Reset  Meaning
-   ===== ============== ====== ====== ===============================================================
-   0     ``OOR_HIGH``   R/W    0      out-of-range threshold of sin and cos: 0 selects 2^17 (biased
-                                      exponent 1040), 1 selects 2^20 (1043)
-   ===== ============== ====== ====== ===============================================================
+   ===== ============== ====== ========== ===========================================================
+   Bit   Name           Access ``rst_n``  Meaning
+   ===== ============== ====== ========== ===========================================================
+   0     ``OOR_HIGH``   R/W    0          out-of-range threshold of sin and cos: 0 selects 2^17
+                                          (biased exponent 1040), 1 selects 2^20 (1043)
+   ===== ============== ====== ========== ===========================================================
+
+The core reset ``rst_n`` clears the bit, and the register-port reset
+keeps it (section 6).
 
 4.3 Table writes and reads
 --------------------------
@@ -426,7 +429,8 @@ results are not affected.
                                ``reg_rst_n`` falls
    ``STATUS``                  kept (``OOR_STICKY`` in steppings B and C too)
    ``CONTROL``                 stepping C: kept, and operands go on using it; a write of
-                               ``CONTROL`` in flight may or may not be carried out, and if it is,
+                               ``CONTROL`` acknowledged before the reset has been carried out; one
+                               in flight may or may not be carried out, and if it is,
                                it takes effect no later than one ``reg_clk`` cycle and three
                                ``clk`` cycles after ``reg_rst_n`` falls, so operands captured
                                before then may use either threshold

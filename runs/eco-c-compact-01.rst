@@ -194,4 +194,9 @@ The slack of the plan's trials rests on the flow's placement estimate,
 and that of the points on the flow's extraction, not on sign-off's. No
 run loads a pending ``CONTROL`` write through scan chain 8 before
 leaving scan (design review, case V5), and the short overlap of both
-resets, where either outcome is allowed, is not run (case V4).
+resets, where either outcome is allowed, is not run (case V4). In the
+core_reset run, all six ``CONTROL`` writes cut by a core reset ended with
+``reg_ack`` after the release, so the case of a write acknowledged
+before ``rst_n`` falls, whose bit must then read 0, was not reached. Four
+exp and log vectors that the bench makes itself are checked for
+``res_oor`` and flags only, not for their result.
