@@ -96,6 +96,9 @@ Figures that rest on the typical-only SRAM views are estimates.
    signoff-   722f72a  GDS,        +36.1    0         +9.0   .        0     42,345    6,449     SIGNOFF PASS (efu_compact_c)
    compact-c-          compact C
    01
+   release-   2daad42  GDS,        +36.1    0         +8.9   1        0     42,345    6,449     make signoff-compact from a
+   1.5 [14]            compact A,                                                               clean checkout, release bars
+                       B and C                                                                  passed for all three
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -167,4 +170,11 @@ on its own extraction. They were not signed off.
 stepping A. It repeated layout 02d and eco-b-compact-01 and the figures
 of signoff-compact-02 and signoff-compact-b-01. Release 1.0's and
 release 1.3's steppings were rebuilt from commit 8ec0784 with their
+layouts and views unchanged.
+
+[14] The row is release-1.5, with the figures of the derivative's
+stepping A. It repeated layout 02d, eco-b-compact-01 and
+eco-c-compact-01 and the figures of signoff-compact-02,
+signoff-compact-b-01 and signoff-compact-c-01. Release 1.0's and
+release 1.3's steppings were rebuilt from commit 722f72a with their
 layouts and views unchanged.
