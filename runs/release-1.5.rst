@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 release-1.5: stepping C of the compact derivative, with A and B
-==============================================================
+===============================================================
 
 Release 1.5 adds stepping C of the compact derivative, a metal-only
 change of its stepping B in which ``CONTROL.OOR_HIGH`` chooses the sin
