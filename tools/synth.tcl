@@ -27,14 +27,18 @@ foreach vt {LVT RVT} {
     read_liberty $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $nldm/fakeram_256x64.lib
-read_liberty $nldm/fakeram7_256x32.lib
+
+# table macros of the design description
+foreach macro $env(SYNTH_MACROS) {
+    read_liberty $nldm/$macro.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+foreach macro $env(SYNTH_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # ------------------------------------------------------------------

@@ -21,10 +21,12 @@ design_key      = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(D
 SYNTH_TOP      := $(call design_key,top)
 SYNTH_SOURCES  := $(call design_key,files)
 SYNTH_INCLUDES := $(call design_key,inc)
+SYNTH_MACROS   := $(call design_key,macros)
 else
 SYNTH_TOP      := efu
 SYNTH_SOURCES  := $(wildcard rtl/*.v)
 SYNTH_INCLUDES := rtl
+SYNTH_MACROS   := fakeram_256x64 fakeram7_256x32
 endif
 
 SYNTH_SDC         ?= constraints/efu_func.sdc
@@ -54,14 +56,14 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; \
-	   echo "top $(SYNTH_TOP) includes $(SYNTH_INCLUDES) library $(SYNTH_LIBRARY_DIR) parameters $(SYNTH_PARAMETERS) period $(EFU_CLK_PERIOD)"; \
+	   echo "top $(SYNTH_TOP) includes $(SYNTH_INCLUDES) macros $(SYNTH_MACROS) library $(SYNTH_LIBRARY_DIR) parameters $(SYNTH_PARAMETERS) period $(EFU_CLK_PERIOD)"; \
 	   sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" \
+	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" SYNTH_MACROS="$(SYNTH_MACROS)" \
 	SYNTH_LIBRARY_DIR="$(SYNTH_LIBRARY_DIR)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" FLOW_HOME=$(FLOW_HOME) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
