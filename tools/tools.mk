@@ -93,8 +93,7 @@ EQCHECK_LIBS := $(foreach vt,LVT RVT SLVT,$(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS
                                      $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                                      $(ASAP7_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                                      $(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-                $(ASAP7_NLDM)/fakeram_256x64.lib \
-                $(ASAP7_NLDM)/fakeram7_256x32.lib
+                $(foreach macro,$(SYNTH_MACROS),$(ASAP7_NLDM)/$(macro).lib)
 
 comma := ,
 EQCHECK_LIB_LIST = [$(subst ' ','$(comma) ',$(strip $(foreach lib,$(EQCHECK_LIBS),'$(realpath $(lib))')))]
