@@ -29,6 +29,10 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 
+# The table macros of the design description, for the checks, pictures
+# and views that read their LEF and Liberty
+export MACRO_NAMES := $(SYNTH_MACROS)
+
 .PHONY: test ci signoff lint vectors sweep check-vectors signoff-function signoff-function-b signoff-function-c early check-floorplan check-placed check-targets reset-paths picture
 
 # ------------------------------------------------------------------

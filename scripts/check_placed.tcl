@@ -42,7 +42,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_256x32} {
+foreach macro [expr { [info exists ::env(MACRO_NAMES)] ? $::env(MACRO_NAMES) : {fakeram_256x64 fakeram7_256x32} }] {
   read_lef $platform/lef/$macro.lef
   read_liberty $platform/lib/NLDM/$macro.lib
 }

@@ -10,10 +10,14 @@
 set netlist $::env(NETLIST)
 set nldm    [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7/lib/NLDM
 
+set macros [expr { [info exists ::env(MACRO_NAMES)] ? $::env(MACRO_NAMES) : {fakeram_256x64 fakeram7_256x32} }]
+
 foreach library [concat [glob $nldm/asap7sc7p5t_*_LVT_SS_*.lib*] \
-                        [glob $nldm/asap7sc7p5t_*_RVT_SS_*.lib*] \
-                        $nldm/fakeram_256x64.lib $nldm/fakeram7_256x32.lib] {
+                        [glob $nldm/asap7sc7p5t_*_RVT_SS_*.lib*]] {
     read_liberty $library
+}
+foreach macro $macros {
+    read_liberty $nldm/$macro.lib
 }
 read_verilog $netlist
 link_design efu

@@ -30,9 +30,8 @@ COMPARE_CYCLES = 64
 # The kit's own Verilog covers RVT only, so every flavor is built from the
 # Liberty functions at run time. The clock gate has no function there and
 # the macros have no Liberty in this set, so both come from the bench models.
-HAND_MODELS = ["tb/models/ICGx2_ASAP7_75t_L.v",
-               "tb/models/fakeram_256x64.v",
-               "tb/models/fakeram7_256x32.v"]
+MACRO_NAMES = os.environ.get("MACRO_NAMES", "fakeram_256x64 fakeram7_256x32").split()
+HAND_MODELS = ["tb/models/ICGx2_ASAP7_75t_L.v"] + ["tb/models/%s.v" % name for name in MACRO_NAMES]
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVORS = ["LVT", "RVT", "SLVT"]
 

@@ -20,7 +20,9 @@ proc platform_libraries { corner } {
       $folder/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib \
       $folder/asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz
   }
-  lappend files $folder/fakeram_256x64.lib $folder/fakeram7_256x32.lib
+  foreach macro [expr { [info exists ::env(MACRO_NAMES)] ? $::env(MACRO_NAMES) : {fakeram_256x64 fakeram7_256x32} }] {
+    lappend files $folder/$macro.lib
+  }
   return $files
 }
 
