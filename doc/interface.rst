@@ -261,6 +261,22 @@ meet on a macro port. Their order is defined as follows:
   with new constants. Tables are written while no elements are in flight.
 - A read returns the word as it stood at the phase-1 cycle that served it.
 
+In the wide-table derivative (specification, section 12) two tables share
+each 128-bit row, and a commit writes its own half by reading the row in
+one phase-1 cycle and writing it back in the next one, three ``clk``
+cycles later. The row changes only at the write, so the rules above hold
+with the write's cycle as the commit:
+
+- An element that reads the row between the read and the write uses the
+  old row, both halves, and the partner table's half is the same before
+  and after the write.
+- An element whose table read follows the write uses the new word, and an
+  element captured after ``reg_ack`` of the commit has been seen high uses
+  it too.
+- A commit never changes the partner table's half, whatever the order of
+  commits to the two tables of a pair. A read of either half returns the
+  row as it stood at the phase-1 cycle that served it.
+
 4.5 Access cut by a reset
 -------------------------
 
@@ -410,6 +426,14 @@ macro. It is then carried out again after the reset and, because the
 staging register was cleared, is dropped and sets ``STAGE_ERROR``. Software
 that sees a core reset during table loading reloads the tables.
 
+In the wide-table derivative a commit whose read has been carried out is
+written three ``clk`` cycles later. A core reset before that write
+cancels it, and the row keeps both old halves. A core reset in the last
+cycle before the write lets it through, and the row holds the new word.
+In both cases the partner table's half is unchanged, and the access is
+carried out again after the release and dropped in the same way
+(specification, section 12.3).
+
 6.2 Register-port reset
 -----------------------
 
@@ -424,7 +448,9 @@ results are not affected.
    =========================== ======================================================================
    ``reg_ack``                 low at once when ``reg_rst_n`` falls, and low until after release
    ``reg_rdata``               0 during reset
-   register access in flight   abandoned; a write may or may not have reached the tables
+   register access in flight   abandoned; a write may or may not have reached the tables, and a
+                               table word then holds either its old or its new value, the
+                               partner half in the wide-table derivative unchanged
    staging register            cleared within one ``reg_clk`` cycle and three ``clk`` cycles after
                                ``reg_rst_n`` falls
    ``STATUS``                  kept (``OOR_STICKY`` in steppings B and C too)

@@ -277,7 +277,7 @@ ASAP7 scan flops have no asynchronous reset.
 The core reset state is synchronized into ``reg_clk`` before it gates
 ``reg_ack``, so ``reg_ack`` changes only on ``reg_clk`` edges. The
 register-port reset state is synchronized into ``clk``, where it clears the
-staging register and the core side of the handshake. The core-side read
+staging register's valid bit and the core side of the handshake. The core-side read
 holding register has no reset. The behaviour of each reset alone is given
 in the interface description, section 6.
 
@@ -535,3 +535,130 @@ section 11.
 Stepping C of the derivative (section 9.2) is a metal-only change of its
 stepping B, signed off at the same limits, with a frozen check against its
 stepping A.
+
+12. Wide-table derivative
+=========================
+
+12.1 Design
+-----------
+
+The wide-table derivative (``efu_wide``) is the compact derivative with
+its nine table macros replaced by five. A top that places many copies of
+the block then carries five memory instances per copy instead of nine,
+each with its own test collar, halo and pin channel. The function at the
+ports, the clocks, modes, constraints, outline and pins are the compact
+derivative's, and its abstract is the same, so a top takes either into
+the same slot. Its limits stand in ``signoff/efu_wide.limits.toml``: the
+compact derivative's, with the macro powers of section 12.2.
+
+The derivative's RTL is the block's with two files replaced by files of
+its own, listed in ``design_wide.json``. ``rtl/wide/efu_tables.v``
+replaces the table unit, and ``rtl/wide/efu_sram_256x128.v`` replaces the
+256x64 wrapper. Every other file, the top included, is the block's, so
+the block's RTL and its synthesized netlist are unchanged. The derivative
+is synthesized from its own description and laid out with the settings
+of ``flow/config_wide.mk`` in ``build/wide``. Its function is stepping
+A's. Steppings B and C can follow on it by metal later, and their plan
+steps are run on its routed database (floorplan description, section 12).
+
+12.2 Memories
+-------------
+
+Tables that are read in the same cycle share a macro. The coefficient
+tables are all read at edge 6 and the two constant tables at edge 17
+(section 4.1), so c0 to c5 and the constants pair up, and c6 keeps the
+256x32 macro.
+
+.. table:: Table macros of the wide-table derivative
+
+   ========== ======================== ========= ============== ============== ==================
+   Macro      Tables (bits 63:0,       Macro     Count          Size (um)      Power (estimate)
+              bits 127:64)
+   ========== ======================== ========= ============== ============== ==================
+   0          c0, c1                   256x128   1              16.72 x 84.0   3.0 mW
+   2          c2, c3                   256x128   1              16.72 x 84.0   3.0 mW
+   4          c4, c5                   256x128   1              16.72 x 84.0   3.0 mW
+   6          c6                       256x32    1              8.36 x 42.0    0.9 mW
+   7          constant high, low       256x128   1              16.72 x 84.0   3.0 mW
+   ========== ======================== ========= ============== ============== ==================
+
+The 256x128 macro is ``fakeram_256x128``. Its views give the timing and
+the energy per access of ``fakeram_256x64``, and its power is taken as
+two 256x64 macros' worth, since each access moves twice the bits. A
+macro is numbered by its first table, and its instance is
+``u_tables.g_table[N].g_pair.u_sram`` (``g_narrow`` for c6). An element
+reads whole rows, so each capture register takes its half of the row,
+and the register port reads a half of either table.
+
+12.3 Write of one half
+----------------------
+
+The macro has no write mask, so a table commit (interface description,
+section 4.3) cannot write its own 64 bits alone. The table unit does a
+read-modify-write in the register port's phase-1 cycles, which no element
+uses. With edge i the phase-0 edge at which the commit is issued:
+
+.. table:: Commit of a paired table (P = 3)
+
+   ======== ====== ==============================================================
+   Edge     Phase  Event
+   ======== ====== ==============================================================
+   i        0      commit issued: table, entry and high half registered
+   i + 1    1      read slot: the macro is clocked with the entry, no write
+   i + 2    2      the partner table's half of the row is captured
+   i + 3    0      write slot issued; no other access is issued
+   i + 4    1      write slot: the row is written, the partner half as read
+                   at i + 1 and the committed half from the staging register
+                   and the high-half data
+   i + 5    2      the access completes and ``reg_ack`` follows
+   ======== ====== ==============================================================
+
+With P = 4 the slots are the same phases, and the write slot is one
+period after the read slot. A commit takes three ``clk`` cycles more than
+in the block. Reads, low-half writes, writes of c6 and accesses to
+``STATUS`` and ``CONTROL`` take one slot as in the block. No other write
+can reach the row between the read and the write, because the register
+port carries out one access at a time and issues nothing while the row is
+on its way back. An element that reads the row between the two slots
+reads it at edge i + 2 (constants) or i + 3 (coefficients) and sees the
+old row, in which the partner half is the same as after the write.
+
+A reset of either domain clears only the staging register's valid bit.
+Its table, entry and data fields keep their contents until the next
+low-half write, which cannot be issued before the commit completes, so
+the write slot always writes the staged half that the commit matched.
+
+A core reset cancels the write if the table unit sees it at the edge that
+issues the write slot (i + 3) or earlier, and the row then keeps both old
+halves. A core reset that falls in the cycle that ends at edge i + 4 comes
+too late for the macro's write enable, and the row then holds the new
+word with the partner half kept. Either way the access does not complete,
+and the register port carries it out again once the core has left reset.
+The staging register's valid bit has been cleared by the reset, so the
+high half is dropped and sets ``STAGE_ERROR``, as for a block commit cut
+by a core reset. A register-port reset does not cancel a write slot that
+is already issued, as in the block, and the row then holds the new word.
+The acknowledge is lost with the port's reset.
+
+12.4 Added registers
+--------------------
+
+The table unit adds the registers below. All are scan flops on ``clk``
+in the core chains. ``merge_wait``, ``merge_slot`` and ``merge_done``
+are cleared by the core reset synchronizer's output. ``port_merge`` and
+``merge_keep`` are loaded through clock gates before they are used, so
+they have no reset. Table writes are gated by the core
+reset and by ``scan_mode`` as in the block, so leaving scan or a reset
+writes no row whatever the chains loaded.
+
+.. table:: Registers added by the wide-table unit
+
+   =============== ===== ===================================================
+   Register        Bits  Function
+   =============== ===== ===================================================
+   ``port_merge``  1     the issued access is a commit of a paired table
+   ``merge_wait``  1     the row has been read and waits for its write slot
+   ``merge_slot``  1     write slot
+   ``merge_done``  1     the access completes
+   ``merge_keep``  64    the partner table's half of the row
+   =============== ===== ===================================================
