@@ -227,8 +227,10 @@ pnr-views:
 # own database, written as the fill stage's output. The variant then
 # runs only the final report and the GDS merge. The synthesized netlist
 # of A names the threshold's loads.
-# $(call pnr_metal_only,variant,variant before,name of the stepping before)
-define pnr_metal_only
+# The plan alone is also a step of its own, for a layout whose stepping
+# is planned but not built.
+# $(call pnr_plan,variant,variant before,name of the stepping before)
+define pnr_plan
 	test -s $(PNR_WORK)/results/asap7/efu/$(2)/6_final.odb
 	rm -rf $(PNR_WORK)/results/asap7/efu/$(1) $(PNR_WORK)/logs/asap7/efu/$(1) $(PNR_WORK)/reports/asap7/efu/$(1)
 	mkdir -p $(PNR_WORK)/results/asap7/efu/$(1)
@@ -238,6 +240,11 @@ define pnr_metal_only
 	  ECO_SYNTH_NETLIST=$(PNR_NETLIST) ECO_SPARE_PLAN=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt \
 	  RUN_SCRIPT=$(CURDIR)/flow/stepping_$(1)_plan.tcl RUN_LOG_NAME_STEM=6_0_stepping_$(1)_plan
 	test -s $(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt
+endef
+
+# $(call pnr_metal_only,variant,variant before,name of the stepping before)
+define pnr_metal_only
+	$(call pnr_plan,$(1),$(2),$(3))
 	$(PNR_FLOW) FLOW_VARIANT=$(1) run ECO_INPUT=6_0_$(3).odb ECO_SDC=6_0_$(3).sdc \
 	  ECO_OUTPUT=6_1_fill.odb ECO_SYNTH_NETLIST=$(PNR_NETLIST) \
 	  ECO_SPARE_PLAN=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt \
@@ -284,13 +291,19 @@ PNR_C_RESULTS = $(PNR_WORK)/results/asap7/efu/c
 FINAL_B_DIR  ?= $(CURDIR)/build/final_b
 FINAL_C_DIR  ?= $(CURDIR)/build/final_c
 
-.PHONY: pnr-stepping-b pnr-stepping-c stepping-b-paths stepping-c-paths final-copies-b final-copies-c
+.PHONY: pnr-stepping-b pnr-stepping-c pnr-plan-b pnr-plan-c stepping-b-paths stepping-c-paths final-copies-b final-copies-c
 
 pnr-stepping-b:
 	$(call pnr_metal_only,b,base,stepping_a)
 
 pnr-stepping-c:
 	$(call pnr_metal_only,c,b,stepping_b)
+
+pnr-plan-b:
+	$(call pnr_plan,b,base,stepping_a)
+
+pnr-plan-c:
+	$(call pnr_plan,c,b,stepping_b)
 
 stepping-b-paths:
 	$(call stepping_paths,b,base,A:B)
