@@ -24,7 +24,10 @@ set widths [table_widths $macros $dbu]
 # ------------------------------------------------------------------
 
 # Macro origins sit on multiples of the M4 pitch (0.048 um) in y, so that
-# every M4 pin lies on a routing track in either orientation.
+# every M4 pin lies on a routing track in either orientation. Each
+# quotient is nudged by a millionth of a pitch, because 43.44 / 0.048
+# rounds below 905 and would leave an 84 um macro one track short of the
+# north edge.
 set m4_pitch  0.048
 set zone_edge [west_zone_edge $block]
 
@@ -33,6 +36,7 @@ utl::info FLW 903 [format "West zone %.2f um, rows from x = %.3f um (south) and 
 
 foreach row [list $::south_row $::north_row] side {south north} {
   set x [row_start $block $side]
+  set tallest [row_height $row $macros $dbu]
   foreach entry $row {
     set table [lindex $entry 0]
     if { $table == "gap" } {
@@ -42,9 +46,9 @@ foreach row [list $::south_row $::north_row] side {south north} {
     set inst [dict get $macros $table]
     set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
     if { $side == "south" } {
-      set y [expr { ceil($core_bottom / $m4_pitch) * $m4_pitch }]
+      set y [expr { ceil($core_bottom / $m4_pitch - 1e-6) * $m4_pitch + $tallest - $height }]
     } else {
-      set y [expr { floor(($core_top - $height) / $m4_pitch) * $m4_pitch }]
+      set y [expr { floor(($core_top - $tallest) / $m4_pitch + 1e-6) * $m4_pitch }]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation [lindex $entry 1]

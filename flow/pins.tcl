@@ -21,13 +21,6 @@ set zone_edge   [west_zone_edge $block]
 # Edge assignment
 # ------------------------------------------------------------------
 
-# Buses are listed by name, from the north end of the west edge and from
-# the west end of the north and south edges, most significant bit first.
-set west_order  {op_valid op_ready op_func op_tag op_data clk rst_n \
-                 res_valid res_oor res_flags res_tag res_data}
-set north_order {reg_clk reg_rst_n reg_req reg_we reg_ack reg_addr reg_wdata reg_rdata}
-set south_order {scan_en scan_mode scan_in scan_out}
-
 set edge_pins [dict create west {} north {} south {}]
 set ::pin_ranks [dict create]
 
@@ -38,7 +31,7 @@ foreach bterm [$block getBTerms] {
   regexp {\[([0-9]+)\]$} $name -> bit
   set found 0
   foreach edge {west north south} {
-    set position [lsearch -exact [set ${edge}_order] $bus]
+    set position [lsearch -exact [dict get $::pin_order $edge] $bus]
     if { $position >= 0 } {
       dict lappend edge_pins $edge $name
       dict set ::pin_ranks $name [expr { $position * 1000 - $bit }]
@@ -85,8 +78,13 @@ foreach name $west_pins {
   set y [expr { $y - $pitch }]
 }
 
+# The register port and scan pins spread over the west zone's north and
+# south edges. EFU_PIN_SPAN fixes that width in um where a layout must keep
+# the pins of another whose west zone differs.
+set span [layout_setting EFU_PIN_SPAN [expr { $zone_edge - $core_left }]]
+
 set north_pins [lsort -command by_rank [dict get $edge_pins north]]
-set pitch [track_pitch [expr { $zone_edge - $core_left }] [llength $north_pins]]
+set pitch [track_pitch $span [llength $north_pins]]
 set x [expr { $m5_offset + ceil(($core_left + $pitch - $m5_offset) / $track) * $track }]
 foreach name $north_pins {
   place_pin -pin_name $name -layer M5 -location [list $x $die_top] \
@@ -95,7 +93,7 @@ foreach name $north_pins {
 }
 
 set south_pins [lsort -command by_rank [dict get $edge_pins south]]
-set pitch [track_pitch [expr { $zone_edge - $core_left }] [llength $south_pins]]
+set pitch [track_pitch $span [llength $south_pins]]
 set x [expr { $m5_offset + ceil(($core_left + $pitch - $m5_offset) / $track) * $track }]
 foreach name $south_pins {
   place_pin -pin_name $name -layer M5 -location [list $x $die_bottom] \

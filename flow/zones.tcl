@@ -31,14 +31,35 @@ set ::utilization_band     0.020
 # ------------------------------------------------------------------
 
 # Tables are numbered by the generate index in efu_tables: 0 to 5 are c0
-# to c5, 6 is c6 and 7 and 8 are the constant high and low words. Each row
-# is listed from west to east as {table orientation}, and a gap entry
-# leaves a pin channel. R0 has the pins on the west edge, MY on the east
-# edge. A row starts at the east edge of the west zone, or ends at the
-# east core edge when its alignment is east.
-set ::north_row [layout_setting EFU_NORTH_ROW {{7 MY} {gap} {8 R0} {0 MY} {gap} {1 R0}}]
-set ::south_row [layout_setting EFU_SOUTH_ROW {{gap} {6 R0} {2 MY} {gap} {3 R0} {4 MY} {gap} {5 R0}}]
+# to c5, 6 is c6 and 7 and 8 are the constant high and low words. A macro
+# that holds several tables takes the number of its first. Each row is
+# listed from west to east as {table orientation}, and a gap entry leaves
+# a pin channel. R0 has the pins on the west edge, MY on the east edge. A
+# row starts at the east edge of the west zone, or ends at the east core
+# edge when its alignment is east. The word none leaves an edge without
+# macros, since an empty setting falls back to the block's row.
+proc row_setting { name default } {
+  set row [layout_setting $name $default]
+  if { $row == "none" } {
+    return {}
+  }
+  return $row
+}
+
+set ::north_row [row_setting EFU_NORTH_ROW {{7 MY} {gap} {8 R0} {0 MY} {gap} {1 R0}}]
+set ::south_row [row_setting EFU_SOUTH_ROW {{gap} {6 R0} {2 MY} {gap} {3 R0} {4 MY} {gap} {5 R0}}]
 set ::row_align [layout_setting EFU_ROW_ALIGN {north west south west}]
+
+# ------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------
+
+# Buses are listed by name, from the north end of the west edge and from
+# the west end of the north and south edges, most significant bit first.
+set ::pin_order [dict create \
+  west  {op_valid op_ready op_func op_tag op_data clk rst_n res_valid res_oor res_flags res_tag res_data} \
+  north {reg_clk reg_rst_n reg_req reg_we reg_ack reg_addr reg_wdata reg_rdata} \
+  south {scan_en scan_mode scan_in scan_out}]
 
 # ------------------------------------------------------------------
 # Derived positions
@@ -64,7 +85,8 @@ proc table_number { name } {
   return -1
 }
 
-# Every block instance, keyed by table number.
+# Every block instance, keyed by table number. The macros found must be
+# exactly those that the rows list.
 proc find_tables { block } {
   set tables [dict create]
   foreach inst [$block getInsts] {
@@ -77,10 +99,32 @@ proc find_tables { block } {
     }
     dict set tables $table $inst
   }
-  if { [dict size $tables] != 9 } {
-    utl::error FLW 902 "Found [dict size $tables] table macros, expected 9."
+  set listed {}
+  foreach entry [concat $::north_row $::south_row] {
+    if { [lindex $entry 0] != "gap" } {
+      lappend listed [lindex $entry 0]
+    }
+  }
+  set found  [lsort -integer [dict keys $tables]]
+  set listed [lsort -integer $listed]
+  if { $found != $listed } {
+    utl::error FLW 902 "Found table macros {$found}, the macro rows list {$listed}."
   }
   return $tables
+}
+
+# Height in um of the tallest macro of a row. Every macro of a row lines up
+# with it on the side away from the core edge, so that the read data pins
+# at the south end of each pin edge stay level.
+proc row_height { row tables dbu } {
+  set height 0.0
+  foreach entry $row {
+    if { [lindex $entry 0] != "gap" } {
+      set master [[dict get $tables [lindex $entry 0]] getMaster]
+      set height [expr { max($height, [$master getHeight] / double($dbu)) }]
+    }
+  }
+  return $height
 }
 
 proc table_widths { tables dbu } {

@@ -50,7 +50,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_256x32} {
+foreach macro [layout_setting MACRO_NAMES {fakeram_256x64 fakeram7_256x32}] {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(CHECK_DEF)
@@ -80,13 +80,17 @@ set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 # Macros
 # ------------------------------------------------------------------
 
-set tables [find_tables $block]
+if { [catch { find_tables $block } tables] } {
+  verdict macro_rows 0 "the macros found are not those that the rows list: $tables"
+  finish
+}
 set widths [table_widths $tables $dbu]
 set zone_edge [west_zone_edge $block]
 
 set misplaced {}
 foreach row [list $::south_row $::north_row] side {south north} {
   set x [row_start $block $side]
+  set tallest [row_height $row $tables $dbu]
   foreach entry $row {
     set table [lindex $entry 0]
     if { $table == "gap" } {
@@ -95,8 +99,9 @@ foreach row [list $::south_row $::north_row] side {south north} {
     }
     set inst [dict get $tables $table]
     set box [$inst getBBox]
-    set flush [expr { $side == "south" ? [um [$box yMin]] - [um [$core yMin]] \
-                                       : [um [$core yMax]] - [um [$box yMax]] }]
+    set step [expr { $tallest - [um [$box dy]] }]
+    set flush [expr { $side == "south" ? [um [$box yMin]] - [um [$core yMin]] - $step \
+                                       : [um [$core yMax]] - [um [$box yMax]] - $step }]
     if { [$inst getOrient] != [lindex $entry 1] || abs([um [$box xMin]] - $x) > 0.001 \
          || $flush < 0 || $flush > 0.05 || ![$inst isFixed] } {
       lappend misplaced "table $table at [um [$box xMin]] [um [$box yMin]] [$inst getOrient]"
@@ -105,7 +110,7 @@ foreach row [list $::south_row $::north_row] side {south north} {
   }
 }
 verdict macro_rows [expr { [llength $misplaced] == 0 }] \
-  "9 tables, R0 or MY, pin edges on $::pin_channel um channels; off plan: [llength $misplaced] $misplaced"
+  "[dict size $tables] tables, R0 or MY, pin edges on $::pin_channel um channels; off plan: [llength $misplaced] $misplaced"
 
 # ------------------------------------------------------------------
 # Keep-outs
@@ -148,6 +153,7 @@ verdict keepouts [expr { $intruders == 0 && $unplaced == 0 }] \
 
 set wrong_pins {}
 set signal_ports 0
+set edge_pins [dict create west {} north {} south {}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set bpins [$bterm getBPins]
@@ -170,10 +176,13 @@ foreach bterm [$block getBTerms] {
   set layer [[$box getTechLayer] getName]
   if { [regexp {^(op_|res_|clk$|rst_n$)} $name] } {
     set ok [expr { [$box xMin] == [$die xMin] && $layer == "M4" }]
+    dict lappend edge_pins west [list $name [expr { -[$box yMin] }]]
   } elseif { [regexp {^reg_} $name] } {
     set ok [expr { [$box yMax] == [$die yMax] && $layer == "M5" && [um [$box xMax]] < $zone_edge }]
+    dict lappend edge_pins north [list $name [$box xMin]]
   } elseif { [regexp {^scan_} $name] } {
     set ok [expr { [$box yMin] == [$die yMin] && $layer == "M5" && [um [$box xMax]] < $zone_edge }]
+    dict lappend edge_pins south [list $name [$box xMin]]
   } else {
     set ok 0
   }
@@ -181,8 +190,28 @@ foreach bterm [$block getBTerms] {
     lappend wrong_pins "$name on $layer at [um [$box xMin]] [um [$box yMin]]"
   }
 }
-verdict pin_edges [expr { [llength $wrong_pins] == 0 }] \
-  "$signal_ports signal ports, supply pins on M8 and M9; off their edge: [llength $wrong_pins] [lrange $wrong_pins 0 4]"
+
+# Along each edge, from its north or west end, buses follow the order of
+# the pin script and bits run from the most significant.
+set unordered {}
+dict for {edge pins} $edge_pins {
+  set last_rank -1e9
+  foreach pin [lsort -integer -index 1 $pins] {
+    set name [lindex $pin 0]
+    set bit 0
+    regexp {\[([0-9]+)\]$} $name -> bit
+    set rank [expr { [lsearch -exact [dict get $::pin_order $edge] [regsub {\[[0-9]+\]$} $name {}]] * 1000 - $bit }]
+    if { $rank <= $last_rank } {
+      lappend unordered $name
+    }
+    set last_rank $rank
+  }
+}
+set detail "$signal_ports signal ports, supply pins on M8 and M9; off their edge: [llength $wrong_pins] [lrange $wrong_pins 0 4]"
+if { [llength $unordered] > 0 } {
+  append detail "; out of order: [llength $unordered] [lrange $unordered 0 4]"
+}
+verdict pin_edges [expr { [llength $wrong_pins] == 0 && [llength $unordered] == 0 }] $detail
 
 # ------------------------------------------------------------------
 # Port registers
@@ -472,10 +501,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One chain for each scan input. The last holds the reg_clk flops and the
+# others the clk flops.
+set chains 0
+foreach bterm [$block getBTerms] {
+  if { [string match {scan_in\[*\]} [$bterm getName]] } {
+    incr chains
+  }
+}
+
 set chain_problems {}
 set lengths {}
-for { set index 0 } { $index < 9 } { incr index } {
-  set clock [expr { $index < 8 ? "clk" : "reg_clk" }]
+for { set index 0 } { $index < $chains } { incr index } {
+  set clock [expr { $index < $chains - 1 ? "clk" : "reg_clk" }]
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set length 0
   set tail ""
@@ -542,7 +580,11 @@ dict for {name seen} $scan_flops {
     incr unchained
   }
 }
-set core_lengths [lrange $lengths 0 7]
+set core_lengths [lrange $lengths 0 end-1]
+if { [llength $core_lengths] == 0 } {
+  lappend chain_problems "$chains scan inputs"
+  set core_lengths 0
+}
 set spread [expr { [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] }]
 set plain_outside {}
 foreach name $plain_flops {

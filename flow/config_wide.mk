@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------
+# config_wide.mk : layout settings of the wide-table derivative
+# ------------------------------------------------------------------
+
+# The derivative keeps every setting of the 900 MHz layout and changes
+# only those below.
+WIDE_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(WIDE_SCRIPTS)/config.mk
+include $(WIDE_SCRIPTS)/grade_wide.mk
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# The compact derivative's outline: a core of 3017 sites by 464 rows
+# (162.918 um by 125.280 um), 2.16 um inside the die on every side.
+export DIE_AREA  = 0 0 167.238 129.600
+export CORE_AREA = 2.16 2.16 165.078 127.440
+
+# The register port and scan pins keep the spans of the compact
+# derivative, whose west zone is 51.3 um wide, so that the two abstracts
+# are the same. The west zone here keeps its planned 56 um.
+export EFU_PIN_SPAN = 51.3
+
+# ------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------
+
+# Of the 1.0 GHz grade's steps the derivative keeps the two that the
+# compact derivative keeps: the hold repair under the margin
+# (grade_wide.mk) and this recovery on the routed block. Their records
+# are of the compact layout, so they are justified here only once this
+# layout's own runs show it. Combinational cells whose worst path keeps
+# 35 ps on extracted parasitics go to a slower flavor after detailed
+# routing and again before fill.
+export EFU_RECOVERY_ROUTED_SLACK = 35
+export POST_DETAIL_ROUTE_TCL     = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
+export PRE_FILLCELL_TCL          = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
