@@ -101,7 +101,7 @@ foreach entry $::macro_clock_pins {
 
   set box [$inst getBBox]
   set width [$macro_clock_master getWidth]
-  if { [$inst getOrient] == "R0" } {
+  if { [$inst getOrient] in {R0 MX} } {
     set x [expr { [$box xMin] - $keepout - $width }]
   } else {
     set x [expr { [$box xMax] + $keepout }]

@@ -25,29 +25,35 @@ export MACRO_NAMES = fakeram_256x128 fakeram7_256x32
 # ------------------------------------------------------------------
 
 # An 84 um macro is two thirds of the core height, so all five stand in
-# one row, flush with the north edge (EFU_ARRANGEMENT = north) or the
-# south edge (south), and the array fills the band on the other side.
-# The constant pair faces the west zone, the two coefficient pairs face
-# each other across pin channels and c6 faces the second channel at the
-# east end, level with the taller macros on the band's side. The row ends
-# at the east core edge, so that no strip too narrow for a spare group is
-# left beside it. Read by the floorplan scripts and by the floorplan check.
-EFU_ARRANGEMENT ?= north
+# one row and the array fills the band on the other side. The constant
+# pair faces the west zone, the two coefficient pairs face each other
+# across pin channels and c6 faces the second channel at the east end,
+# level with the taller macros on the band's side. The row ends at the
+# east core edge. The arrangement chosen at global route is the south row
+# mirrored about the horizontal axis, which keeps the pin edges and brings
+# the read data pins next to the band (floorplan description, section
+# 12.3). The north and south rows of the other arrangements stay
+# selectable. Read by the floorplan scripts and by the floorplan check.
+EFU_ARRANGEMENT ?= south-mirrored
 
-ifeq ($(filter north south,$(EFU_ARRANGEMENT)),)
-$(error EFU_ARRANGEMENT is '$(EFU_ARRANGEMENT)', not north or south)
+ifeq ($(filter north south south-mirrored,$(EFU_ARRANGEMENT)),)
+$(error EFU_ARRANGEMENT is '$(EFU_ARRANGEMENT)', not north, south or south-mirrored)
 endif
 
-EFU_MACRO_ROW = {7 R0} {0 MY} {gap} {2 R0} {4 MY} {gap} {6 R0}
+EFU_MACRO_ROW          = {7 R0} {0 MY} {gap} {2 R0} {4 MY} {gap} {6 R0}
+EFU_MIRRORED_MACRO_ROW = {7 MX} {0 R180} {gap} {2 MX} {4 R180} {gap} {6 MX}
 
 export EFU_UTILIZATION_AIM = 0.600
 export EFU_ROW_ALIGN       = north east south east
 ifeq ($(EFU_ARRANGEMENT),north)
 export EFU_NORTH_ROW       = $(EFU_MACRO_ROW)
 export EFU_SOUTH_ROW       = none
-else
+else ifeq ($(EFU_ARRANGEMENT),south)
 export EFU_NORTH_ROW       = none
 export EFU_SOUTH_ROW       = $(EFU_MACRO_ROW)
+else
+export EFU_NORTH_ROW       = none
+export EFU_SOUTH_ROW       = $(EFU_MIRRORED_MACRO_ROW)
 endif
 
 # ------------------------------------------------------------------

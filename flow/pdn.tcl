@@ -55,7 +55,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
-  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE -grid_over_boundary
+  -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE -grid_over_boundary
 
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.0 -offset 2.0
 

@@ -43,7 +43,7 @@ set keepout [expr { round($::macro_keepout * $dbu) }]
 set capture_moved 0
 dict for {table macro} [find_tables $block] {
   set box [$macro getBBox]
-  set west_pins [expr { [$macro getOrient] == "R0" }]
+  set west_pins [expr { [$macro getOrient] in {R0 MX} }]
   foreach iterm [$macro getITerms] {
     if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
       continue

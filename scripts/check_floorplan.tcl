@@ -109,8 +109,22 @@ foreach row [list $::south_row $::north_row] side {south north} {
     set x [expr { $x + [dict get $widths $table] }]
   }
 }
+
+set placed_orients {}
+dict for {table inst} $tables {
+  lappend placed_orients [$inst getOrient]
+}
+set orients {}
+foreach orient [concat {R0 MY MX R180} [lsort $placed_orients]] {
+  if { $orient in $placed_orients && $orient ni $orients } {
+    lappend orients $orient
+  }
+}
+if { [llength $orients] > 1 } {
+  set orients "[join [lrange $orients 0 end-1] {, }] or [lindex $orients end]"
+}
 verdict macro_rows [expr { [llength $misplaced] == 0 }] \
-  "[dict size $tables] tables, R0 or MY, pin edges on $::pin_channel um channels; off plan: [llength $misplaced] $misplaced"
+  "[dict size $tables] tables, $orients, pin edges on $::pin_channel um channels; off plan: [llength $misplaced] $misplaced"
 
 # ------------------------------------------------------------------
 # Keep-outs

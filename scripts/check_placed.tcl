@@ -11,6 +11,8 @@ set results  $root/build/flow/results/asap7/efu/base
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 set def      [expr { [info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results/3_place.def" }]
 
+source $root/flow/zones.tcl
+
 set passed 0
 set failed 0
 
@@ -61,8 +63,9 @@ set core  [$block getCoreArea]
 # Macros
 # ------------------------------------------------------------------
 
-# Inside the core, on the manufacturing grid, placed, upright or mirrored
-# about the vertical axis, and clear of every other macro.
+# As many as the macro rows list, inside the core, on the manufacturing
+# grid, placed, with their pin edge vertical, and clear of every other
+# macro.
 set grid     [expr { round(0.001 * $dbu) }]
 set macros   {}
 set problems {}
@@ -82,7 +85,7 @@ foreach inst [$block getInsts] {
   if { [$box xMin] % $grid != 0 || [$box yMin] % $grid != 0 } {
     lappend problems "[$inst getName] off the grid"
   }
-  if { [lsearch {R0 MY} [$inst getOrient]] < 0 } {
+  if { [lsearch {R0 MY MX R180} [$inst getOrient]] < 0 } {
     lappend problems "[$inst getName] in [$inst getOrient]"
   }
 }
@@ -96,7 +99,13 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
   }
 }
-verdict macros [expr { [llength $macros] == 9 && [llength $problems] == 0 }] \
+set listed 0
+foreach entry [concat $::north_row $::south_row] {
+  if { [lindex $entry 0] != "gap" } {
+    incr listed
+  }
+}
+verdict macros [expr { [llength $macros] == $listed && [llength $problems] == 0 }] \
   "[llength $macros] macros; [join [lrange $problems 0 4] {; }]"
 
 # ------------------------------------------------------------------
