@@ -40,7 +40,7 @@ PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(PNR_RESULTS)/1_2_yosys.v \
   -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-floorplan pnr-place pnr-replace pnr-report pnr-clean \
+.PHONY: pnr-floorplan pnr-place pnr-replace pnr-report pnr-macro-paths pnr-clean \
   pnr-cts pnr-grt pnr-route pnr-eco pnr-fill pnr-final pnr-gds final-copies pnr-views pnr-all
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
@@ -82,6 +82,10 @@ pnr-replace:
 
 pnr-report:
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+# Slack at the table macros and their capture registers after global route
+pnr-macro-paths:
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_macro_paths.tcl RUN_LOG_NAME_STEM=5_macro_paths
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
