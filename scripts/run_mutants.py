@@ -18,6 +18,11 @@ parser.add_argument("--mutants", required=True, help="folder of mutant patches, 
 parser.add_argument("--work", required=True, help="folder for the copies and the bench runs")
 parser.add_argument("--config", required=True, help="sign-off configuration whose bench is run")
 parser.add_argument("--jobs", type=int, default=4, help="mutants run at once")
+parser.add_argument("--project-copy", action="store_true",
+                    help="the sources are a copy of the whole project, and the bench runs from each copy "
+                         "with the configuration as the copy holds it")
+parser.add_argument("--unit", help="command also run on each copy, {sources} standing for its folder; "
+                                   "a mutant on which it fails is killed")
 arguments = parser.parse_args()
 
 
@@ -29,14 +34,28 @@ def fail(message):
 # The sign-off command's bench check prints one line for each run that
 # fails, and its verdict as the last line.
 def bench(sources, out):
-    command = ["signoff", "run", arguments.config, "--only", "bench", "-D", "sources=" + sources, "--out", out]
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if arguments.project_copy:
+        command = ["signoff", "run", arguments.config, "--only", "bench", "--out", out]
+        folder = sources
+    else:
+        command = ["signoff", "run", arguments.config, "--only", "bench", "-D", "sources=" + sources, "--out", out]
+        folder = None
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=folder)
     lines = result.stdout.splitlines()
     verdict = next((line for line in reversed(lines) if line.startswith("SIGNOFF ")), None)
     if verdict is None:
         fail("no verdict from the bench on %s:\n%s" % (sources, "\n".join(lines[-10:])))
     killed = sorted(set(re.findall(r"^\s+fail run/(\S+):", result.stdout, re.M)))
     return verdict, killed
+
+
+# The unit command's output is kept beside the bench's, and only its exit
+# status counts.
+def unit(sources, log):
+    command = arguments.unit.replace("{sources}", sources)
+    with open(log, "w") as stream:
+        result = subprocess.run(command, shell=True, stdout=stream, stderr=subprocess.STDOUT)
+    return result.returncode == 0
 
 
 mutants = sorted(glob.glob(os.path.join(arguments.mutants, "*.patch")))
@@ -49,10 +68,17 @@ os.makedirs(arguments.work)
 
 # Without a mutant every run must pass, or a kill would mean nothing.
 arguments.sources = arguments.sources.rstrip("/")
+if arguments.project_copy:
+    arguments.sources = os.path.abspath(arguments.sources)
+    arguments.work = os.path.abspath(arguments.work)
 verdict, killed = bench(arguments.sources, os.path.join(arguments.work, "clean"))
 if killed or "FAIL" in verdict:
     fail("the bench fails without a mutant: %s %s" % (verdict, " ".join(killed)))
 print("clean sources: %s" % verdict)
+if arguments.unit:
+    if not unit(arguments.sources, os.path.join(arguments.work, "clean_unit.log")):
+        fail("the unit command fails without a mutant, see %s" % os.path.join(arguments.work, "clean_unit.log"))
+    print("clean sources: unit command passes")
 
 def run_mutant(path):
     name = os.path.basename(path)[:-len(".patch")]
@@ -63,8 +89,9 @@ def run_mutant(path):
     if applied.returncode != 0:
         return name, None, "does not apply"
 
-    # The copied design descriptions still name the sources' files.
-    for description in glob.glob(os.path.join(copy, "design*.json")):
+    # The copied design descriptions still name the sources' files, unless
+    # the copy is a whole project whose descriptions name files relative to it.
+    for description in [] if arguments.project_copy else glob.glob(os.path.join(copy, "design*.json")):
         with open(description) as stream:
             text = stream.read()
         if arguments.sources not in text:
@@ -72,6 +99,8 @@ def run_mutant(path):
         with open(description, "w") as stream:
             stream.write(text.replace(arguments.sources, copy))
     verdict, killed = bench(copy, os.path.join(arguments.work, name, "signoff"))
+    if arguments.unit and not unit(copy, os.path.join(arguments.work, name, "unit.log")):
+        killed = killed + ["unit"]
     return name, killed, verdict
 
 
