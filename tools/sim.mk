@@ -6,7 +6,7 @@ POPPY    ?= poppy
 ICG_MODEL = $(CURDIR)/tb/models/ICGx2_ASAP7_75t_L.v
 UNIT_SEED ?= 1
 
-.PHONY: bench unit unit-array unit-recon unit-regport unit-reduce
+.PHONY: bench unit unit-array unit-recon unit-regport unit-reduce unit-tables-wide
 
 # Every run of the top-level bench in Verilator and in the simulator.
 bench:
@@ -35,6 +35,23 @@ unit-recon:
 	$(PYTHON) tests/unit/recon/gen_vectors.py --out $(BUILD)/recon
 	cd $(BUILD)/recon && $(POPPY) sim -F $(CURDIR)/tests/unit/recon/files.f $(ICG_MODEL) \
 	    --top tb_recon --timescale 1ns/1ps --seed $(UNIT_SEED) +seed=$(UNIT_SEED)
+
+# The wide-table unit with the register port, at period 3 and then at
+# period 4. Poppy exits 1 on $error, and a run without the verdict line
+# fails too.
+TABLES_WIDE_RUN    = build/wide/unit
+TABLES_WIDE_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v \
+                     tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v $(ICG_MODEL)
+
+unit-tables-wide:
+	mkdir -p $(TABLES_WIDE_RUN)
+	for multipliers in 3 2; do \
+	  log=$(TABLES_WIDE_RUN)/multipliers_$$multipliers.log; \
+	  $(POPPY) sim -f tests/unit/tables_wide/files.f $(TABLES_WIDE_MODELS) --top tb_efu_tables_wide \
+	      -G NUM_MULTIPLIERS=$$multipliers --seed $(UNIT_SEED) --timescale 1ps/1ps > $$log 2>&1; \
+	  status=$$?; cat $$log; \
+	  test $$status -eq 0 && grep -q '^UNIT PASS' $$log || exit 1; \
+	done
 
 # ------------------------------------------------------------------
 # Scan shift and four-state reset
