@@ -415,6 +415,78 @@ grade-own-checks-c:
 	exit $$status
 
 # ------------------------------------------------------------------
+# Wide-table derivative
+# ------------------------------------------------------------------
+
+# The wide-table derivative is built in build/wide from its own synthesis
+# of design_wide.json. Its function is stepping A's. The plan steps of
+# steppings B and C run on its routed database in a scratch variant and
+# change nothing that is handed over.
+.PHONY: signoff-wide wide-signoff wide-layout wide-own-checks wide-plans wide-spares-section mutants-wide
+
+signoff-wide:
+	$(MAKE) GRADE=wide wide-signoff
+
+wide-layout: synth
+	@test "$(GRADE)" = wide || { echo "GRADE=wide is needed"; exit 1; }
+	$(MAKE) pnr-all
+
+WIDE_SPARES_SECTION = 5 The wide-table derivative
+WIDE_SPARES_REPORT  = $(PYTHON) scripts/spares_report.py --a $(FINAL_DEF) --section '$(WIDE_SPARES_SECTION)' \
+                      --out $(BUILD)/spares.rst
+
+wide-spares-section:
+	$(WIDE_SPARES_REPORT)
+
+# The plan of stepping B on the routed database, then stepping B built in
+# its variant, and the plan of stepping C on that. Only the reports are
+# kept: the steppings are not handed over.
+wide-plans:
+	@test "$(GRADE)" = wide || { echo "GRADE=wide is needed"; exit 1; }
+	$(MAKE) pnr-stepping-b
+	$(MAKE) pnr-plan-c
+
+# Each patch in tests/mutants/wide/ spoils the wide-table unit in a copy of
+# the project, and the bench or the table unit's own test must fail on it.
+# The sign-off configuration names its sources relative to the project,
+# so the bench runs from the copy.
+MUTANT_WIDE_BUILD = $(abspath $(BUILD))/mutants
+
+mutants-wide:
+	rm -rf $(MUTANT_WIDE_BUILD)
+	mkdir -p $(MUTANT_WIDE_BUILD)/src
+	rsync -a --exclude /build --exclude /.git ./ $(MUTANT_WIDE_BUILD)/src/
+	$(PYTHON) scripts/run_mutants.py --project-copy --sources $(MUTANT_WIDE_BUILD)/src \
+	  --mutants tests/mutants/wide --work $(MUTANT_WIDE_BUILD)/work --config signoff/efu_wide.toml \
+	  --unit 'make -s -C {sources} unit-tables-wide'
+
+# The project's own checks on the derivative. Every check runs, and the
+# target fails at the end if any of them failed.
+wide-own-checks:
+	@test "$(GRADE)" = wide || { echo "GRADE=wide is needed"; exit 1; }
+	status=0; \
+	$(MAKE) reset-paths || status=1; \
+	CHECK_DEF=$(PNR_RESULTS)/3_place.def CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
+	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DEF=$(FINAL_DIR)/efu.def $(LAYOUT_CHECK) scripts/check_targets.tcl || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
+	$(MAKE) xprop XPROP_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
+	$(WIDE_SPARES_REPORT) --compare doc/spares.rst || status=1; \
+	$(MAKE) unit-tables-wide || status=1; \
+	$(MAKE) mutants-wide || status=1; \
+	exit $$status
+
+# Layout, own checks, plan reports, hand-off views and the release run
+wide-signoff: wide-layout
+	status=0; \
+	$(MAKE) wide-own-checks || status=1; \
+	$(MAKE) wide-plans || status=1; \
+	$(MAKE) handoff STEPPING=A || status=1; \
+	signoff run signoff/efu_wide.toml --release --out $(BUILD)/signoff/efu_wide_release || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 

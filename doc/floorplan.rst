@@ -639,9 +639,11 @@ block would fill to 48% (37% in the block).
 Two other arrangements are placed with the same settings and judged
 against the one above at placement and at global route, from the placed
 slack, the congestion map and the layout picture. The rule is fixed before
-the runs: among the arrangements whose global route ends without
-overflow, the one with the best setup slack at global route is taken,
-and within 5 ps of it the one with fewer hold buffers.
+the runs: among the arrangements whose global route leaves no gcell
+edge short of tracks, the one with the best setup slack at global route
+is taken, and within 5 ps of it the one with fewer hold buffers. Edges
+over their adjusted capacity that still have free tracks are counted
+but do not exclude an arrangement.
 
 .. table:: Arrangements
 
@@ -715,3 +717,134 @@ of section 11.7, P2 routes with no violation and is signed off with
 a static drop of 0.67%, against the estimate of about 0.6% in section 11.6
 (runs/signoff-compact-02.rst). The worst setup path is in reduction, in
 the west zone, as in the block.
+
+12. Wide-table derivative
+=========================
+
+12.1 Design
+-----------
+
+``efu_wide`` is the compact derivative with its tables in five macros
+(specification, section 12): four ``fakeram_256x128`` macros of 16.72 um
+by 84.0 um, holding the pairs c0 and c1, c2 and c3, c4 and c5 and the
+two constant tables, and the ``fakeram7_256x32`` macro of c6. Its outline,
+pins, clocks and constraints are the compact derivative's (section 11),
+so its abstract is the same. It is laid out by the block's scripts with
+the settings of ``flow/config_wide.mk`` in ``build/wide``, and its own
+synthesis. Its limits add a die of at most 21,700 um2 and the macro
+powers of the 256x128 macro (3.0 mW) and of c6 (0.9 mW).
+
+12.2 Constraints of the taller macros
+-------------------------------------
+
+The macro area is unchanged: four 256x128 macros take 5,618 um2, as the
+eight 256x64 macros did, and with c6 the total stays 5,969 um2. The start
+total of section 11.2 is therefore kept, and the core is the compact
+derivative's 162.918 um by 125.280 um.
+
+An 84 um macro is two thirds of the core height. A macro flush with the
+north edge and one flush with the south edge would overlap by 42.72 um, so
+no two macros can share a column, and the two facing rows of the compact
+derivative do not fit. All five macros stand in one row of 4 x 16.72 +
+8.36 um with two 14 um pin channels, 103.24 um in all. Each 256x128 macro
+faces 256 data pins on its pin edge. In R0 and MY the 128 read data pins
+fill the lowest 37 um of the edge, and the 128 write data pins, the
+address and the controls lie above them. A mirror about the horizontal
+axis (MX, or R180 for a macro whose pins face east) keeps the pins on
+the same vertical edge and puts the read data pins at its north end, so
+these orientations are allowed here as well. The macro's origin is then
+set so that its flipped M4 pins still lie on the routing tracks.
+
+12.3 Arrangements
+-----------------
+
+The arrangements follow the data flow of section 11.4. The constant pair
+stands at the west end of the row, with its pins facing the west zone,
+where reconstruction uses the constants. c0 and c1 face c2 and c3 across
+a channel, and c4 and c5 face c6 across the second channel. The
+arrangements differ in the edge that the row stands on, and so in the
+side of the array band, and in the orientation that brings the read data
+pins next to the band.
+
+.. table:: Arrangements of the wide-table derivative
+
+   ==== ============================================= ================================================
+   Name Row                                           Data flow
+   ==== ============================================= ================================================
+   W1   constant pair R0, c0 and c1 MY, channel, c2   the array band lies south of the row, next to the
+        and c3 R0, c4 and c5 MY, channel, c6 R0,      read data pins; the write data pins face the
+        flush with the north core edge from the west  north edge, where the register port sits; the
+        zone                                          region under c6 joins the band
+   W2   the row of W1 flush with the south core edge  the array band lies north of the row, and the
+                                                      read data pins are 49 um to 86 um from it
+   W3   the row of W2 mirrored about the horizontal   the read data pins face the band at the north,
+        axis (MX and R180), ending at the east core   the write data pins the south edge
+        edge
+   W1b  the row of W1 ending at the east core edge,   the strip east of the row is closed and c6's
+        with c6 level with the taller macros          read data pins are level with the others, but
+                                                      the region beside c6 moves from the band to the
+                                                      north edge
+   ==== ============================================= ================================================
+
+W1b and W3 answer cases of the review (doc/design_review.rst, T3, T4 and
+T6). In W1 the row starts at the east edge of the west zone, 56 um from
+the west core edge, and ends 3.68 um inside the east core edge. The pins
+keep the compact derivative's spans (section 11.6), which do not depend
+on the rows. The regions of W1, net of the 2 um keep-outs, are listed
+below. W2 has the same regions mirrored about the core's horizontal
+centre line.
+
+.. table:: Regions of W1
+
+   ============ ================================== ============ ======================================
+   Region       Place                              Area (um2)   Contents
+   ============ ================================== ============ ======================================
+   West zone    x below 56.2 um, full height       6,765        port registers, classification,
+                                                                reduction, reconstruction, register
+                                                                port, constant capture registers
+   Band         y below 41.4 um, east of the west  4,278        multipliers, operand selects,
+                zone                                            element pipelines
+   Under c6     x above 151.0 um, y from 41.4 to   590          array, joined to the band
+                83.4 um
+   Channels     two, 10 um by 86 um                1,720        capture registers, hold buffers
+   ============ ================================== ============ ======================================
+
+Together these are 13,353 um2, about the 13,360 um2 of the compact
+derivative. A strip 1.68 um wide is left east of the row, above the
+region under c6. It holds cells but no spare group, because a group is
+4.7 um long and the spare script keeps every group inside the core and
+outside the keep-outs. The band is 108.9 um long, 2.7 um shorter than the
+compact's band. The array (about 3,300 um2 placed) would fill the band
+alone to 77%, so it is expected to spread into the region under c6 and
+the south of the west zone.
+
+The rule that chooses between the arrangements is fixed before the runs,
+as in section 11.5: among the arrangements whose global route leaves no
+gcell edge short of tracks, the one with the better setup slack at SS at
+global route is taken, and within 5 ps of it the one with fewer hold
+buffers. If none qualifies, the one with the fewest edges short of
+tracks is taken. The worst slack of the paths into and out of the macros
+and from the capture registers is reported beside it for every
+arrangement (``make GRADE=wide pnr-macro-paths``).
+
+12.4 Pins, grid and spares
+--------------------------
+
+The pins are the compact derivative's: the same edges, order, layers,
+pitches and spans, so that the abstract does not change. The register
+port and scan pins keep their span of 51.3 um from the west core edge,
+set in the derivative's settings, although the west zone is 56 um wide.
+
+The power grid keeps the layers, widths and pitches of section 5. The
+macro grid crosses every macro with the same M5 straps at 2 um pitch,
+over the full 84 um height. The total macro power is unchanged (12.9 mW),
+and each 256x128 macro draws its 3.0 mW over twice the area of a 256x64
+macro, so the power density under the macros is the compact derivative's.
+The drop is therefore estimated at about the compact derivative's 0.67%,
+until the sign-off run measures it.
+
+The spare grid is derived as in section 7. A grid point on a macro moves
+to the nearest edge outside its keep-out that lies inside the core, which
+for an 84 um macro is its east or west side, or its side towards the band.
+The channels and the cells beside the macros then keep a group within
+reach.

@@ -263,8 +263,8 @@ meet on a macro port. Their order is defined as follows:
 
 In the wide-table derivative (specification, section 12) two tables share
 each 128-bit row, and a commit writes its own half by reading the row in
-one phase-1 cycle and writing it back in the next one, three ``clk``
-cycles later. The row changes only at the write, so the rules above hold
+one phase-1 cycle and writing it back in the next one, one element
+period (three ``clk`` cycles) later. The row changes only at the write, so the rules above hold
 with the write's cycle as the commit:
 
 - An element that reads the row between the read and the write uses the
@@ -427,7 +427,7 @@ staging register was cleared, is dropped and sets ``STAGE_ERROR``. Software
 that sees a core reset during table loading reloads the tables.
 
 In the wide-table derivative a commit whose read has been carried out is
-written three ``clk`` cycles later. A core reset before that write
+written one element period (three ``clk`` cycles) later. A core reset before that write
 cancels it, and the row keeps both old halves. A core reset in the last
 cycle before the write lets it through, and the row holds the new word.
 In both cases the partner table's half is unchanged, and the access is

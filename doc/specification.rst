@@ -238,9 +238,10 @@ The nine tables are ASAP7 fakeram macros behind one wrapper per size.
 
 The macros have typical views only, so their timing and power are
 estimates and carry a 10% derate. Every signal pin lies on M4 along the
-west edge of the macro, so a macro is placed unrotated or mirrored about
-its vertical axis only. Each macro is read once per element, at a fixed
-offset from capture that is the same for every function. The read data of
+west edge of the macro, so any orientation that keeps that edge vertical
+keeps the pins on one side. The block places its macros unrotated or
+mirrored about their vertical axis. Each macro is read once per element,
+at a fixed offset from capture that is the same for every function. The read data of
 a macro is undefined after a cycle without enable, so it is captured only
 after an enabled read. The macro model ORs a write into the stored word,
 so every write is a whole word. Table contents are kept across a reset of
@@ -614,8 +615,8 @@ uses. With edge i the phase-0 edge at which the commit is issued:
    ======== ====== ==============================================================
 
 With P = 4 the slots are the same phases, and the write slot is one
-period after the read slot. A commit takes three ``clk`` cycles more than
-in the block. Reads, low-half writes, writes of c6 and accesses to
+period after the read slot. A commit takes one period more than in the
+block. Reads, low-half writes, writes of c6 and accesses to
 ``STATUS`` and ``CONTROL`` take one slot as in the block. No other write
 can reach the row between the read and the write, because the register
 port carries out one access at a time and issues nothing while the row is
