@@ -24,8 +24,9 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late  -cell_delay -net_delay 1.05
 
 # The table macros have a typical view only, so their delays carry twice
-# the derate of the standard cells.
-set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+# the derate of the standard cells. Every fakeram master that the layout
+# reads is taken, so the wide-table derivative's 256x128 is as well.
+set typical_only [get_lib_cells {*/fakeram*}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late  -cell_delay 1.10 $typical_only
 
