@@ -29,12 +29,13 @@ export MACRO_NAMES = fakeram_256x128 fakeram7_256x32
 # pair faces the west zone, the two coefficient pairs face each other
 # across pin channels and c6 faces the second channel at the east end,
 # level with the taller macros on the band's side. The row ends at the
-# east core edge. The arrangement chosen at global route is the south row
-# mirrored about the horizontal axis, which keeps the pin edges and brings
-# the read data pins next to the band (floorplan description, section
-# 12.3). The north and south rows of the other arrangements stay
-# selectable. Read by the floorplan scripts and by the floorplan check.
-EFU_ARRANGEMENT ?= south-mirrored
+# east core edge. The arrangement chosen at global route is the north row
+# (floorplan description, section 12.3). The south row, plain or mirrored
+# about the horizontal axis, stays selectable for the records of the
+# arrangements that were judged against it, as do the west alignment and
+# the rows flush with the core edge (EFU_ROW_ALIGN, EFU_ROW_LEVEL = edge).
+# Read by the floorplan scripts and by the floorplan check.
+EFU_ARRANGEMENT ?= north
 
 ifeq ($(filter north south south-mirrored,$(EFU_ARRANGEMENT)),)
 $(error EFU_ARRANGEMENT is '$(EFU_ARRANGEMENT)', not north, south or south-mirrored)

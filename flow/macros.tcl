@@ -88,10 +88,10 @@ foreach row [list $::south_row $::north_row] side {south north} {
     set height [[$inst getMaster] getHeight]
     lassign [track_offset $inst $orient] pitch offset
     if { $side == "south" } {
-      set y [expr { [$core yMin] + $tallest - $height }]
+      set y [expr { [$core yMin] + [level_height $tallest $height] - $height }]
       set y [expr { $y + ($offset - $y) % $pitch }]
     } else {
-      set y [expr { [$core yMax] - $tallest }]
+      set y [expr { [$core yMax] - [level_height $tallest $height] }]
       set y [expr { $y - ($y - $offset) % $pitch }]
     }
     place_macro -macro_name [$inst getName] -location [list $x [expr { $y / double($dbu) }]] \

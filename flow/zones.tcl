@@ -113,9 +113,19 @@ proc find_tables { block } {
   return $tables
 }
 
-# Height in um of the tallest macro of a row. Every macro of a row lines up
-# with it on the side away from the core edge, so that the read data pins
-# at the south end of each pin edge stay level.
+# Every macro of a row lines up with the tallest one on the side away from
+# the core edge, so that the read data pins of all stay level. With
+# EFU_ROW_LEVEL = edge each macro stands flush with the core edge instead.
+set ::row_level [layout_setting EFU_ROW_LEVEL inner]
+
+proc level_height { tallest height } {
+  if { $::row_level == "edge" } {
+    return $height
+  }
+  return $tallest
+}
+
+# Height in um of the tallest macro of a row
 proc row_height { row tables dbu } {
   set height 0.0
   foreach entry $row {

@@ -99,7 +99,7 @@ foreach row [list $::south_row $::north_row] side {south north} {
     }
     set inst [dict get $tables $table]
     set box [$inst getBBox]
-    set step [expr { $tallest - [um [$box dy]] }]
+    set step [expr { [level_height $tallest [um [$box dy]]] - [um [$box dy]] }]
     set flush [expr { $side == "south" ? [um [$box yMin]] - [um [$core yMin]] - $step \
                                        : [um [$core yMax]] - [um [$box yMax]] - $step }]
     if { [$inst getOrient] != [lindex $entry 1] || abs([um [$box xMin]] - $x) > 0.001 \
