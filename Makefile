@@ -221,8 +221,10 @@ spares-doc:
 	$(SPARES_REPORT)
 	$(MAKE) --no-print-directory GRADE=1ghz spares-section
 	$(MAKE) --no-print-directory GRADE=compact spares-section spares-section-c
+	$(MAKE) --no-print-directory GRADE=wide wide-spares-section
 	{ $(PYTHON) scripts/spares_report.py --header; \
-	  cat $(BUILD)/spares.rst $(BUILD)/1ghz/spares.rst $(BUILD)/compact/spares.rst $(BUILD)/compact/spares_c.rst; } > doc/spares.rst
+	  cat $(BUILD)/spares.rst $(BUILD)/1ghz/spares.rst $(BUILD)/compact/spares.rst $(BUILD)/compact/spares_c.rst \
+	    $(BUILD)/wide/spares.rst; } > doc/spares.rst
 
 .PHONY: spares-section spares-section-c
 spares-section:

@@ -10,7 +10,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--a", help="final DEF of the stepping before the change")
-parser.add_argument("--b", help="final DEF of the stepping after the change")
+parser.add_argument("--b", help="final DEF of the stepping after the change; without it, the groups of --a alone")
 parser.add_argument("--steppings", nargs=2, default=["A", "B"], help="the two steppings' letters")
 parser.add_argument("--section", help="number and title of the layout's section, as '1 The 900 MHz block'")
 parser.add_argument("--out", help="file that the section is written to")
@@ -27,15 +27,16 @@ Spare cells of steppings B and C
 
 Each layout's stepping B uses the spare cells of its own stepping A. The
 compact derivative's stepping C uses spare cells that its stepping B left.
-The location is the cell's lower left corner in um.
+The wide-table derivative is delivered as stepping A alone, and its
+groups are listed. The location is the cell's lower left corner in um.
 
 """
 
 if arguments.header:
     sys.stdout.write(HEADER)
     sys.exit(0)
-if not (arguments.a and arguments.b and arguments.section and arguments.out):
-    parser.error("--a, --b, --section and --out are needed")
+if not (arguments.a and arguments.section and arguments.out):
+    parser.error("--a, --section and --out are needed")
 
 
 def fail(message):
@@ -103,7 +104,10 @@ def read_def(path):
 
 BEFORE, AFTER = arguments.steppings
 units, components_a, connections_a = read_def(arguments.a)
-_, components_b, connections_b = read_def(arguments.b)
+if arguments.b:
+    _, components_b, connections_b = read_def(arguments.b)
+else:
+    components_b, connections_b = components_a, connections_a
 
 # ------------------------------------------------------------------
 # Spares
@@ -176,23 +180,45 @@ for (inst, pin), net in sorted(connections_b.items()):
 # Report
 # ------------------------------------------------------------------
 
+def write_groups(write):
+    write("No stepping of this layout uses a spare cell. Its %d groups are listed\n" % len(groups))
+    write("below by the lower left corner of their first cell.\n\n")
+    write(".. table:: Spare groups\n\n")
+    widths = (6, 18, 6)
+    rule = "   " + " ".join("=" * width for width in widths) + "\n"
+    write(rule)
+    write("   " + " ".join(title.ljust(width) for title, width in
+                          zip(("Group", "Location", "Cells"), widths)).rstrip() + "\n")
+    write(rule)
+    for group in sorted(groups):
+        first = min(groups[group], key=lambda name: (components_b[name][2], components_b[name][1]))
+        x, y = components_b[first][1:]
+        location = "%.3f, %.3f" % (x / units, y / units)
+        write("   " + " ".join(value.ljust(width) for value, width in
+                              zip((group, location, str(len(groups[group]))), widths)).rstrip() + "\n")
+    write(rule + "\n")
+
+
 with open(arguments.out, "w") as stream:
     write = stream.write
     title = arguments.section.replace(" ", ". ", 1)
     write(title + "\n" + "=" * len(title) + "\n\n")
-    write("Stepping %s uses the spare cells listed below.\n\n" % AFTER)
-    write(".. table:: Spare cells used\n\n")
-    widths = (20, 6, 22, 18, 28)
-    rule = "   " + " ".join("=" * width for width in widths) + "\n"
-    write(rule)
-    write("   " + " ".join(title.ljust(width) for title, width in
-                          zip(("Cell", "Group", "Master", "Location", "Drives"), widths)).rstrip() + "\n")
-    write(rule)
-    for name, group, master, x, y, output in used_rows:
-        location = "%.3f, %.3f" % (x, y)
-        write("   " + " ".join(value.ljust(width) for value, width in
-                              zip((name, group, master, location, output), widths)).rstrip() + "\n")
-    write(rule + "\n")
+    if not arguments.b:
+        write_groups(write)
+    else:
+        write("Stepping %s uses the spare cells listed below.\n\n" % AFTER)
+        write(".. table:: Spare cells used\n\n")
+        widths = (20, 6, 22, 18, 28)
+        rule = "   " + " ".join("=" * width for width in widths) + "\n"
+        write(rule)
+        write("   " + " ".join(title.ljust(width) for title, width in
+                              zip(("Cell", "Group", "Master", "Location", "Drives"), widths)).rstrip() + "\n")
+        write(rule)
+        for name, group, master, x, y, output in used_rows:
+            location = "%.3f, %.3f" % (x, y)
+            write("   " + " ".join(value.ljust(width) for value, width in
+                                  zip((name, group, master, location, output), widths)).rstrip() + "\n")
+        write(rule + "\n")
     write("The spare cells left for a later change are counted below by master.\n\n")
     write(".. table:: Spare cells left\n\n")
     widths = (22, 8, 8)
@@ -207,24 +233,27 @@ with open(arguments.out, "w") as stream:
         write("   " + " ".join(value.ljust(width) for value, width in
                               zip((master, str(total[master]), str(left[master])), widths)).rstrip() + "\n")
     write(rule + "\n")
-    write("The tie-low cells of the %d groups stay as they are and tie the inputs of\n" % len(groups))
-    write("every spare that is left. Pins of stepping %s's own cells that stepping %s\n" % (BEFORE, AFTER))
-    write("moved to another net are listed below.\n\n")
-    write(".. table:: Pins moved to another net\n\n")
-    widths = (34, 4, 34, 34)
-    rule = "   " + " ".join("=" * width for width in widths) + "\n"
-    write(rule)
-    write("   " + " ".join(title.ljust(width) for title, width in
-                          zip(("Cell", "Pin", "Net in " + BEFORE, "Net in " + AFTER), widths)).rstrip() + "\n")
-    write(rule)
-    for inst, pin, before, after in moved:
-        write("   " + " ".join(value.ljust(width) for value, width in
-                              zip((inst, pin, before, after), widths)).rstrip() + "\n")
-    write(rule + "\n")
+    if not arguments.b:
+        write("Every input of a spare gate is tied low by the tie-low cell of its group.\n")
+    else:
+        write("The tie-low cells of the %d groups stay as they are and tie the inputs of\n" % len(groups))
+        write("every spare that is left. Pins of stepping %s's own cells that stepping %s\n" % (BEFORE, AFTER))
+        write("moved to another net are listed below.\n\n")
+        write(".. table:: Pins moved to another net\n\n")
+        widths = (34, 4, 34, 34)
+        rule = "   " + " ".join("=" * width for width in widths) + "\n"
+        write(rule)
+        write("   " + " ".join(title.ljust(width) for title, width in
+                              zip(("Cell", "Pin", "Net in " + BEFORE, "Net in " + AFTER), widths)).rstrip() + "\n")
+        write(rule)
+        for inst, pin, before, after in moved:
+            write("   " + " ".join(value.ljust(width) for value, width in
+                                  zip((inst, pin, before, after), widths)).rstrip() + "\n")
+        write(rule + "\n")
 
 print("spares_report: %d used, %d left, %d pins of other cells moved, written to %s"
       % (len(used_rows), sum(left.values()), len(moved), arguments.out))
-if not used_rows:
+if arguments.b and not used_rows:
     fail("no spare cell is used in stepping %s" % AFTER)
 
 # ------------------------------------------------------------------
