@@ -6,8 +6,10 @@
 # PICTURE_DEF and PICTURE_PNG name another layout or picture, and
 # PICTURE_WIDTH its width in pixels. The README pictures are made with
 # PICTURE_DEF=build/final/efu.def PICTURE_PNG=doc/layout_routed.png,
-# PICTURE_DEF=build/1ghz/final/efu.def PICTURE_PNG=doc/layout_routed_1ghz.png and
-# PICTURE_DEF=build/compact/final/efu.def PICTURE_PNG=doc/layout_routed_compact.png.
+# PICTURE_DEF=build/1ghz/final/efu.def PICTURE_PNG=doc/layout_routed_1ghz.png,
+# PICTURE_DEF=build/compact/final/efu.def PICTURE_PNG=doc/layout_routed_compact.png and,
+# with the derivative's MACRO_NAMES, PICTURE_DEF=build/wide/final/efu.def
+# PICTURE_PNG=doc/layout_routed_wide.png.
 
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
