@@ -37,3 +37,11 @@ export EFU_PIN_SPAN = 51.3
 export EFU_RECOVERY_ROUTED_SLACK = 35
 export POST_DETAIL_ROUTE_TCL     = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
 export PRE_FILLCELL_TCL          = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
+
+# ------------------------------------------------------------------
+# Plans of steppings B and C
+# ------------------------------------------------------------------
+
+# Spares and source copies are chosen by the timing of their paths, from
+# the four nearest candidates of each, as in the compact derivative.
+export ECO_SPARE_CANDIDATES = 4
