@@ -524,7 +524,17 @@ handoff-stepping:
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr-place equivalence-placed early \
+# The block's levels and the wide-table derivative run side by side, each
+# as one sequence of its own.
+.PHONY: ci-block ci-block-steps ci-wide
+
+ci:
+	$(MAKE) -j2 ci-block ci-wide
+
+ci-block:
+	$(MAKE) -j1 ci-block-steps
+
+ci-block-steps: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr-place equivalence-placed early \
     check-floorplan check-placed check-targets scan-shift xprop
 	$(MAKE) GRADE=1ghz grade-early
 	$(MAKE) GRADE=1ghz signoff-function-b
@@ -532,6 +542,16 @@ ci: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr
 	$(MAKE) GRADE=compact grade-early
 	$(MAKE) GRADE=compact grade-check-floorplan
 	$(MAKE) GRADE=compact signoff-function-c
+
+# The derivative's lock, design and bench, its flow through placement
+# with the early check and the floorplan check, its table unit's test and
+# its mutants
+ci-wide:
+	signoff run signoff/efu_wide.toml --only lock,design,bench --out build/wide/signoff/function
+	$(MAKE) -j1 GRADE=wide grade-early
+	$(MAKE) -j1 GRADE=wide grade-check-floorplan
+	$(MAKE) -j1 unit-tables-wide
+	$(MAKE) -j1 GRADE=wide mutants-wide
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.
 equivalence-placed: $(PNR_RESULTS)/3_place.v

@@ -19,7 +19,12 @@ description, section 11) was reviewed against the specification before
 its layout, and cases V1 to V9 when the plan of the derivative's
 stepping C (specification, section 9.2, and interface description,
 sections 4.2, 4.7 and 6) was reviewed against the requirements, the
-specification and the interface description before its layout. The last column names the test or run that covers the
+specification and the interface description before its layout. Cases
+T1 to T7 were found when the plan of the wide-table derivative
+(specification, section 12, interface description, sections 4.4 and 6,
+and floorplan description, section 12) was reviewed against the
+requirements before its layout, and section 3 lists the cases of that
+review that showed no fault. The last column names the test or run that covers the
 case. The runs are those of the top-level testbench (tb/efu_tb.sv, named
 by their ``+test`` plusarg), the numeric error sweep (model/sweep.py), the
 project's own checks (Makefile targets) and the checks of the sign-off
@@ -244,3 +249,69 @@ The findings are listed below with their severity.
      - The requirements put the compare on the operand port's path, while the plan times the flop's path over a full cycle, and the plan gave no slack for the compare's stage and no timing after the route.
      - The specification states that the compare lies in the stage from edge 0 to edge 1. The change times, after its route, the operand's path into the registers that the compare feeds, the flop's path through the compare and the port's path into the capture registers, in B and in C.
      - ``make GRADE=compact stepping-c-paths`` (runs/eco-c-compact-01-paths.rst); sign-off of stepping C
+   * - T1
+     - serious
+     - A register-port reset during a commit of the wide-table derivative was read as clearing the whole staging register, so a write slot issued after it would write the high half with a cleared low half, a word neither old nor new.
+     - None in the RTL: a reset of either domain clears only the staging register's valid bit, in the block as in the derivative, and no low-half write can be issued before the commit completes. The specification (sections 7.2 and 12.3) now says so, and the interface (section 6.2) that a cut write leaves either the old or the new word with the partner half unchanged.
+     - unit test ``make unit-tables-wide``, group "port reset across a commit" (133 cases, 24 between the read and the write, both periods); mutant ``reset_keeps_merge``
+   * - T2
+     - minor
+     - A core reset that falls in the cycle before the write slot's edge does not cancel the write, because the macro write enable is gated by the registered reset, while the plan said that any core reset between the read and the write cancels it.
+     - The specification (section 12.3) and the interface (section 6.1) now give the edge: a reset seen at the edge that issues the write slot cancels it, and a later one lets the new word through. In both cases the partner half is kept and the access is repeated, dropped and flagged.
+     - unit test, group "core reset across a commit" (44 cases over every edge of the commit); mutant ``write_ignores_core_reset``
+   * - T3
+     - minor
+     - In W1 c6 stood flush with the north edge, 44 um above the band, so its read data pins were not next to the band as the plan said, and its capture registers could not sit under it.
+     - The macros of a row now line up with the tallest on the band's side (``EFU_ROW_LEVEL``), as in W1b and W3. The judgement at global route chose W1b.
+     - runs/wide-01.rst (W1 against W1b); floorplan check ``macro_rows``
+   * - T4
+     - minor
+     - W1's row ended 3.68 um inside the east core edge, a strip too narrow for a spare group, and the plan's rule for moving a grid point off a macro could send it across the core edge.
+     - W1b's row ends at the east core edge. The spare script keeps every group inside the core, which the floorplan description (section 12.4) now states.
+     - floorplan check ``spare_reach`` and ``spare_groups`` on every arrangement (runs/wide-01.rst)
+   * - T5
+     - minor
+     - The rule between arrangements cited the compact derivative's rule "without overflow", which none of its arrangements had met, gave no outcome if none qualified, and judged by the whole block's slack, which the arrangements hardly change.
+     - The compact derivative's section 11.5 states the rule as applied (no edge short of tracks), the derivative's adds a fallback, and the slack at the macros is reported beside it. The rule itself was kept as fixed before the runs. The runs showed the whole-block slack moving by up to 10.7 ps between two netlists of one arrangement.
+     - ``make GRADE=wide pnr-macro-paths``; runs/wide-01.rst
+   * - T6
+     - minor
+     - The orientation rule "R0 or MY only" rests on pins on one vertical edge, which a mirror about the horizontal axis keeps, so W2 was compared with its read data pins turned away from the band.
+     - The macro rows take MX and R180, with the origin set so that the flipped pins lie on tracks, and W3 (the south row mirrored) was added. The specification (section 6) now states the block's choice without the wrong reason.
+     - W3 in runs/wide-01.rst; floorplan check ``macro_rows`` (MX or R180)
+   * - T7
+     - minor
+     - Figures of the plan: an overlap of 42.8 um (42.72), channels of 88 um (86), the region under c6 (590 um2), the regions' total (13,353 um2) and the band's length against the compact's, and "three slot flags" for the four one-bit registers listed.
+     - Corrected in the floorplan description (sections 12.2 and 12.3) and the specification (section 12.4).
+     - None needed
+
+3. Cases without a fault
+========================
+
+The review of the wide-table derivative worked the cases below through
+the documents and found no fault in them. Each is covered as listed.
+
+.. list-table:: Cases of the wide-table review without a fault
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Covered by
+   * - A c0 commit then a c1 commit to the same entry, and the reverse
+     - unit test, group "pairs, both halves and orders" (28 commits, every pair); mutants ``partner_own_half``, ``partner_wrong_pair``, ``committed_halves_swapped``
+   * - A commit while an element reads the same row, at each phase
+     - unit test, group "commits against element reads" (same-row reads before, between and after the slots, at both periods); mutants ``partner_captured_early``, ``partner_captured_late``, ``write_in_read_slot``
+   * - A staged low half followed by an access to the partner table
+     - unit test, group "staged half, then partner table" (40 dropped high halves); mutant ``stage_match_pair_level``
+   * - c6 and the constant pair
+     - unit test, groups "load of every table" and "pairs"; mutants ``c6_through_merge``, ``constant_write_address``, ``pair_mask_constants``
+   * - Scan mode and shift through the new registers
+     - unit test, group "scan_mode blocks the write"; scan shift check on the derivative's final netlist (``make GRADE=wide wide-own-checks``); mutant ``write_ungated_scan``
+   * - An uninitialised partner half at boot in four-state simulation
+     - unit test, group "boot, partner half unknown"; four-state reset check on the derivative's RTL and final netlist
+   * - The 390 ps operand and result interiors
+     - floorplan check ``port_registers``; sign-off slack on the derivative (signoff-wide-01)
+   * - IR drop under a 3.0 mW macro
+     - sign-off ir check with the locked macro powers (signoff-wide-01)
+   * - The spares' 20 um rule beside the tall macros
+     - floorplan check ``spare_reach`` (runs/wide-01.rst)

@@ -4,7 +4,7 @@ wide-02: plans of steppings B and C on the wide-table derivative
 
 The plan steps of steppings B and C ran on the wide-table derivative's
 routed database (wide-01, W1b) with ``make GRADE=wide wide-plans`` at
-commit 1234d25 with the settings' ``ECO_SPARE_CANDIDATES = 4``. The plan
+commit 377483f with the settings' ``ECO_SPARE_CANDIDATES = 4``. The plan
 of B reads stepping A's final database. Stepping B was then built in its
 own variant as in the compact derivative, and the plan of C reads that.
 Neither stepping is handed over or signed off: the derivative is
