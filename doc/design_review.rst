@@ -9,7 +9,7 @@ The plan of the block was reviewed against its requirements before design
 work started, by working concrete cases through it. A second reading of the
 plan added the cases D1 to D3, and the cases F1 to F5 were found while the
 specification was written and the layout was signed off. Each fault below
-was shown with a failing case and the plan was corrected. Cases M1 and M2
+was shown with a failing case and the plan was corrected. Cases M1 to M3
 are mutants that the mutants check of the sign-off command left alive,
 which needed no change to the design, and cases B1 to B5 are limits of
 stepping B's testbench. Cases B2 to B5 were found when stepping B's bench
@@ -144,6 +144,11 @@ The findings are listed below with their severity.
      - The register-port reset inverted at the scan bypass of its synchronizer (``u_reg_reset_sync.u_sync_select``, pin A2) survived every testbench run, because no run accessed the register port in ``scan_mode``, where that input alone sets the port's reset.
      - None in the design. The scan_exit run reads ``STATUS`` in ``scan_mode`` with ``reg_rst_n`` high, which must be acknowledged, and with it low, which must not.
      - scan_exit run; the mutants check of signoff-05's configuration catches it since commit 601ccae
+   * - M3
+     - none
+     - In the wide-table derivative, ``~merge_issue`` inverted in the next state of ``u_tables.merge_wait`` survived every testbench run of signoff-wide-01's mutants check. With three units (P = 3) the pending flag then stays set for the phase-1 cycle after the write slot is issued, in which no access can be issued, and clears in the next one.
+     - None. The mutant changes no output with P = 3. With P = 4 the flag clears before the write slot is issued, the write never happens and the commit is issued again without end.
+     - hand-made mutant ``merge_wait_held`` (tests/mutants/wide), killed by the unit test's period-4 run
    * - B1
      - minor
      - In stepping B, a result and a write that clears ``OOR_STICKY`` never fall in one core cycle, because results leave in one phase of the three-cycle count and register accesses are served in another, so the bench cannot show that a set wins over a clear.

@@ -10,7 +10,10 @@
 set netlist $::env(NETLIST)
 set nldm    [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7/lib/NLDM
 
-set macros [expr { [info exists ::env(MACRO_NAMES)] ? $::env(MACRO_NAMES) : {fakeram_256x64 fakeram7_256x32} }]
+# The macro masters that the netlist instantiates
+set stream [open $netlist]
+set macros [lsort -unique [regexp -all -inline {\mfakeram\w+} [read $stream]]]
+close $stream
 
 foreach library [concat [glob $nldm/asap7sc7p5t_*_LVT_SS_*.lib*] \
                         [glob $nldm/asap7sc7p5t_*_RVT_SS_*.lib*]] {

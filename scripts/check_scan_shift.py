@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import glob
 import gzip
 import os
 import re
@@ -30,8 +31,8 @@ COMPARE_CYCLES = 64
 # The kit's own Verilog covers RVT only, so every flavor is built from the
 # Liberty functions at run time. The clock gate has no function there and
 # the macros have no Liberty in this set, so both come from the bench models.
-MACRO_NAMES = os.environ.get("MACRO_NAMES", "fakeram_256x64 fakeram7_256x32").split()
-HAND_MODELS = ["tb/models/ICGx2_ASAP7_75t_L.v"] + ["tb/models/%s.v" % name for name in MACRO_NAMES]
+HAND_MODELS = ["tb/models/ICGx2_ASAP7_75t_L.v"] + sorted(
+    os.path.relpath(path, ROOT) for path in glob.glob(os.path.join(ROOT, "tb/models/fakeram*.v")))
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVORS = ["LVT", "RVT", "SLVT"]
 
