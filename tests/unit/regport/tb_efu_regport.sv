@@ -73,6 +73,7 @@ module tb_efu_regport;
 
   wire         core_rst_async_n;
   wire         core_rst_n;
+  wire         core_rst_clocked_n;
   wire         reg_rst_async_n;
   wire         reg_rst_sync_n;
   wire         acc_rst_n;
@@ -89,16 +90,18 @@ module tb_efu_regport;
     .clk           (clk),
     .reset_in_n    (rst_n),
     .scan_mode     (scan_mode),
-    .reset_async_n (core_rst_async_n),
-    .reset_n       (core_rst_n)
+    .reset_async_n   (core_rst_async_n),
+    .reset_n         (core_rst_n),
+    .reset_clocked_n (core_rst_clocked_n)
   );
 
   efu_reset_sync u_reg_reset_sync (
     .clk           (reg_clk),
     .reset_in_n    (reg_rst_n),
     .scan_mode     (scan_mode),
-    .reset_async_n (reg_rst_async_n),
-    .reset_n       (reg_rst_sync_n)
+    .reset_async_n   (reg_rst_async_n),
+    .reset_n         (reg_rst_sync_n),
+    .reset_clocked_n ()
   );
 
   efu_tables #(
@@ -106,6 +109,7 @@ module tb_efu_regport;
   ) u_tables (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .write_rst_n     (core_rst_clocked_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .phase           (phase),
