@@ -12,7 +12,7 @@ UNIT_SEED ?= 1
 bench:
 	SIMULATE=tools/simulate.sh scripts/run_bench.sh
 
-unit: unit-array unit-regport unit-reduce unit-recon
+unit: unit-array unit-regport unit-reduce unit-recon unit-tables-wide
 
 unit-array:
 	mkdir -p $(BUILD)/array
@@ -22,6 +22,7 @@ unit-array:
 
 unit-regport:
 	$(POPPY) sim -f tests/unit/regport/files.f tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
+	    tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v \
 	    $(ICG_MODEL) --top tb_efu_regport --seed $(UNIT_SEED) --timescale 1ps/1ps
 
 unit-reduce:
