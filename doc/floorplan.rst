@@ -848,3 +848,38 @@ to the nearest edge outside its keep-out that lies inside the core, which
 for an 84 um macro is its east or west side, or its side towards the band.
 The channels and the cells beside the macros then keep a group within
 reach.
+
+12.5 Results
+------------
+
+The four arrangements of section 12.3 were placed and routed globally
+with the derivative's settings, first from a netlist synthesized while
+the constraints still derated only the block's two macro masters, and
+again once they derated every fakeram master (runs/wide-01.rst). The
+figures of the second judgement are listed below.
+
+.. table:: Arrangements at global route
+
+   ==== ================== ============== ==================== ========================
+   Name Setup WNS at SS    Hold buffers   Edges over capacity, Worst slack from the
+                                          short of tracks      capture registers
+   ==== ================== ============== ==================== ========================
+   W1   +18.0 ps           436            5, 0                 +105.4 ps
+   W2   +28.8 ps           370            9, 0                 +44.1 ps
+   W1b  +25.1 ps           288            25, 0                +83.8 ps
+   W3   +14.1 ps           484            35, 0                +63.3 ps
+   ==== ================== ============== ==================== ========================
+
+No arrangement left an edge short of tracks, so the rule chose W1b, 3.7
+ps behind W2 with 82 fewer hold buffers. The whole-block slack lies in
+reduction in every arrangement and moved by up to 10.7 ps between the two
+netlists of one arrangement, so it hardly tells the arrangements apart.
+The slack from the capture registers into the array does, and is best
+where the read data pins face the band. W1b routes with no violation and
+is signed off with +40.0 ps of setup at SS, +7.6 ps of hold at FF, a die
+of 21,674 um2 and a static drop of 0.58% (runs/signoff-wide-02.rst). Its
+abstract is the compact derivative's, byte for byte. Of the compact
+derivative's steps it keeps the hold repair under the margin, which
+needs 327 hold buffers against 1,059 with the padded repair, and the
+threshold recovery on the routed block, which cuts the standard cells'
+leakage by a fifth at 0.2 ps of setup (runs/wide-01.rst, section 3).

@@ -754,3 +754,90 @@ read holding bit 0, and routes 36 nets again (runs/eco-c-compact-01.rst).
 The spares used and left are listed in Spare cells of steppings B and C,
 section 4.
 
+
+15. Wide-table derivative
+=========================
+
+The wide-table derivative (``efu_wide``) is the compact derivative with
+its nine table SRAMs in five macros (Specification, section 12). Its
+function, ports, clocks, modes, constraints, outline and pins are the
+compact derivative's, and its cycle behaviour at the operand and result
+ports is stepping A's. A top that places many copies of the block then
+carries five memory instances per copy, each with its own test and
+repair collar, halo and pin channel, instead of nine. The figures below
+come from the whole sign-off run signoff-wide-02 and from the hand-off
+views that ``make signoff-wide`` writes into build/wide/handoff/A.
+
+15.1 Macros
+-----------
+
+The tables share macros as listed below. The instance names are those
+of the final netlist and the GDS.
+
+.. table:: Table macros of the derivative
+
+   ============================================== ================= ================================
+   Instance                                       Master            Tables (bits 63:0, 127:64)
+   ============================================== ================= ================================
+   ``u_tables.g_table[0].g_pair.u_sram.u_macro``  fakeram_256x128   c0, c1
+   ``u_tables.g_table[2].g_pair.u_sram.u_macro``  fakeram_256x128   c2, c3
+   ``u_tables.g_table[4].g_pair.u_sram.u_macro``  fakeram_256x128   c4, c5
+   ``u_tables.g_table[6].g_narrow.u_sram.u_macro`` fakeram7_256x32  c6
+   ``u_tables.g_table[7].g_pair.u_sram.u_macro``  fakeram_256x128   constant high, constant low
+   ============================================== ================= ================================
+
+The GDS holds each macro as an empty cell of its master's name, as in
+section 10, so the top's merge takes the memories' own layouts of
+``fakeram_256x128`` and ``fakeram7_256x32``. The macros stand in one row
+flush with the north core edge, from the east core edge westwards
+(Floorplan and Clocking, section 12.3), so the abstract's obstructions
+cover the same layers as the compact derivative's.
+
+15.2 What a top swaps
+---------------------
+
+The abstract is the compact derivative's file byte for byte (efu.lef,
+4aea22cc...): the same outline, pins, supply pins and obstructions. A
+top takes the derivative into the compact derivative's slot by swapping
+the GDS, the netlist, the timing models and the SPEF, and the
+stand-alone SDC if it times the block alone. The floorplan, the routing
+and the supply of the top stay as they are. The timing models differ,
+since the clock tree differs: the sign-off command's clock arrival of
+``clk`` (``clock_arrival_clk_func_SS_ns``) is 192.8 ps at SS in
+signoff-wide-02, against 175.4 ps in signoff-compact-02.
+
+The register port behaves as the compact derivative's, but a table
+commit takes one element period longer in the core before ``reg_ack``
+rises, because its half of the 128-bit row is written by a read and a
+write in two phase-1 slots (Interface, section 4.4). Software that loads
+the tables, as in section 8, needs no change. A table word holds either
+its old or its new value after a reset cuts its commit, and the partner
+table's half of the row never changes (Interface, section 6).
+
+15.3 Power and drop
+-------------------
+
+The sign-off command takes 3.0 mW for each 256x128 macro and 0.9 mW for
+c6, as the specification's limits state, for the static drop. With
+them, the drop is 0.58% on VDD and 0.47% on VSS, against 0.48% and 0.67%
+in the compact derivative, far within the limit of 3%. The macros' total
+is 12.9 mW in both. The macro views give a 256x128 access the energy of
+a 256x64 access, so the power at the workload is 31.07 mW at TT, of it
+25.68 mW in the macros, against 41.12 mW and 35.88 mW in the compact
+derivative. That saving rests on the views alone and is an estimate, as
+are all power figures that include the macros. The standard cells'
+leakage is 51 uW at TT (695 uW with the macro views) and 409 uW at SS
+(1,054 uW), against 38 uW and 296 uW in the compact derivative, because
+more of its cells stay LVT after the threshold recovery.
+
+15.4 Steppings
+--------------
+
+The derivative is delivered as stepping A. Its base layers hold what
+the metal-only changes of steppings B and C need: the threshold
+constant on its tie cells, the ``STATUS`` provisions and 130 spare
+groups (Spare cells of steppings B and C, section 5). The plan steps of
+both steppings ran on its routed database and found a spare for every
+role, with the slack of every planned path at placement parasitics
+(runs/wide-02.rst). Neither stepping is built for hand-over or signed
+off on this derivative.
