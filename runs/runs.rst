@@ -99,6 +99,26 @@ Figures that rest on the typical-only SRAM views are estimates.
    release-   2daad42  GDS,        +36.1    0         +8.9   1        0     42,345    6,449     make signoff-compact from a
    1.5 [14]            compact A,                                                               clean checkout, release bars
                        B and C                                                                  passed for all three
+   wide-01    a0b6e7a  global      +24.5    0         +10.0  3        .     .         .         first judgement, macro derate
+   W1 [15]             route                                                                    missed: W3 chosen, then redone
+   wide-01    9d53ac4  global      +18.0    0         .      5        .     41,903    6,415     rows from the west zone, each
+   W1 [15]             route                                                                    macro flush with its edge
+   wide-01    9d53ac4  global      +28.8    0         .      9        .     42,387    6,457     south row: read data pins
+   W2 [15]             route                                                                    away from the band
+   wide-01    9d53ac4  global      +25.1    0         .      25       .     42,244    6,443     north row at the east edge, c6
+   W1b [15]            route                                                                    level: chosen
+   wide-01    9d53ac4  global      +14.1    0         .      35       .     42,217    6,441     south row mirrored about the
+   W3 [15]             route                                                                    horizontal axis
+   wide-01    9d53ac4  GDS, flow   +29.7    0         .      25       0     42,756    .         W1b without the routed
+   norec [15]                                                                                   recovery: more leakage
+   wide-01    9d53ac4  GDS, flow   +28.5    0         .      .        0     43,488    .         W1b with the padded hold
+   pad [15]                                                                                     repair: 1,059 hold buffers
+   wide-02    377483f  plans of    .        .         .      .        .     .         .         a spare for every role of
+                       B and C                                                                  steppings B and C
+   signoff-   bb23bf8  GDS         +40.0    0         +7.6   25       0     42,755    6,522     SIGNOFF FAIL: planted faults
+   wide-01                                                                                      of two own checks
+   signoff-   a6f2379  GDS         +40.0    0         +7.6   25       0     42,755    6,522     SIGNOFF PASS (efu_wide)
+   wide-02
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -178,3 +198,15 @@ eco-c-compact-01 and the figures of signoff-compact-02,
 signoff-compact-b-01 and signoff-compact-c-01. Release 1.0's and
 release 1.3's steppings were rebuilt from commit 722f72a with their
 layouts and views unchanged.
+
+[15] The wide rows are the wide-table derivative's, on the compact
+derivative's outline, timed at its locked limits. The wide-01 rows at
+global route give the flow's setup estimate after the repair at the
+tree, and their overflow counts the edges over adjusted capacity after
+the router's passes, none short of tracks. The first W1 row is of the
+first judgement, whose netlist the macro derate had missed
+(runs/wide-01.rst, section 1); the other three arrangements of that
+judgement are listed there. It ran on the scripts that commit a0b6e7a
+took in, before the rows were levelled, which commit 9d53ac4 keeps as
+``EFU_ROW_LEVEL = edge``. The norec and pad rows are figures of the
+flow's final report on its own extraction, and were not signed off.
