@@ -827,6 +827,26 @@ tracks is taken. The worst slack of the paths into and out of the macros
 and from the capture registers is reported beside it for every
 arrangement (``make GRADE=wide pnr-macro-paths``).
 
+The chosen arrangement, W1b (section 12.5), places the macros as listed
+below, from west to east.
+
+.. table:: Macro row of the derivative (lower left corner)
+
+   ================== ================= ============= =================
+   Tables             Macro             Orientation   x, y (um)
+   ================== ================= ============= =================
+   constant high, low fakeram_256x128   R0            61.830, 43.440
+   c0, c1             fakeram_256x128   MY            78.550, 43.440
+   c2, c3             fakeram_256x128   R0            109.270, 43.440
+   c4, c5             fakeram_256x128   MY            125.990, 43.440
+   c6                 fakeram7_256x32   R0            156.710, 43.440
+   ================== ================= ============= =================
+
+The row ends at the east core edge (165.078 um). The two channels lie
+from x = 95.27 to 109.27 um and from 142.71 to 156.71 um, and c6 stands
+level with the 256x128 macros, so the region above it (10.4 um by 40 um)
+opens onto the second channel.
+
 12.4 Pins, grid and spares
 --------------------------
 

@@ -28,9 +28,10 @@ The first runs used the netlist synthesized at commit 9b9ed58. W1 and W2
 were run before the rows were levelled, with what the settings now give
 as the west alignment and ``EFU_ROW_LEVEL = edge``, and W3 with the
 macro clock driver placed on the pin side of a mirrored macro (commit
-95374c3). The rule took W3, with +24.9 ps at global route and W1 1.6 ps
-behind it, because W3 had 418 hold buffers against 489. W3 was routed,
-with no violation and +29.8 ps in the flow's report.
+95374c3). W1 was routed while W3 was still being placed (no violation,
++32.7 ps in the flow's report). The rule then took W3, with +24.9 ps at
+global route and W1 1.6 ps behind it, because W3 had 418 hold buffers
+against 489, and W3 was routed too (no violation, +29.8 ps).
 
 .. table:: First judgement at placement and global route
 
@@ -44,7 +45,8 @@ with no violation and +29.8 ps in the flow's report.
    Setup WNS at global route             +24.5 ps        +21.1 ps        +8.7 ps         +24.9 ps
    ===================================== =============== =============== =============== ===============
 
-The whole sign-off run on W3 then failed its sdc check::
+A whole sign-off run on the routed W1, stopped once its results were
+read and not recorded, had failed its sdc check::
 
    fail read/func: constraints/efu_common.sdc:28: cell 'fakeram_256x64' not found
    fail derate/func: u_tables.g_table[0].g_pair.u_sram.u_macro, ... derated 5%, with a
