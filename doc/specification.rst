@@ -573,7 +573,7 @@ tables are all read at edge 6 and the two constant tables at edge 17
 .. table:: Table macros of the wide-table derivative
 
    ========== ======================== ========= ============== ============== ==================
-   Macro      Tables (bits 63:0,       Macro     Count          Size (um)      Power (estimate)
+   Number     Tables (bits 63:0,       Macro     Count          Size (um)      Power (estimate)
               bits 127:64)
    ========== ======================== ========= ============== ============== ==================
    0          c0, c1                   256x128   1              16.72 x 84.0   3.0 mW
@@ -637,8 +637,8 @@ word with the partner half kept. Either way the access does not complete,
 and the register port carries it out again once the core has left reset.
 The staging register's valid bit has been cleared by the reset, so the
 high half is dropped and sets ``STAGE_ERROR``, as for a block commit cut
-by a core reset. A register-port reset does not cancel a write slot that
-is already issued, as in the block, and the row then holds the new word.
+by a core reset. A register-port reset does not cancel a commit once it
+is issued, as in the block, and the row then holds the new word.
 The acknowledge is lost with the port's reset.
 
 12.4 Added registers
