@@ -119,6 +119,8 @@ Figures that rest on the typical-only SRAM views are estimates.
    wide-01                                                                                      of two own checks
    signoff-   a6f2379  GDS         +40.0    0         +7.6   25       0     42,755    6,522     SIGNOFF PASS (efu_wide)
    wide-02
+   release-   2808903  GDS, wide   +40.0    0         +7.6   25       0     42,755    6,522     make signoff-wide from a clean
+   1.6 [16]            A                                                                        checkout, release bars passed
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -210,3 +212,8 @@ judgement are listed there. It ran on the scripts that commit a0b6e7a
 took in, before the rows were levelled, which commit 9d53ac4 keeps as
 ``EFU_ROW_LEVEL = edge``. The norec and pad rows are figures of the
 flow's final report on its own extraction, and were not signed off.
+
+[16] The row is release-1.6, with the wide-table derivative's figures.
+It repeated W1b's layout and the figures of signoff-wide-02. Releases
+1.0, 1.3 and 1.5 were rebuilt from commit a553063 with their layouts and
+views unchanged.
