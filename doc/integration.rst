@@ -776,15 +776,15 @@ of the final netlist and the GDS.
 
 .. table:: Table macros of the derivative
 
-   ============================================== ================= ================================
-   Instance                                       Master            Tables (bits 63:0, 127:64)
-   ============================================== ================= ================================
-   ``u_tables.g_table[0].g_pair.u_sram.u_macro``  fakeram_256x128   c0, c1
-   ``u_tables.g_table[2].g_pair.u_sram.u_macro``  fakeram_256x128   c2, c3
-   ``u_tables.g_table[4].g_pair.u_sram.u_macro``  fakeram_256x128   c4, c5
-   ``u_tables.g_table[6].g_narrow.u_sram.u_macro`` fakeram7_256x32  c6
-   ``u_tables.g_table[7].g_pair.u_sram.u_macro``  fakeram_256x128   constant high, constant low
-   ============================================== ================= ================================
+   ================================================ ================= ================================
+   Instance                                         Master            Tables (bits 63:0, 127:64)
+   ================================================ ================= ================================
+   ``u_tables.g_table[0].g_pair.u_sram.u_macro``    fakeram_256x128   c0, c1
+   ``u_tables.g_table[2].g_pair.u_sram.u_macro``    fakeram_256x128   c2, c3
+   ``u_tables.g_table[4].g_pair.u_sram.u_macro``    fakeram_256x128   c4, c5
+   ``u_tables.g_table[6].g_narrow.u_sram.u_macro``  fakeram7_256x32   c6
+   ``u_tables.g_table[7].g_pair.u_sram.u_macro``    fakeram_256x128   constant high, constant low
+   ================================================ ================= ================================
 
 The GDS holds each macro as an empty cell of its master's name, as in
 section 10, so the top's merge takes the memories' own layouts of
