@@ -29,11 +29,12 @@ export EFU_PIN_SPAN = 51.3
 
 # Of the 1.0 GHz grade's steps the derivative keeps the two that the
 # compact derivative keeps: the hold repair under the margin
-# (grade_wide.mk) and this recovery on the routed block. Their records
-# are of the compact layout, so they are justified here only once this
-# layout's own runs show it. Combinational cells whose worst path keeps
-# 35 ps on extracted parasitics go to a slower flavor after detailed
-# routing and again before fill.
+# (grade_wide.mk) and this recovery on the routed block. On this layout
+# the recovery cuts the standard cells' leakage by a fifth at 0.2 ps of
+# setup, and the padded repair would need 1,059 hold buffers against
+# 327 (runs/wide-01.rst, section 3). Combinational cells whose worst
+# path keeps 35 ps on extracted parasitics go to a slower flavor after
+# detailed routing and again before fill.
 export EFU_RECOVERY_ROUTED_SLACK = 35
 export POST_DETAIL_ROUTE_TCL     = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
 export PRE_FILLCELL_TCL          = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
