@@ -109,7 +109,8 @@ a6f2379), which write no layout or view. They were run on that
 checkout's layouts: ``SCAN SHIFT PASS`` on the block's, the grade's and
 the compact derivative's stepping C final netlists, and ``RESET PATHS
 PASS`` on the block's (643 macro pins) and the grade's synthesized
-netlists. The other new files (``design_wide.json``, rtl/wide/,
+netlists. tools/sim.mk changed later only in the unit-test recipes
+(commit fb05fed), which no release target runs. The other new files (``design_wide.json``, rtl/wide/,
 flow/config_wide.mk, flow/grade_wide.mk and the derivative's sign-off
 configurations) are read only with ``GRADE=wide`` or its own targets.
 
