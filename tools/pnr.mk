@@ -40,7 +40,7 @@ PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(PNR_RESULTS)/1_2_yosys.v \
   -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-floorplan pnr-place pnr-replace pnr-report pnr-macro-paths pnr-clean \
+.PHONY: pnr-floorplan pnr-place pnr-replace pnr-report pnr-macro-paths pnr-flavors pnr-clean \
   pnr-cts pnr-grt pnr-route pnr-eco pnr-fill pnr-final pnr-gds final-copies pnr-views pnr-all
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
@@ -86,6 +86,12 @@ pnr-report:
 # Slack at the table macros and their capture registers after global route
 pnr-macro-paths:
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_macro_paths.tcl RUN_LOG_NAME_STEM=5_macro_paths
+
+# Flavor and slack of every cell at one saved stage (EFU_FLAVOR_STAGE)
+pnr-flavors:
+	@test -n "$(EFU_FLAVOR_STAGE)" || { echo "EFU_FLAVOR_STAGE is not set"; exit 1; }
+	EFU_FLAVOR_STAGE=$(EFU_FLAVOR_STAGE) $(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_flavors.tcl \
+	  RUN_LOG_NAME_STEM=5_flavors_$(EFU_FLAVOR_STAGE)
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
