@@ -17,8 +17,10 @@ unit: unit-array unit-regport unit-reduce unit-recon unit-tables-wide
 unit-array:
 	mkdir -p $(BUILD)/array
 	$(PYTHON) tests/unit/array/reference.py --out $(BUILD)/array
-	$(POPPY) sim -f tests/unit/array/efu_mul.f --top tb_efu_mul --seed $(UNIT_SEED)
-	$(POPPY) sim -f tests/unit/array/efu_array.f --top tb_efu_array --seed $(UNIT_SEED)
+	$(POPPY) sim -f tests/unit/array/efu_mul.f --top tb_efu_mul --seed $(UNIT_SEED) \
+	    +vectors=$(BUILD)/array/mul_vectors.hex
+	$(POPPY) sim -f tests/unit/array/efu_array.f --top tb_efu_array --seed $(UNIT_SEED) \
+	    +vectors=$(BUILD)/array/array_vectors.hex
 
 unit-regport:
 	$(POPPY) sim -f tests/unit/regport/files.f tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
