@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 # Macro clock pins
 # ------------------------------------------------------------------
 
-# The tree builder would give the nine table macros a tree of their own,
+# The tree builder would give the table macros a tree of their own,
 # clocked well ahead of the registers that read them. Their clock pins
 # are taken off here, and each gets a driver beside a register leaf once
 # the tree is built (clock_repair.tcl).
