@@ -16,6 +16,10 @@ set recovery_up    [dict create SL L L R]
 # time changes with it and scan hold is not timed here.
 set recovery_keep_registers [expr { [info exists ::env(EFU_RECOVERY_KEEP_REGISTERS)] && $::env(EFU_RECOVERY_KEEP_REGISTERS) }]
 
+# Before the tree a layout may recover its registers alone, so that the
+# tree and the hold repair see their final flavor.
+set recovery_only_registers [expr { [info exists ::env(EFU_RECOVERY_ONLY_REGISTERS)] && $::env(EFU_RECOVERY_ONLY_REGISTERS) }]
+
 # Worst setup slack over the cell's signal pins, in ps
 proc recovery_slack { inst } {
   set worst 1e9
@@ -47,6 +51,9 @@ foreach inst [$recovery_block getInsts] {
     continue
   }
   if { $recovery_keep_registers && [$master isSequential] } {
+    continue
+  }
+  if { $recovery_only_registers && ![$master isSequential] } {
     continue
   }
   if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavor] } {
@@ -121,3 +128,45 @@ foreach threshold_ps [list 400 250 160 110 80 60 $::env(EFU_RECOVERY_SLACK)] {
     $threshold_ps [llength $batch] [expr { [sta::worst_slack_cmd max] * 1e12 }]]
 }
 utl::info FLW 983 "Threshold recovery: $recovery_swapped swaps kept."
+
+# ------------------------------------------------------------------
+# One cell at a time
+# ------------------------------------------------------------------
+
+# A round undoes every swap on a path that fell under the bound, though
+# that path could often keep some of them. Where the settings ask for
+# it, each cell left with a flavor above its own is tried alone, from the
+# largest slack down, and goes up as far as its paths allow.
+if { [info exists ::env(EFU_RECOVERY_ONE_BY_ONE)] && $::env(EFU_RECOVERY_ONE_BY_ONE) } {
+  set single {}
+  dict for {name pair} $recovery_twin {
+    set slack [recovery_slack [$recovery_block findInst $name]]
+    if { $slack > $recovery_limit } {
+      lappend single [list $name $slack]
+    }
+  }
+  set single_swapped 0
+  foreach entry [lsort -real -decreasing -index 1 $single] {
+    set name [lindex $entry 0]
+    set inst [$recovery_block findInst $name]
+    while { [dict exists $recovery_twin $name] } {
+      lassign [dict get $recovery_twin $name] twin master
+      replace_cell $inst [$twin getName]
+      if { [recovery_slack $inst] < $recovery_limit } {
+        replace_cell $inst [$master getName]
+        break
+      }
+      incr single_swapped
+      dict unset recovery_twin $name
+      if { [regexp {^(.*_ASAP7_75t_)(SL|L)$} [$twin getName] -> stem flavor] } {
+        set next [$recovery_db findMaster $stem[dict get $recovery_up $flavor]]
+        if { $next != "NULL" } {
+          dict set recovery_twin $name [list $next $twin]
+        }
+      }
+    }
+  }
+  utl::info FLW 984 [format "Threshold recovery one cell at a time: %d cells tried, %d swaps kept, worst slack %.1f ps." \
+    [llength $single] $single_swapped [expr { [sta::worst_slack_cmd max] * 1e12 }]]
+}
+
