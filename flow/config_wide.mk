@@ -27,6 +27,15 @@ export EFU_PIN_SPAN = 51.3
 # Threshold recovery
 # ------------------------------------------------------------------
 
+# Synthesis maps every register to LVT, and the routed recovery keeps
+# registers as they are. This netlist meets its clock under the floorplan
+# repair's wire load, so that repair never runs, and 5,785 registers
+# stayed LVT, a third of the standard cells' leakage at SS. Registers
+# whose worst placed path keeps 45 ps go to RVT after global placement,
+# ahead of the tree and the hold repair. Of the registers with 45 ps at
+# that point, 10 ended under 35 ps on the routed block (runs/wide-03.rst).
+export EFU_REGISTER_RECOVERY_SLACK = 45
+
 # Of the 1.0 GHz grade's steps the derivative keeps the two that the
 # compact derivative keeps: the hold repair under the margin
 # (grade_wide.mk) and this recovery on the routed block. On this layout
@@ -36,6 +45,11 @@ export EFU_PIN_SPAN = 51.3
 # path keeps 35 ps on extracted parasitics go to a slower flavor after
 # detailed routing and again before fill.
 export EFU_RECOVERY_ROUTED_SLACK = 35
+
+# A round of the recovery undoes every swap on a path that fell under its
+# bound, which left 1,642 SLVT cells with 35 to 160 ps of routed slack.
+# The cells left are then tried one at a time.
+export EFU_RECOVERY_ONE_BY_ONE   = 1
 export POST_DETAIL_ROUTE_TCL     = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
 export PRE_FILLCELL_TCL          = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
 
