@@ -44,14 +44,17 @@ export EFU_REGISTER_RECOVERY_SLACK = 45
 # 327 (runs/wide-01.rst, section 3). Combinational cells whose worst
 # path keeps 35 ps on extracted parasitics go to a slower flavor after
 # detailed routing and again before fill.
-export EFU_RECOVERY_ROUTED_SLACK = 35
+export EFU_RECOVERY_ROUTED_SLACK     = 35
 
 # A round of the recovery undoes every swap on a path that fell under its
 # bound, which left 1,642 SLVT cells with 35 to 160 ps of routed slack.
-# The cells left are then tried one at a time.
-export EFU_RECOVERY_ONE_BY_ONE   = 1
-export POST_DETAIL_ROUTE_TCL     = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
-export PRE_FILLCELL_TCL          = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
+# On the routed block the cells left are then tried one at a time. The
+# register recovery after placement keeps to its rounds: tried one at a
+# time on placed slack, 83 more registers went up and the setup slack
+# after the tree's repair fell from 33.0 to 21.3 ps (runs/wide-03.rst).
+export EFU_RECOVERY_ROUTED_ONE_BY_ONE = 1
+export POST_DETAIL_ROUTE_TCL          = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
+export PRE_FILLCELL_TCL               = $(WIDE_SCRIPTS)/vt_recovery_routed.tcl
 
 # ------------------------------------------------------------------
 # Plans of steppings B and C

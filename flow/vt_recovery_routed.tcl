@@ -18,6 +18,9 @@ report_worst_slack -min -digits 1
 
 set ::env(EFU_RECOVERY_SLACK)          $::env(EFU_RECOVERY_ROUTED_SLACK)
 set ::env(EFU_RECOVERY_KEEP_REGISTERS) 1
+if { [info exists ::env(EFU_RECOVERY_ROUTED_ONE_BY_ONE)] } {
+  set ::env(EFU_RECOVERY_ONE_BY_ONE) $::env(EFU_RECOVERY_ROUTED_ONE_BY_ONE)
+}
 source [file join [file dirname [info script]] vt_recovery.tcl]
 
 report_worst_slack -max -digits 1
