@@ -114,16 +114,16 @@ efu_compact_c,wire_length_um,316751
 efu_wide,bench_cycles_per_result,3
 efu_wide,bench_cycles_per_result_with_read,3
 efu_wide,bench_latency_cycles,23
-efu_wide,cell_area_um2,6522.48
+efu_wide,cell_area_um2,6535.85
 efu_wide,core_area_um2,20410.4
 efu_wide,die_area_um2,21674
 efu_wide,excepted_endpoints,684
 efu_wide,exceptions,11
-efu_wide,hold_slack_ns,0.007628
+efu_wide,hold_slack_ns,0.00883
 efu_wide,max_delays_ns,11.111
 efu_wide,period_ns,1.111
-efu_wide,power_mw,31.0703
-efu_wide,setup_slack_ns,0.039998
+efu_wide,power_mw,30.946
+efu_wide,setup_slack_ns,0.042139
 efu_wide,synth_cells,38242
 efu_wide,timed_endpoints,24351
-efu_wide,wire_length_um,329805
+efu_wide,wire_length_um,328620
