@@ -121,6 +121,18 @@ Figures that rest on the typical-only SRAM views are estimates.
    wide-02
    release-   2808903  GDS, wide   +40.0    0         +7.6   25       0     42,755    6,522     make signoff-wide from a clean
    1.6 [16]            A                                                                        checkout, release bars passed
+   wide-03a   00ce861  GDS, flow   +30.7    0         .      .        .     42,755    6,522     1.6's routed block, cells left
+              [17]                                                                              tried singly: 342 uW (est.)
+   wide-03b   00ce861  GDS, flow   +34.9    0         +10.1  33       0     43,071    6,536     registers to RVT after
+              [17]                                                                              placement: 311 uW (est.)
+   wide-03c   d02a170  GDS, flow   +16.8    0         +10.2  43       .     43,091    .         registers also singly at
+                                                                                                placement: rejected
+   wide-03d   8b04651  GDS, flow   +32.5    0         +10.1  33       0     43,071    6,536     routed cells tried singly:
+                                                                                                239 uW at SS, chosen
+   signoff-   8b04651  GDS         +42.1    0         +8.8   33       0     43,071    6,536     SIGNOFF PASS (efu_wide)
+   wide-03
+   release-   7341ea4  GDS, wide   +42.1    0         +8.8   33       0     43,071    6,536     make signoff-wide from a clean
+   1.7 [18]            A                                                                        checkout, release bars passed
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -216,4 +228,16 @@ flow's final report on its own extraction, and were not signed off.
 [16] The row is release-1.6, with the wide-table derivative's figures.
 It repeated W1b's layout and the figures of signoff-wide-02. Releases
 1.0, 1.3 and 1.5 were rebuilt from commit a553063 with their layouts and
+views unchanged.
+
+[17] The wide-03 rows are figures of the flow's final report on its own
+extraction; their leakage is the power check's at SS for 03d and an
+estimate for the others (runs/wide-03.rst, section 4). wide-03a ran as
+a scratch stage on release 1.6's routed database. wide-03b ran at
+commit 00ce861 with ``EFU_REGISTER_RECOVERY_SLACK = 45`` given to make,
+which commit d02a170 then took into the settings.
+
+[18] The row is release-1.7, with the wide-table derivative's figures.
+It repeated 03d's layout and the figures of signoff-wide-03. Releases
+1.0, 1.3 and 1.5 were rebuilt from commit 7341ea4 with their layouts and
 views unchanged.
