@@ -903,3 +903,9 @@ derivative's steps it keeps the hold repair under the margin, which
 needs 327 hold buffers against 1,059 with the padded repair, and the
 threshold recovery on the routed block, which cuts the standard cells'
 leakage by a fifth at 0.2 ps of setup (runs/wide-01.rst, section 3).
+The second layout, 03d, keeps the floorplan and adds two threshold
+steps: registers with 45 ps of placed slack go to RVT after global
+placement, and the routed recovery tries one at a time the cells that
+its rounds leave fast. It is signed off with +42.1 ps of setup at SS,
++8.8 ps of hold at FF, 246 hold buffers and a static drop of 0.38%
+(runs/wide-03.rst, runs/signoff-wide-03.rst).

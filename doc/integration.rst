@@ -765,8 +765,9 @@ compact derivative's, and its cycle behaviour at the operand and result
 ports is stepping A's. A top that places many copies of the block then
 carries five memory instances per copy, each with its own test and
 repair collar, halo and pin channel, instead of nine. The figures below
-come from the whole sign-off run signoff-wide-02 and from the hand-off
-views that ``make signoff-wide`` writes into build/wide/handoff/A.
+come from the whole sign-off run signoff-wide-03 on the layout of
+release 1.7 and from the hand-off views that ``make signoff-wide``
+writes into build/wide/handoff/A.
 
 15.1 Macros
 -----------
@@ -803,8 +804,9 @@ the GDS, the netlist, the timing models and the SPEF, and the
 stand-alone SDC if it times the block alone. The floorplan, the routing
 and the supply of the top stay as they are. The timing models differ,
 since the clock tree differs: the sign-off command's clock arrival of
-``clk`` (``clock_arrival_clk_func_SS_ns``) is 192.8 ps at SS in
-signoff-wide-02, against 175.4 ps in signoff-compact-02.
+``clk`` (``clock_arrival_clk_func_SS_ns``) is 199.5 ps at SS in
+signoff-wide-03, against 175.4 ps in signoff-compact-02. Release 1.7's
+models replace release 1.6's, whose arrival was 192.8 ps.
 
 The register port behaves as the compact derivative's, but a table
 commit takes one element period longer in the core before ``reg_ack``
@@ -819,16 +821,18 @@ table's half of the row never changes (Interface, section 6).
 
 The sign-off command takes 3.0 mW for each 256x128 macro and 0.9 mW for
 c6, as the specification's limits state, for the static drop. With
-them, the drop is 0.58% on VDD and 0.47% on VSS, against 0.48% and 0.67%
+them, the drop is 0.37% on VDD and 0.38% on VSS, against 0.48% and 0.67%
 in the compact derivative, far within the limit of 3%. The macros' total
 is 12.9 mW in both. The macro views give a 256x128 access the energy of
-a 256x64 access, so the power at the workload is 31.07 mW at TT, of it
+a 256x64 access, so the power at the workload is 30.95 mW at TT, of it
 25.68 mW in the macros, against 41.12 mW and 35.88 mW in the compact
 derivative. That saving rests on the views alone and is an estimate, as
 are all power figures that include the macros. The standard cells'
-leakage is 51 uW at TT (695 uW with the macro views) and 409 uW at SS
-(1,054 uW), against 38 uW and 296 uW in the compact derivative, because
-more of its cells stay LVT after the threshold recovery.
+leakage is 28 uW at TT (672 uW with the macro views) and 239 uW at SS
+(884 uW), against 38 uW and 296 uW in the compact derivative. Its
+registers take RVT after placement where their paths allow, and the
+threshold recovery on the routed block tries one cell at a time the
+cells that its rounds leave fast (runs/wide-03.rst).
 
 15.4 Steppings
 --------------
@@ -839,5 +843,5 @@ constant on its tie cells, the ``STATUS`` provisions and 130 spare
 groups (Spare cells of steppings B and C, section 5). The plan steps of
 both steppings ran on its routed database and found a spare for every
 role, with the slack of every planned path at placement parasitics
-(runs/wide-02.rst). Neither stepping is built for hand-over or signed
+(runs/wide-03.rst, section 7). Neither stepping is built for hand-over or signed
 off on this derivative.
