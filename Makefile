@@ -74,9 +74,9 @@ signoff-function:
 signoff-function-b: stepping-b-sources
 	signoff run signoff/efu$(if $(GRADE),_$(GRADE))_b.toml --only lock,design,bench --out $(BUILD)/signoff/function_b
 
-# Stepping C's, of the compact derivative
+# Stepping C's, of a derivative that has one
 signoff-function-c: stepping-c-sources
-	signoff run signoff/efu_compact_c.toml --only lock,design,bench --out $(BUILD)/signoff/function_c
+	signoff run signoff/efu_$(GRADE)_c.toml --only lock,design,bench --out $(BUILD)/signoff/function_c
 
 # ------------------------------------------------------------------
 # Surviving mutant of reconstruction
@@ -154,8 +154,8 @@ stepping-b-sources:
 # Stepping C sources
 # ------------------------------------------------------------------
 
-# Stepping C of the compact derivative is stepping B's copy with the
-# patches in eco/c/ applied on top, so B's patches are never copied.
+# Stepping C of a derivative is stepping B's copy with the patches in
+# eco/c/ applied on top, so B's patches are never copied.
 C_BUILD       = $(BUILD)/c
 C_SOURCES     = $(C_BUILD)/src
 C_DESIGN_JSON = $(C_SOURCES)/$(notdir $(DESIGN_JSON))
@@ -221,10 +221,10 @@ spares-doc:
 	$(SPARES_REPORT)
 	$(MAKE) --no-print-directory GRADE=1ghz spares-section
 	$(MAKE) --no-print-directory GRADE=compact spares-section spares-section-c
-	$(MAKE) --no-print-directory GRADE=wide wide-spares-section
+	$(MAKE) --no-print-directory GRADE=wide spares-section spares-section-c
 	{ $(PYTHON) scripts/spares_report.py --header; \
 	  cat $(BUILD)/spares.rst $(BUILD)/1ghz/spares.rst $(BUILD)/compact/spares.rst $(BUILD)/compact/spares_c.rst \
-	    $(BUILD)/wide/spares.rst; } > doc/spares.rst
+	    $(BUILD)/wide/spares.rst $(BUILD)/wide/spares_c.rst; } > doc/spares.rst
 
 .PHONY: spares-section spares-section-c
 spares-section:
@@ -281,7 +281,8 @@ release:
 # in build/1ghz from its own synthesis at its own period. The compact
 # derivative is the block's netlist on a smaller outline, built in
 # build/compact.
-.PHONY: signoff-1ghz signoff-compact grade-layout grade-own-checks grade-signoff grade-early grade-check-floorplan
+.PHONY: signoff-1ghz signoff-compact grade-layout grade-own-checks grade-own-checks-b grade-signoff grade-early \
+  grade-check-floorplan
 
 signoff-1ghz:
 	$(MAKE) GRADE=1ghz grade-signoff
@@ -309,6 +310,13 @@ grade-own-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
+	$(MAKE) grade-own-checks-b || status=1; \
+	exit $$status
+
+# Stepping B's own checks, against stepping A where they compare
+grade-own-checks-b:
+	@test -n "$(GRADE)" || { echo "GRADE is not set"; exit 1; }
+	status=0; \
 	$(B_MAKE) reset-paths || status=1; \
 	CHECK_STEPPING=B CHECK_DEF=$(FINAL_B_DEF) CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
 	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl || status=1; \
@@ -353,12 +361,13 @@ grade-check-floorplan:
 	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------
-# Stepping C of the compact derivative
+# Stepping C of a derivative
 # ------------------------------------------------------------------
 
 # Stepping C is built from stepping B's final database, so it follows
 # grade-layout. Its synthesis, equivalence and four-state run read its
-# patched sources and keep their files under build/compact/c.
+# patched sources and keep their files under build/GRADE/c. A grade
+# has a stepping C when its settings list it in GRADE_STEPPINGS.
 C_MAKE          = $(MAKE) DESIGN_JSON=$(C_DESIGN_JSON) BUILD=$(C_BUILD) SYNTH_BUILD=
 FINAL_C_DEF     = $(BUILD)/final_c/efu.def
 FINAL_C_NETLIST = $(BUILD)/final_c/efu.v
@@ -367,7 +376,7 @@ PLAN_FLOP       = $$(sed -n 's/^flop  *//p' $(PNR_WORK)/results/asap7/efu/$(1)/6
 .PHONY: grade-layout-c grade-own-checks-c equivalence-c xor-below-m1-c mutants-c
 
 grade-layout-c:
-	@test "$(GRADE)" = compact || { echo "stepping C is built for GRADE=compact"; exit 1; }
+	@test -n "$(filter C,$(GRADE_STEPPINGS))" || { echo "GRADE=$(GRADE) has no stepping C"; exit 1; }
 	$(MAKE) stepping-c-sources
 	$(C_MAKE) synth
 	$(MAKE) pnr-stepping-c final-copies-c
@@ -390,18 +399,18 @@ xor-below-m1-c:
 MUTANT_C_BUILD = $(C_BUILD)/mutants
 
 mutants-c:
-	@test "$(GRADE)" = compact || { echo "stepping C is built for GRADE=compact"; exit 1; }
+	@test -n "$(filter C,$(GRADE_STEPPINGS))" || { echo "GRADE=$(GRADE) has no stepping C"; exit 1; }
 	$(PYTHON) scripts/run_mutants.py --sources $(C_SOURCES) --mutants tests/mutants/c --work $(MUTANT_C_BUILD) \
-	  --config signoff/efu_compact_c.toml
+	  --config signoff/efu_$(GRADE)_c.toml
 
-SPARES_C_SECTION = 4 The compact derivative, stepping C
+# The grade's settings name stepping C's section of the list.
 SPARES_C_REPORT  = $(PYTHON) scripts/spares_report.py --a $(FINAL_B_DEF) --b $(FINAL_C_DEF) --steppings B C \
                    --section '$(SPARES_C_SECTION)' --out $(BUILD)/spares_c.rst
 
 # The project's own checks on stepping C. Every check runs, and the
 # target fails at the end if any of them failed.
 grade-own-checks-c:
-	@test "$(GRADE)" = compact || { echo "stepping C is built for GRADE=compact"; exit 1; }
+	@test -n "$(filter C,$(GRADE_STEPPINGS))" || { echo "GRADE=$(GRADE) has no stepping C"; exit 1; }
 	status=0; \
 	$(C_MAKE) reset-paths || status=1; \
 	CHECK_STEPPING=C CHECK_DEF=$(FINAL_C_DEF) CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/2_floorplan.def \
@@ -421,49 +430,49 @@ grade-own-checks-c:
 # ------------------------------------------------------------------
 
 # The wide-table derivative is built in build/wide from its own synthesis
-# of design_wide.json. Its function is stepping A's. The plan steps of
-# steppings B and C run on its routed database in a scratch variant and
-# change nothing that is handed over.
-.PHONY: signoff-wide wide-signoff wide-layout wide-own-checks wide-plans wide-spares-section mutants-wide
+# of design_wide.json. Its steppings B and C are metal-only changes of its
+# stepping A and of B, from the same patches and scripts as the compact
+# derivative's.
+.PHONY: signoff-wide wide-signoff wide-layout wide-own-checks mutants-wide mutants-wide-b mutants-wide-c
 
 signoff-wide:
 	$(MAKE) GRADE=wide wide-signoff
 
 wide-layout: synth
 	@test "$(GRADE)" = wide || { echo "GRADE=wide is needed"; exit 1; }
-	$(MAKE) pnr-all
-
-WIDE_SPARES_SECTION = 5 The wide-table derivative
-WIDE_SPARES_REPORT  = $(PYTHON) scripts/spares_report.py --a $(FINAL_DEF) --section '$(WIDE_SPARES_SECTION)' \
-                      --out $(BUILD)/spares.rst
-
-wide-spares-section:
-	$(WIDE_SPARES_REPORT)
-
-# The plan of stepping B on the routed database, then stepping B built in
-# its variant, and the plan of stepping C on that. Only the reports are
-# kept: the steppings are not handed over.
-wide-plans:
-	@test "$(GRADE)" = wide || { echo "GRADE=wide is needed"; exit 1; }
-	$(MAKE) pnr-stepping-b
-	$(MAKE) pnr-plan-c
+	$(MAKE) grade-layout
+	$(MAKE) grade-layout-c
 
 # Each patch in tests/mutants/wide/ spoils the wide-table unit in a copy of
 # the project, and the bench or the table unit's own test must fail on it.
 # The sign-off configuration names its sources relative to the project,
-# so the bench runs from the copy.
+# so the bench runs from the copy. For steppings B and C the copy first
+# makes the stepping's patched sources from its spoilt RTL, and the bench
+# runs on those. The unit test reads the copy's own table unit.
 MUTANT_WIDE_BUILD = $(abspath $(BUILD))/mutants
+MUTANT_WIDE_COPY  = rm -rf $(MUTANT_WIDE_BUILD)/$(1) && mkdir -p $(MUTANT_WIDE_BUILD)/$(1)/src && \
+                    rsync -a --exclude /build --exclude /.git ./ $(MUTANT_WIDE_BUILD)/$(1)/src/
 
 mutants-wide:
-	rm -rf $(MUTANT_WIDE_BUILD)
-	mkdir -p $(MUTANT_WIDE_BUILD)/src
-	rsync -a --exclude /build --exclude /.git ./ $(MUTANT_WIDE_BUILD)/src/
-	$(PYTHON) scripts/run_mutants.py --project-copy --sources $(MUTANT_WIDE_BUILD)/src \
-	  --mutants tests/mutants/wide --work $(MUTANT_WIDE_BUILD)/work --config signoff/efu_wide.toml \
+	$(call MUTANT_WIDE_COPY,a)
+	$(PYTHON) scripts/run_mutants.py --project-copy --sources $(MUTANT_WIDE_BUILD)/a/src \
+	  --mutants tests/mutants/wide --work $(MUTANT_WIDE_BUILD)/a/work --config signoff/efu_wide.toml \
 	  --unit 'make -s -C {sources} unit-tables-wide'
 
-# The project's own checks on the derivative. Every check runs, and the
-# target fails at the end if any of them failed.
+mutants-wide-b:
+	$(call MUTANT_WIDE_COPY,b)
+	$(PYTHON) scripts/run_mutants.py --project-copy --sources $(MUTANT_WIDE_BUILD)/b/src \
+	  --mutants tests/mutants/wide --work $(MUTANT_WIDE_BUILD)/b/work --config signoff/efu_wide_b.toml \
+	  --prepare 'make -s -C {sources} GRADE=wide stepping-b-sources' --unit 'make -s -C {sources} unit-tables-wide'
+
+mutants-wide-c:
+	$(call MUTANT_WIDE_COPY,c)
+	$(PYTHON) scripts/run_mutants.py --project-copy --sources $(MUTANT_WIDE_BUILD)/c/src \
+	  --mutants tests/mutants/wide --work $(MUTANT_WIDE_BUILD)/c/work --config signoff/efu_wide_c.toml \
+	  --prepare 'make -s -C {sources} GRADE=wide stepping-c-sources' --unit 'make -s -C {sources} unit-tables-wide'
+
+# The project's own checks on the derivative's three steppings. Every
+# check runs, and the target fails at the end if any of them failed.
 wide-own-checks:
 	@test "$(GRADE)" = wide || { echo "GRADE=wide is needed"; exit 1; }
 	status=0; \
@@ -474,18 +483,23 @@ wide-own-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
-	$(WIDE_SPARES_REPORT) --compare doc/spares.rst || status=1; \
+	$(MAKE) grade-own-checks-b || status=1; \
+	$(MAKE) grade-own-checks-c || status=1; \
 	$(MAKE) unit-tables-wide || status=1; \
 	$(MAKE) mutants-wide || status=1; \
+	$(MAKE) mutants-wide-b || status=1; \
+	$(MAKE) mutants-wide-c || status=1; \
 	exit $$status
 
-# Layout, own checks, plan reports, hand-off views and the release run
+# Layout of the three steppings, own checks, hand-off views and the
+# release runs
 wide-signoff: wide-layout
 	status=0; \
 	$(MAKE) wide-own-checks || status=1; \
-	$(MAKE) wide-plans || status=1; \
-	$(MAKE) handoff STEPPING=A || status=1; \
-	signoff run signoff/efu_wide.toml --release --out $(BUILD)/signoff/efu_wide_release || status=1; \
+	$(MAKE) handoff STEPPING='$(GRADE_STEPPINGS)' || status=1; \
+	for stepping in "" _b _c; do \
+	  signoff run signoff/efu_wide$$stepping.toml --release --out $(BUILD)/signoff/efu_wide$${stepping}_release || status=1; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------

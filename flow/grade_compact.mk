@@ -9,8 +9,9 @@ SYNTH_BUILD = build
 # Name of the derivative in the hand-off manifest
 GRADE_TITLE = compact derivative
 
-# Section of the derivative in the list of spare cells
-SPARES_SECTION = 3 The compact derivative
+# Sections of the derivative in the list of spare cells
+SPARES_SECTION   = 3 The compact derivative
+SPARES_C_SECTION = 4 The compact derivative, stepping C
 
 # ------------------------------------------------------------------
 # Floorplan

@@ -8,8 +8,9 @@
 # Name of the derivative in the hand-off manifest
 GRADE_TITLE = wide-table derivative
 
-# Section of the derivative in the list of spare cells
-SPARES_SECTION = 5 The wide-table derivative
+# Sections of the derivative in the list of spare cells
+SPARES_SECTION   = 5 The wide-table derivative
+SPARES_C_SECTION = 6 The wide-table derivative, stepping C
 
 # ------------------------------------------------------------------
 # Libraries
@@ -64,5 +65,5 @@ endif
 # Hold repair adds delay only at ends under the hold margin.
 export HOLD_REPAIR_PADDING = 0
 
-# Stepping A alone is delivered
-GRADE_STEPPINGS = A
+# Steppings B and C, metal-only changes of stepping A and of B
+GRADE_STEPPINGS = A B C

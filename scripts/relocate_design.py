@@ -35,15 +35,23 @@ with open(path, "w") as stream:
 
 # A grade keeps the patched sources and bench, and takes the keys in
 # which its own description differs from the block's, such as the clocks
-# and the flow settings.
+# and the flow settings. A grade that replaces some of the block's files
+# (the wide-table derivative) takes its own list from the copy, and no
+# patch may have touched a file that it leaves out, since that change
+# would be lost.
 if arguments.grade:
     base = json.load(open("design.json"))
     grade = json.load(open(arguments.grade))
-    for key in ("files", "inc", "bench"):
+    for key in ("inc", "bench"):
         if grade.get(key) != base.get(key):
             sys.exit("relocate_design: %s differs from design.json in %s" % (arguments.grade, key))
+    if grade["files"] != base["files"]:
+        for name in set(base["files"]) - set(grade["files"]):
+            if open(name, "rb").read() != open(moved(name), "rb").read():
+                sys.exit("relocate_design: a patch changes %s, which %s replaces" % (name, arguments.grade))
+        design["files"] = [moved(name) for name in grade["files"]]
     for key, value in grade.items():
-        if base.get(key) != value:
+        if key != "files" and base.get(key) != value:
             design[key] = value
     grade_path = os.path.join(folder, os.path.basename(arguments.grade))
     with open(grade_path, "w") as stream:

@@ -21,6 +21,8 @@ parser.add_argument("--jobs", type=int, default=4, help="mutants run at once")
 parser.add_argument("--project-copy", action="store_true",
                     help="the sources are a copy of the whole project, and the bench runs from each copy "
                          "with the configuration as the copy holds it")
+parser.add_argument("--prepare", help="command run on each copy before the bench, {sources} standing for its folder, "
+                                      "such as one that makes a stepping's patched sources")
 parser.add_argument("--unit", help="command also run on each copy, {sources} standing for its folder; "
                                    "a mutant on which it fails is killed")
 arguments = parser.parse_args()
@@ -49,6 +51,14 @@ def bench(sources, out):
     return verdict, killed
 
 
+# A copy that cannot be prepared is an error of the run, not a kill.
+def prepare(sources, log):
+    command = arguments.prepare.replace("{sources}", sources)
+    with open(log, "w") as stream:
+        result = subprocess.run(command, shell=True, stdout=stream, stderr=subprocess.STDOUT)
+    return result.returncode == 0
+
+
 # The unit command's output is kept beside the bench's, and only its exit
 # status counts.
 def unit(sources, log):
@@ -71,6 +81,8 @@ arguments.sources = arguments.sources.rstrip("/")
 if arguments.project_copy:
     arguments.sources = os.path.abspath(arguments.sources)
     arguments.work = os.path.abspath(arguments.work)
+if arguments.prepare and not prepare(arguments.sources, os.path.join(arguments.work, "clean_prepare.log")):
+    fail("the clean copy cannot be prepared, see %s" % os.path.join(arguments.work, "clean_prepare.log"))
 verdict, killed = bench(arguments.sources, os.path.join(arguments.work, "clean"))
 if killed or "FAIL" in verdict:
     fail("the bench fails without a mutant: %s %s" % (verdict, " ".join(killed)))
@@ -98,6 +110,8 @@ def run_mutant(path):
             return name, None, "%s names no file of %s" % (description, arguments.sources)
         with open(description, "w") as stream:
             stream.write(text.replace(arguments.sources, copy))
+    if arguments.prepare and not prepare(copy, os.path.join(arguments.work, name, "prepare.log")):
+        return name, None, "cannot be prepared, see %s" % os.path.join(arguments.work, name, "prepare.log")
     verdict, killed = bench(copy, os.path.join(arguments.work, name, "signoff"))
     if arguments.unit and not unit(copy, os.path.join(arguments.work, name, "unit.log")):
         killed = killed + ["unit"]

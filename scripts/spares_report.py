@@ -26,9 +26,8 @@ Spare cells of steppings B and C
 =================================
 
 Each layout's stepping B uses the spare cells of its own stepping A. The
-compact derivative's stepping C uses spare cells that its stepping B left.
-The wide-table derivative is delivered as stepping A alone, and its
-groups are listed. The location is the cell's lower left corner in um.
+stepping C of each derivative uses spare cells that its stepping B left.
+The location is the cell's lower left corner in um.
 
 """
 
