@@ -394,14 +394,15 @@ xor-below-m1-c:
 	$(PYTHON) scripts/xor_below_m1.py --layermap $(LAYER_MAP) $(BUILD)/final_b/efu.gds $(BUILD)/final_c/efu.gds || status=1; \
 	exit $$status
 
-# Each patch in tests/mutants/c/ spoils stepping C's RTL in a copy of its
-# sources, and the bench must fail on it.
+# Each patch in the grade's folders of stepping C's mutants (MUTANTS_C in
+# its settings) spoils stepping C's RTL in a copy of its sources, and the
+# bench must fail on it.
 MUTANT_C_BUILD = $(C_BUILD)/mutants
 
 mutants-c:
 	@test -n "$(filter C,$(GRADE_STEPPINGS))" || { echo "GRADE=$(GRADE) has no stepping C"; exit 1; }
-	$(PYTHON) scripts/run_mutants.py --sources $(C_SOURCES) --mutants tests/mutants/c --work $(MUTANT_C_BUILD) \
-	  --config signoff/efu_$(GRADE)_c.toml
+	$(PYTHON) scripts/run_mutants.py --sources $(C_SOURCES) --design $(notdir $(DESIGN_JSON)) --mutants $(MUTANTS_C) \
+	  --work $(MUTANT_C_BUILD) --config signoff/efu_$(GRADE)_c.toml
 
 # The grade's settings name stepping C's section of the list.
 SPARES_C_REPORT  = $(PYTHON) scripts/spares_report.py --a $(FINAL_B_DEF) --b $(FINAL_C_DEF) --steppings B C \
@@ -455,19 +456,19 @@ MUTANT_WIDE_COPY  = rm -rf $(MUTANT_WIDE_BUILD)/$(1) && mkdir -p $(MUTANT_WIDE_B
 
 mutants-wide:
 	$(call MUTANT_WIDE_COPY,a)
-	$(PYTHON) scripts/run_mutants.py --project-copy --sources $(MUTANT_WIDE_BUILD)/a/src \
+	$(PYTHON) scripts/run_mutants.py --project-copy --design design_wide.json --sources $(MUTANT_WIDE_BUILD)/a/src \
 	  --mutants tests/mutants/wide --work $(MUTANT_WIDE_BUILD)/a/work --config signoff/efu_wide.toml \
 	  --unit 'make -s -C {sources} unit-tables-wide'
 
 mutants-wide-b:
 	$(call MUTANT_WIDE_COPY,b)
-	$(PYTHON) scripts/run_mutants.py --project-copy --sources $(MUTANT_WIDE_BUILD)/b/src \
+	$(PYTHON) scripts/run_mutants.py --project-copy --design design_wide.json --sources $(MUTANT_WIDE_BUILD)/b/src \
 	  --mutants tests/mutants/wide --work $(MUTANT_WIDE_BUILD)/b/work --config signoff/efu_wide_b.toml \
 	  --prepare 'make -s -C {sources} GRADE=wide stepping-b-sources' --unit 'make -s -C {sources} unit-tables-wide'
 
 mutants-wide-c:
 	$(call MUTANT_WIDE_COPY,c)
-	$(PYTHON) scripts/run_mutants.py --project-copy --sources $(MUTANT_WIDE_BUILD)/c/src \
+	$(PYTHON) scripts/run_mutants.py --project-copy --design design_wide.json --sources $(MUTANT_WIDE_BUILD)/c/src \
 	  --mutants tests/mutants/wide --work $(MUTANT_WIDE_BUILD)/c/work --config signoff/efu_wide_c.toml \
 	  --prepare 'make -s -C {sources} GRADE=wide stepping-c-sources' --unit 'make -s -C {sources} unit-tables-wide'
 

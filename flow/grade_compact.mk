@@ -33,3 +33,6 @@ export HOLD_REPAIR_PADDING = 0
 
 # Stepping C, a metal-only change of stepping B
 GRADE_STEPPINGS = A B C
+
+# Hand-made mutants of stepping C
+MUTANTS_C = tests/mutants/c

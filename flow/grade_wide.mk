@@ -67,3 +67,7 @@ export HOLD_REPAIR_PADDING = 0
 
 # Steppings B and C, metal-only changes of stepping A and of B
 GRADE_STEPPINGS = A B C
+
+# Hand-made mutants of stepping C. The one that spoils the block's table
+# unit has its counterpart on the derivative's table unit in c/wide/.
+MUTANTS_C = tests/mutants/c tests/mutants/c/wide

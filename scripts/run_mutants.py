@@ -6,6 +6,7 @@
 import argparse
 import concurrent.futures
 import glob
+import json
 import os
 import re
 import shutil
@@ -14,9 +15,13 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--sources", required=True, help="the patched sources that each mutant spoils in a copy")
-parser.add_argument("--mutants", required=True, help="folder of mutant patches, NAME.patch")
+parser.add_argument("--mutants", required=True, nargs="+",
+                    help="folders of mutant patches, NAME.patch; a patch in a later folder replaces the one of "
+                         "the same name in an earlier folder")
 parser.add_argument("--work", required=True, help="folder for the copies and the bench runs")
 parser.add_argument("--config", required=True, help="sign-off configuration whose bench is run")
+parser.add_argument("--design", required=True,
+                    help="name of the design description in the sources whose files the mutants must spoil")
 parser.add_argument("--jobs", type=int, default=4, help="mutants run at once")
 parser.add_argument("--project-copy", action="store_true",
                     help="the sources are a copy of the whole project, and the bench runs from each copy "
@@ -68,9 +73,32 @@ def unit(sources, log):
     return result.returncode == 0
 
 
-mutants = sorted(glob.glob(os.path.join(arguments.mutants, "*.patch")))
+# A mutant must spoil a file that the design reads, or it would survive
+# without testing anything. A relocated description names its files by
+# the sources' own path, and a project's by paths inside the project.
+def design_files(sources):
+    with open(os.path.join(sources, arguments.design)) as stream:
+        names = json.load(stream)["files"]
+    files = set()
+    for name in names:
+        if os.path.isabs(name) or name.startswith(sources + "/"):
+            name = os.path.relpath(os.path.abspath(name), os.path.abspath(sources))
+        files.add(name)
+    return files
+
+
+def patched_files(path):
+    with open(path) as stream:
+        return set(re.findall(r"^\+\+\+ b/(\S+)", stream.read(), re.M))
+
+
+by_name = {}
+for folder in arguments.mutants:
+    for path in sorted(glob.glob(os.path.join(folder, "*.patch"))):
+        by_name[os.path.basename(path)] = path
+mutants = [by_name[name] for name in sorted(by_name)]
 if not mutants:
-    fail("no mutant in %s" % arguments.mutants)
+    fail("no mutant in %s" % " ".join(arguments.mutants))
 if not os.path.isdir(arguments.sources):
     fail("no sources in %s" % arguments.sources)
 shutil.rmtree(arguments.work, ignore_errors=True)
@@ -83,6 +111,10 @@ if arguments.project_copy:
     arguments.work = os.path.abspath(arguments.work)
 if arguments.prepare and not prepare(arguments.sources, os.path.join(arguments.work, "clean_prepare.log")):
     fail("the clean copy cannot be prepared, see %s" % os.path.join(arguments.work, "clean_prepare.log"))
+for path in mutants:
+    if not patched_files(path) & design_files(arguments.sources):
+        fail("mutant %s changes %s, which %s does not read" % (
+            path, " ".join(sorted(patched_files(path))) or "no file", arguments.design))
 verdict, killed = bench(arguments.sources, os.path.join(arguments.work, "clean"))
 if killed or "FAIL" in verdict:
     fail("the bench fails without a mutant: %s %s" % (verdict, " ".join(killed)))
