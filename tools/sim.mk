@@ -6,7 +6,8 @@ POPPY    ?= poppy
 ICG_MODEL = $(CURDIR)/tb/models/ICGx2_ASAP7_75t_L.v
 UNIT_SEED ?= 1
 
-.PHONY: bench unit unit-array unit-recon unit-regport unit-reduce unit-tables-wide
+.PHONY: bench unit unit-array unit-recon unit-regport unit-reduce unit-tables-wide \
+        unit-wide-steppings wide-stepping-run
 
 # Every run of the top-level bench in Verilator and in the simulator.
 bench:
@@ -55,6 +56,39 @@ unit-tables-wide:
 	  status=$$?; cat $$log; \
 	  test $$status -eq 0 && grep -q '^UNIT PASS' $$log || exit 1; \
 	done
+
+# The whole wide-table derivative with stepping C's and then stepping B's
+# register port, each from its patched copy and at the derivative's core
+# clock. Both run, and the target fails at the end if either failed.
+WIDE_STEPPINGS_RUN = build/wide/unit_steppings
+
+unit-wide-steppings:
+	$(MAKE) --no-print-directory GRADE=wide stepping-c-sources stepping-b-sources
+	status=0; \
+	$(MAKE) --no-print-directory wide-stepping-run WIDE_STEPPING=C WIDE_STEPPING_SOURCES=build/wide/c/src || status=1; \
+	$(MAKE) --no-print-directory wide-stepping-run WIDE_STEPPING=B WIDE_STEPPING_SOURCES=build/wide/b/src || status=1; \
+	exit $$status
+
+# One run on the copy in WIDE_STEPPING_SOURCES. Its file list takes the
+# derivative's sources from design_wide.json with the copy's folder in
+# front, and the bench reads that list through WIDE_STEPPING_LIST.
+wide-stepping-run:
+	@test -n "$(WIDE_STEPPING)" -a -d "$(WIDE_STEPPING_SOURCES)" || \
+	  { echo "WIDE_STEPPING and an existing WIDE_STEPPING_SOURCES are needed"; exit 1; }
+	mkdir -p $(WIDE_STEPPINGS_RUN)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design_wide.json")); \
+	  print("\n".join(["+incdir+" + sys.argv[1] + "/" + folder for folder in design["inc"]] + \
+	                  [sys.argv[1] + "/" + name for name in design["files"]]))' \
+	  $(WIDE_STEPPING_SOURCES) > $(WIDE_STEPPINGS_RUN)/sources_$(WIDE_STEPPING).f
+	log=$(WIDE_STEPPINGS_RUN)/stepping_$(WIDE_STEPPING).log; \
+	period_ps=$$($(PYTHON) -c 'import json; clocks = json.load(open("design_wide.json"))["clocks"]; \
+	  print(round(1000 * next(clock["period_ns"] for clock in clocks if clock["port"] == "clk")))'); \
+	WIDE_STEPPING_LIST=$(WIDE_STEPPINGS_RUN)/sources_$(WIDE_STEPPING).f \
+	  $(POPPY) sim -f tests/unit/wide_steppings/files.f --top tb_efu_wide_steppings --threads 1 \
+	  --seed $(UNIT_SEED) --timescale 1ps/1ps +stepping=$(WIDE_STEPPING) +clk_period_ps=$$period_ps \
+	  > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	test $$status -eq 0 && grep -q '^UNIT PASS' $$log
 
 # ------------------------------------------------------------------
 # Scan shift and four-state reset
