@@ -487,6 +487,7 @@ wide-own-checks:
 	$(MAKE) grade-own-checks-b || status=1; \
 	$(MAKE) grade-own-checks-c || status=1; \
 	$(MAKE) unit-tables-wide || status=1; \
+	$(MAKE) unit-wide-steppings || status=1; \
 	$(MAKE) mutants-wide || status=1; \
 	$(MAKE) mutants-wide-b || status=1; \
 	$(MAKE) mutants-wide-c || status=1; \
