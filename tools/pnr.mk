@@ -272,11 +272,14 @@ endef
 # at SS and FF in both modes, from each final database and its extracted
 # parasitics. Each session loads one corner and one mode.
 # $(call stepping_paths,variant,variant before,stepping letters before:after)
+# The sessions go to STEPPING_PATHS_DIR under the variant's results.
+STEPPING_PATHS_DIR ?= paths
+
 define stepping_paths
 	test -s $(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_points.txt
 	test -s $(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_plan.txt
-	rm -rf $(PNR_WORK)/results/asap7/efu/$(1)/paths
-	mkdir -p $(PNR_WORK)/results/asap7/efu/$(1)/paths
+	rm -rf $(PNR_WORK)/results/asap7/efu/$(1)/$(STEPPING_PATHS_DIR)
+	mkdir -p $(PNR_WORK)/results/asap7/efu/$(1)/$(STEPPING_PATHS_DIR)
 	for variant in $(2) $(1); do for mode in func shift; do \
 	  printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/efu_$$mode.sdc \
 	    > $(PNR_WORK)/results/asap7/efu/$$variant/6_paths_$$mode.sdc; done; done
@@ -287,13 +290,13 @@ define stepping_paths
 	    PATHS_SPEF=$(PNR_WORK)/results/asap7/efu/$$variant/6_final.spef \
 	    PATHS_POINTS=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_points.txt PATHS_FLOP=$$flop \
 	    PATHS_NAMED=$(PNR_WORK)/results/asap7/efu/$(1)/6_0_stepping_$(1)_named.txt \
-	    PATHS_OUT=$(PNR_WORK)/results/asap7/efu/$(1)/paths/$$name.txt RUN_SCRIPT=$(CURDIR)/flow/stepping_paths.tcl \
-	    RUN_LOG_NAME_STEM=6_paths_$$name > $(PNR_WORK)/results/asap7/efu/$(1)/paths/$$name.log 2>&1 & pids="$$pids $$!"; \
+	    PATHS_OUT=$(PNR_WORK)/results/asap7/efu/$(1)/$(STEPPING_PATHS_DIR)/$$name.txt RUN_SCRIPT=$(CURDIR)/flow/stepping_paths.tcl \
+	    RUN_LOG_NAME_STEM=6_paths_$$name > $(PNR_WORK)/results/asap7/efu/$(1)/$(STEPPING_PATHS_DIR)/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	test $$status -eq 0 || { tail -n 3 $(PNR_WORK)/results/asap7/efu/$(1)/paths/*.log; exit 1; }
-	$(PYTHON) $(CURDIR)/scripts/stepping_paths.py $(PNR_WORK)/results/asap7/efu/$(1)/paths --steppings $(subst :, ,$(3)) \
-	  --out $(PNR_WORK)/results/asap7/efu/$(1)/paths/paths.rst
+	test $$status -eq 0 || { tail -n 3 $(PNR_WORK)/results/asap7/efu/$(1)/$(STEPPING_PATHS_DIR)/*.log; exit 1; }
+	$(PYTHON) $(CURDIR)/scripts/stepping_paths.py $(PNR_WORK)/results/asap7/efu/$(1)/$(STEPPING_PATHS_DIR) --steppings $(subst :, ,$(3)) \
+	  --out $(PNR_WORK)/results/asap7/efu/$(1)/$(STEPPING_PATHS_DIR)/paths.rst
 endef
 
 PNR_B_RESULTS = $(PNR_WORK)/results/asap7/efu/b
@@ -301,7 +304,8 @@ PNR_C_RESULTS = $(PNR_WORK)/results/asap7/efu/c
 FINAL_B_DIR  ?= $(CURDIR)/build/final_b
 FINAL_C_DIR  ?= $(CURDIR)/build/final_c
 
-.PHONY: pnr-stepping-b pnr-stepping-c pnr-plan-b pnr-plan-c stepping-b-paths stepping-c-paths final-copies-b final-copies-c
+.PHONY: pnr-stepping-b pnr-stepping-c pnr-plan-b pnr-plan-c stepping-b-paths stepping-c-paths stepping-c-paths-a \
+  final-copies-b final-copies-c
 
 pnr-stepping-b:
 	$(call pnr_metal_only,b,base,stepping_a)
@@ -320,6 +324,12 @@ stepping-b-paths:
 
 stepping-c-paths:
 	$(call stepping_paths,c,b,B:C)
+
+# Stepping C's points and named paths timed in stepping A, against C,
+# for the operand's path through the compare in both
+stepping-c-paths-a: STEPPING_PATHS_DIR = paths_a
+stepping-c-paths-a:
+	$(call stepping_paths,c,base,A:C)
 
 final-copies-b:
 	mkdir -p $(FINAL_B_DIR)
