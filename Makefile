@@ -486,6 +486,7 @@ wide-own-checks:
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/efu.v || status=1; \
 	$(MAKE) grade-own-checks-b || status=1; \
 	$(MAKE) grade-own-checks-c || status=1; \
+	$(MAKE) stepping-c-paths-a || status=1; \
 	$(MAKE) unit-tables-wide || status=1; \
 	$(MAKE) unit-wide-steppings || status=1; \
 	$(MAKE) mutants-wide || status=1; \
