@@ -560,14 +560,18 @@ ci-block-steps: lint check-vectors signoff-function signoff-function-b synth res
 	$(MAKE) GRADE=compact grade-check-floorplan
 	$(MAKE) GRADE=compact signoff-function-c
 
-# The derivative's lock, design and bench, its flow through placement
-# with the early check and the floorplan check, its table unit's test and
-# its mutants
+# The derivative's lock, design and bench, the bench on the RTL of its
+# steppings B and C, its flow through placement with the early check and
+# the floorplan check, the tests of its table unit alone and with B's and
+# C's register port, and its mutants
 ci-wide:
 	signoff run signoff/efu_wide.toml --only lock,design,bench --out build/wide/signoff/function
+	$(MAKE) -j1 GRADE=wide signoff-function-b
+	$(MAKE) -j1 GRADE=wide signoff-function-c
 	$(MAKE) -j1 GRADE=wide grade-early
 	$(MAKE) -j1 GRADE=wide grade-check-floorplan
 	$(MAKE) -j1 unit-tables-wide
+	$(MAKE) -j1 unit-wide-steppings
 	$(MAKE) -j1 GRADE=wide mutants-wide
 
 # The netlist proved in CI is the placed one, with scan swapped and stitched.

@@ -127,3 +127,35 @@ efu_wide,setup_slack_ns,0.042139
 efu_wide,synth_cells,38242
 efu_wide,timed_endpoints,24351
 efu_wide,wire_length_um,328620
+efu_wide_b,bench_cycles_per_result,3
+efu_wide_b,bench_cycles_per_result_with_read,3
+efu_wide_b,bench_latency_cycles,23
+efu_wide_b,cell_area_um2,6535.85
+efu_wide_b,core_area_um2,20410.4
+efu_wide_b,die_area_um2,21674
+efu_wide_b,excepted_endpoints,688
+efu_wide_b,exceptions,11
+efu_wide_b,hold_slack_ns,0.008833
+efu_wide_b,max_delays_ns,11.111
+efu_wide_b,period_ns,1.111
+efu_wide_b,power_mw,30.9462
+efu_wide_b,setup_slack_ns,0.04213
+efu_wide_b,synth_cells,38122
+efu_wide_b,timed_endpoints,24353
+efu_wide_b,wire_length_um,328996
+efu_wide_c,bench_cycles_per_result,3
+efu_wide_c,bench_cycles_per_result_with_read,3
+efu_wide_c,bench_latency_cycles,23
+efu_wide_c,cell_area_um2,6535.85
+efu_wide_c,core_area_um2,20410.4
+efu_wide_c,die_area_um2,21674
+efu_wide_c,excepted_endpoints,692
+efu_wide_c,exceptions,11
+efu_wide_c,hold_slack_ns,0.008834
+efu_wide_c,max_delays_ns,11.111
+efu_wide_c,period_ns,1.111
+efu_wide_c,power_mw,30.9464
+efu_wide_c,setup_slack_ns,0.042125
+efu_wide_c,synth_cells,38149
+efu_wide_c,timed_endpoints,24355
+efu_wide_c,wire_length_um,329240
