@@ -24,7 +24,13 @@ T1 to T7 were found when the plan of the wide-table derivative
 (specification, section 12, interface description, sections 4.4 and 6,
 and floorplan description, section 12) was reviewed against the
 requirements before its layout, and section 3 lists the cases of that
-review that showed no fault. The last column names the test or run that covers the
+review that showed no fault. Cases W1 to W8 were found when the wide-table
+derivative's table unit (specification, section 12, and interface
+description, sections 4.1 to 4.7, 6 and 7) was read against the stepping B
+and C patches before their layouts. W5 to W8 are listed below and W1 to
+W4, which showed no fault, in section 3. These case numbers are not the
+floorplan arrangements W1 to W3 of the floorplan description, section 12.
+The last column names the test or run that covers the
 case. The runs are those of the top-level testbench (tb/efu_tb.sv, named
 by their ``+test`` plusarg), the numeric error sweep (model/sweep.py), the
 project's own checks (Makefile targets) and the checks of the sign-off
@@ -289,6 +295,26 @@ The findings are listed below with their severity.
      - Figures of the plan: an overlap of 42.8 um (42.72), channels of 88 um (86), the region under c6 (590 um2), the regions' total (13,353 um2) and the band's length against the compact's, and "three slot flags" for the four one-bit registers listed.
      - Corrected in the floorplan description (sections 12.2 and 12.3) and the specification (section 12.4).
      - None needed
+   * - W5
+     - minor
+     - In the wide-table derivative a table commit completes only after its write slot, so its ``reg_ack`` rose five ``reg_clk`` edges after the edge that sampled ``reg_req``, and six when it followed straight on the last access, against the three or four, and up to seven, that the interface gave.
+     - The interface (section 4.1) and the integration notes (sections 8 and 15.2) now give the derivative's bound: a commit adds at most one ``reg_clk`` cycle, so four or five cycles, and up to eight straight on.
+     - ``make unit-wide-steppings``, group W5 (acknowledge latency by access kind, idle and straight on, against those bounds)
+   * - W6
+     - minor
+     - The interface (section 3.3), the specification (sections 9.2 and 12.1) and the integration notes (section 15.4) said that stepping C is built only for the compact derivative and that the wide-table derivative has stepping A's function, and section 9.2 gave the compact derivative's decode of six gates where the wide-table derivative's plan takes five.
+     - The documents now name the wide-table derivative's steppings B and C and give each derivative's gates from its own change log.
+     - equivalence of the final netlists of B and C with their RTL (``make GRADE=wide grade-own-checks-b grade-own-checks-c``)
+   * - W7
+     - minor
+     - The interface (sections 4.6 and 4.7) took the serving core cycle of a ``STATUS`` or ``CONTROL`` access to be the phase-1 cycle that issues it, and so placed the clear of ``OOR_STICKY`` and the write of ``OOR_HIGH`` one ``clk`` edge early. The block and every derivative behave alike, and no outcome at the ports changes, because results and captures never fall in the two cycles between.
+     - The interface now defines the serving cycle as the cycle in which the core completes the access, the cycle after the one that issues it, so the edges given stand.
+     - ``make unit-wide-steppings``, group W7 (edges of the clear and of the write against the issuing cycle)
+   * - W8
+     - minor
+     - No test ran the wide-table unit with the register port of stepping B or C: the unit test and the mutant runs of B and C use stepping A's register port, and the benches of B and C never put a commit straight before a ``CONTROL`` write or a sticky clear, nor cut a commit by a reset with the new bits set.
+     - A testbench of the whole derivative on the patched sources of B and of C (tests/unit/wide_steppings) runs the cases W1 to W5 and W7.
+     - ``make unit-wide-steppings`` on B's and C's sources
 
 3. Cases without a fault
 ========================
@@ -320,3 +346,32 @@ the documents and found no fault in them. Each is covered as listed.
      - sign-off ir check with the locked macro powers (signoff-wide-01)
    * - The spares' 20 um rule beside the tall macros
      - floorplan check ``spare_reach`` (runs/wide-01.rst)
+
+The cases below, of the reading of the wide-table unit against the
+stepping B and C patches, showed no fault. Each was also run on the
+patched RTL of stepping C.
+
+.. list-table:: Cases of the wide-table steppings without a fault
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - Id
+     - Case
+     - Why it cannot fail
+     - Covered by
+   * - W1
+     - A table commit, whose read and write take two phase-1 slots, straight before or after a ``CONTROL`` write or a sticky clear on the register port
+     - Every term of the steppings (the clear, the ``CONTROL`` write and the read holding register) takes the core's completion of the access, which a commit raises only after its write slot. An access to 0x0000 or 0x0001 is never a commit, and the next request is taken only once the core's acknowledge of the last one has risen and fallen.
+     - ``make unit-wide-steppings``, group W1
+   * - W2
+     - ``STATUS`` at 0x0000 and ``CONTROL`` at 0x0001 against the table decode of the 256x128 rows
+     - The table decode takes every address bit and covers 0x2000 to 0x31FF alone, so an address outside it gives no table, a read word of exactly 0 (which stepping C's read gate ORs ``CONTROL`` into) and no staging or macro write. ``CONTROL`` is a full 16-bit compare.
+     - ``make unit-wide-steppings``, group W2; C's bench, check of the addresses next to 0x0001
+   * - W3
+     - A core reset or a register-port reset between the read and the write of a commit, with ``OOR_STICKY`` and ``OOR_HIGH`` set
+     - The outcomes are those of the interface, sections 6.1 and 6.2: a core reset cancels the write or lets it through by the edge given there, keeps the partner half and clears both bits, and a port reset lets the issued commit finish and keeps both bits.
+     - ``make unit-wide-steppings``, group W3; unit test groups "core reset across a commit" and "port reset across a commit"
+   * - W4
+     - Leaving scan with a scan-loaded pending commit and both new bits set
+     - The macro write enable takes the core reset synchronizer's last stage, which has no scan bypass and is low before ``scan_mode`` falls (interface, section 7), and the first edge with ``scan_en`` low resets the commit's flags and both bits.
+     - ``make unit-wide-steppings``, group W4 (registers forced, since the RTL has no scan chains); the chains themselves are open as in V5

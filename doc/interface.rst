@@ -116,9 +116,9 @@ unchanged and ``res_flags`` is 0. Infinities and NaNs never set
 ``res_oor``. In steppings B and C every result that leaves with ``res_oor``
 high also sets ``OOR_STICKY`` (section 4.6).
 
-Stepping C is built only for the compact derivative. After a core reset,
-and until a 1 is written to ``CONTROL`` bit 0, it behaves exactly as
-stepping B, cycle by cycle and bit by bit.
+Stepping C is built for the compact and the wide-table derivatives. After
+a core reset, and until a 1 is written to ``CONTROL`` bit 0, it behaves
+exactly as stepping B, cycle by cycle and bit by bit.
 
 4. Register port
 ================
@@ -147,7 +147,11 @@ back through a two-stage synchronizer. ``reg_ack`` rises three or four
 ``reg_clk`` cycles after the edge that samples ``reg_req`` high, depending
 on the phase of the two clocks, or up to seven when a
 request follows straight on the previous one, because a new request waits
-until the core's acknowledge of the last one has returned low. Table
+until the core's acknowledge of the last one has returned low. In the
+wide-table derivative a table commit completes only after its write slot
+(section 4.4), one element period after the access is issued, which
+adds at most one ``reg_clk`` cycle: ``reg_ack`` of a commit rises four or
+five cycles after the sampling edge, and up to eight straight on. Table
 accesses never hold off an operand.
 
 4.2 Register map
@@ -288,9 +292,10 @@ in section 6.
 
 ``OOR_STICKY`` is a core-side register bit. In the rules below, edge n is
 the ``clk`` edge that presents a result, and the core cycle that serves a
-register access is the phase-1 cycle in which the core carries it out,
-between the edge that the synchronized request reaches and the edge that
-starts the acknowledge back. The master cannot see which core cycle that
+register access is the cycle in which the core completes it. For
+``STATUS`` and ``CONTROL`` that is the cycle after the phase-1 cycle that
+issues the access, and it ends at the edge that starts the acknowledge
+back. The master cannot see which core cycle that
 is, only that it lies between the ``reg_clk`` edge that samples ``reg_req``
 high and the edge that raises ``reg_ack``.
 

@@ -370,25 +370,30 @@ flop has only a QN output, the gates are built as below.
                  selected
    ============= ======================================================
 
-The cells used and left are listed in doc/spares.rst, which
-``scripts/spares_report.py`` generates from both steppings' final layouts.
+Where the spares are chosen by the timing of their paths, as in the
+1.0 GHz grade and the wide-table derivative, the set term can instead be
+an AO22 of true copies of the two result registers, with its second term
+held at 0 (section 10). The cells used and left are listed in
+doc/spares.rst, which ``scripts/spares_report.py`` generates from both
+steppings' final layouts.
 The nets that gained or lost a pin are routed again, and the layers below
 M1 of the two steppings' GDS are compared by ``make xor-below-m1``.
 
-9.2 Stepping C of the compact derivative
-----------------------------------------
+9.2 Stepping C of the derivatives
+---------------------------------
 
 Stepping C lets the math library choose the sin and cos out-of-range
 threshold at run time, between 2^17 (stepping B) and 2^20 (stepping A),
 through ``CONTROL.OOR_HIGH`` at register address 0x0001 (interface
-description, sections 4.2 and 4.7). It is built only for the compact
-derivative, as a metal-only change of the derivative's stepping B routed
-database, and its core reset value gives stepping B's behaviour.
+description, sections 4.2 and 4.7). It is built for the compact and the
+wide-table derivatives, each time as a metal-only change of that
+derivative's stepping B routed database, and its core reset value gives
+stepping B's behaviour.
 
 Its RTL is stepping B's with the patch eco/c/rtl.patch, and its testbench
-adds eco/c/tb.patch. ``make GRADE=compact stepping-c-sources`` applies the
-patches of section 9.1 and then these two to a copy under
-build/compact/c/src. The RTL keeps ``efu_tie_const`` at 1040 and takes
+adds eco/c/tb.patch. ``make GRADE=compact stepping-c-sources`` (or
+``GRADE=wide``) applies the patches of section 9.1 and then these two to a
+copy under build/compact/c/src (or build/wide/c/src). The RTL keeps ``efu_tie_const`` at 1040 and takes
 threshold bits 1 and 0 from the new bit instead of from its tie cells.
 1040 and 1043 differ only in those two bits. The next state and the read
 are
@@ -439,8 +444,10 @@ true exactly when bits 15 to 1 are 0, and their AND with bit 0 selects
 0x0001 alone. The script reads the tree from the database, stops if a
 gate on the path is not an AND, and takes the bit-0 input of the tree in
 its polarity there. The equivalence of C's final netlist with C's RTL
-proves the decode. In the derivative the path holds two AND gates with
-six other inputs, which take six decode gates. The inverter's output takes the four pins that stepping B
+proves the decode. In the compact derivative the path holds two AND
+gates with six other inputs, which take six decode gates. In the
+wide-table derivative it holds five other inputs, which take five
+(runs/eco-c-wide-01.rst). The inverter's output takes the four pins that stepping B
 moved to a tie-low output, so the operand's path through the compare gains
 no gate. The change adds these paths:
 
@@ -458,7 +465,8 @@ The spares are chosen by the timing of these paths at placement
 parasitics, from the spares nearest to each gate's inputs. The flop's
 clock leaf, scan chain and position and every spare used are given in
 the record of the change (runs/eco-c-compact-01.rst) and in the spare
-list (doc/spares.rst, section 4).
+list (doc/spares.rst, section 4), and for the wide-table derivative in
+runs/eco-c-wide-01.rst and section 6 of that list.
 
 10. 1.0 GHz grade
 =================
@@ -558,9 +566,9 @@ replaces the table unit, and ``rtl/wide/efu_sram_256x128.v`` replaces the
 256x64 wrapper. Every other file, the top included, is the block's, so
 the block's RTL and its synthesized netlist are unchanged. The derivative
 is synthesized from its own description and laid out with the settings
-of ``flow/config_wide.mk`` in ``build/wide``. Its function is stepping
-A's. Steppings B and C can follow on it by metal later, and their plan
-steps are run on its routed database (floorplan description, section 12).
+of ``flow/config_wide.mk`` in ``build/wide``. It is delivered in
+steppings A, B and C, and its steppings B and C are metal-only changes of
+its routed databases by the patches and scripts of sections 9.1 and 9.2.
 
 12.2 Memories
 -------------
