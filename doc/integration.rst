@@ -273,8 +273,10 @@ follows:
 1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
    ``reg_wdata``, and holds all four while ``reg_req`` is high.
 2. The block raises ``reg_ack`` three or four ``reg_clk`` cycles later,
-   and up to seven when a request follows straight on the last one. A
-   read returns ``reg_rdata`` while ``reg_ack`` is high.
+   and up to seven when a request follows straight on the last one. In
+   the wide-table derivative a table commit takes one cycle more: four
+   or five, and up to eight straight on. A read returns ``reg_rdata``
+   while ``reg_ack`` is high.
 3. The master lowers ``reg_req``, and the block lowers ``reg_ack`` at the
    next edge that samples it low.
 4. The next request may be raised in the cycle after ``reg_ack`` is seen
@@ -761,13 +763,14 @@ section 4.
 The wide-table derivative (``efu_wide``) is the compact derivative with
 its nine table SRAMs in five macros (Specification, section 12). Its
 function, ports, clocks, modes, constraints, outline and pins are the
-compact derivative's, and its cycle behaviour at the operand and result
-ports is stepping A's. A top that places many copies of the block then
+compact derivative's, and in each stepping its cycle behaviour at the
+operand and result ports is the compact derivative's in that stepping. A top that places many copies of the block then
 carries five memory instances per copy, each with its own test and
 repair collar, halo and pin channel, instead of nine. The figures below
 come from the whole sign-off run signoff-wide-03 on the layout of
 release 1.7 and from the hand-off views that ``make signoff-wide``
-writes into build/wide/handoff/A.
+writes into build/wide/handoff/A, and those of steppings B and C from
+section 15.4.
 
 15.1 Macros
 -----------
@@ -811,7 +814,8 @@ models replace release 1.6's, whose arrival was 192.8 ps.
 The register port behaves as the compact derivative's, but a table
 commit takes one element period longer in the core before ``reg_ack``
 rises, because its half of the 128-bit row is written by a read and a
-write in two phase-1 slots (Interface, section 4.4). Software that loads
+write in two phase-1 slots (Interface, section 4.4). That adds at most
+one ``reg_clk`` cycle to the commit's acknowledge (section 8). Software that loads
 the tables, as in section 8, needs no change. A table word holds either
 its old or its new value after a reset cuts its commit, and the partner
 table's half of the row never changes (Interface, section 6).
@@ -837,11 +841,51 @@ cells that its rounds leave fast (runs/wide-03.rst).
 15.4 Steppings
 --------------
 
-The derivative is delivered as stepping A. Its base layers hold what
-the metal-only changes of steppings B and C need: the threshold
-constant on its tie cells, the ``STATUS`` provisions and 130 spare
-groups (Spare cells of steppings B and C, section 5). The plan steps of
-both steppings ran on its routed database and found a spare for every
-role, with the slack of every planned path at placement parasitics
-(runs/wide-03.rst, section 7). Neither stepping is built for hand-over or signed
-off on this derivative.
+The derivative is delivered in steppings A, B and C, as the compact
+derivative is, and a top takes the one that it builds. Steppings B and
+C are metal-only changes of the derivative's routed databases, B of A
+and C of B, by the patches and scripts of the compact derivative
+(Specification, sections 9.1 and 9.2). What a top sees of each is
+listed below.
+
+.. table:: Steppings of the wide-table derivative
+
+   ================================== ========================== ========================== ==============================
+   Item                               Stepping A                 Stepping B                 Stepping C
+   ================================== ========================== ========================== ==============================
+   sin and cos out-of-range threshold 2^20 (biased exponent      2^17 (1040)                2^17, or 2^20 with
+                                      1043)                                                 ``CONTROL.OOR_HIGH`` set
+   ``STATUS`` bit 1                   reads 0, ignores writes    ``OOR_STICKY``, write one  as B
+                                                                 to clear
+   ``CONTROL`` at 0x0001              unmapped, reads 0          unmapped, reads 0          bit 0 ``OOR_HIGH``, R/W
+   Reset values                       .                          ``OOR_STICKY`` 0 after     as B, and ``OOR_HIGH`` 0
+                                                                 ``rst_n``, kept by         after ``rst_n``, kept by
+                                                                 ``reg_rst_n``              ``reg_rst_n``
+   Register bits held in spare flops  .                          ``spare_093_flop``,        as B, and ``spare_123_flop``,
+                                                                 ``clknet_leaf_19_clk``,    ``clknet_leaf_44_clk``,
+                                                                 chain from ``scan_in[2]``, chain from ``scan_in[2]``,
+                                                                 position 33 of 712         position 47 of 712
+   Cells, placement, layers below M1  .                          as A                       as A
+   Outline, pins, abstract (efu.lef)  4aea22cc...                as A                       as A
+   Metal                              .                          11 spares and the          13 more spares, the
+                                                                 threshold's loads          threshold's loads and read
+                                                                 reconnected, 33 nets       holding bit 0, 29 nets routed
+                                                                 routed again               again (60 against A)
+   GDS, netlist, timing models, SPEF  .                          differ from A              differ from B
+   SDC                                .                          as A                       as A
+   Whole sign-off run                 signoff-wide-03            signoff-wide-b-01          signoff-wide-c-01
+   ================================== ========================== ========================== ==============================
+
+A top built for one stepping takes another by swapping the GDS, the
+netlist, the timing models and the SPEF, and its floorplan, routing and
+supply stay as they are. The three steppings have the same clock
+arrival of ``clk`` at SS in the sign-off runs (199.5 ps) and the same
+worst setup slack at SS (+42.1 ps) and hold slack at FF (+8.8 ps), so a
+top's own timing moves only on the paths of the changes, at the
+path to ``res_oor``, which also drives the set gate, in B (78.3 ps left
+at SS) and at
+read holding bit 0 in C (135.5 ps). The operand's path through the
+threshold compare keeps 114.8 ps at SS in A and B and 114.7 ps in C
+(runs/eco-b-wide-01.rst, runs/eco-c-wide-01.rst). The library writes
+``CONTROL`` in stepping C as section 14.5 describes. The spares used and
+left are in Spare cells of steppings B and C, sections 5 and 6.
