@@ -872,13 +872,19 @@ listed below.
                                                                  reconnected, 33 nets       holding bit 0, 29 nets routed
                                                                  routed again               again (60 against A)
    GDS, netlist, timing models, SPEF  .                          differ from A              differ from B
-   SDC                                .                          as A                       as A
+   SDC                                .                          A's constraints; the       as B
+                                                                 stand-alone copy names
+                                                                 the stepping and may take
+                                                                 another register nearest
+                                                                 the mean clock arrival as
+                                                                 the ports' reference
    Whole sign-off run                 signoff-wide-03            signoff-wide-b-01          signoff-wide-c-01
    ================================== ========================== ========================== ==============================
 
 A top built for one stepping takes another by swapping the GDS, the
-netlist, the timing models and the SPEF, and its floorplan, routing and
-supply stay as they are. The three steppings have the same clock
+netlist, the timing models and the SPEF, and the stand-alone SDC if it
+times the block alone, and its floorplan, routing and supply stay as
+they are. The three steppings have the same clock
 arrival of ``clk`` at SS in the sign-off runs (199.5 ps) and the same
 worst setup slack at SS (+42.1 ps) and hold slack at FF (+8.8 ps), so a
 top's own timing moves only on the paths of the changes, at the

@@ -133,6 +133,17 @@ Figures that rest on the typical-only SRAM views are estimates.
    wide-03
    release-   7341ea4  GDS, wide   +42.1    0         +8.8   33       0     43,071    6,536     make signoff-wide from a clean
    1.7 [18]            A                                                                        checkout, release bars passed
+   eco-b-     0ab9c37  GDS,        .        .         .      .        0     43,071    6,536     metal only from 03d, spares of
+   wide-01             wide B                                                                   the plan at placement
+   signoff-   0ab9c37  GDS,        +42.1    0         +8.8   .        0     43,071    6,536     every check passed but the
+   wide-b-01           wide B                                                                   record, then written
+   eco-c-     2c527b7  GDS,        .        .         .      .        0     43,071    6,536     metal only from wide B, five
+   wide-01             wide C                                                                   decode gates
+   signoff-   2c527b7  GDS,        +42.1    0         +8.8   .        0     43,071    6,536     SIGNOFF PASS (efu_wide_c)
+   wide-c-01           wide C
+   release-   ba7bc5e  GDS, wide   +42.1    0         +8.8   33       0     43,071    6,536     make signoff-wide from a clean
+   1.8 [19]            A, B and C                                                               checkout, release bars passed
+                                                                                                for all three
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -241,3 +252,9 @@ which commit d02a170 then took into the settings.
 It repeated 03d's layout and the figures of signoff-wide-03. Releases
 1.0, 1.3 and 1.5 were rebuilt from commit 7341ea4 with their layouts and
 views unchanged.
+
+[19] The row is release-1.8, with the figures of the wide-table
+derivative's stepping A. It repeated 03d's layout, eco-b-wide-01 and
+eco-c-wide-01 and the figures of signoff-wide-03, signoff-wide-b-01 and
+signoff-wide-c-01. Releases 1.0, 1.3 and 1.5 were rebuilt from commit
+ba7bc5e with their layouts and views unchanged.
