@@ -234,14 +234,21 @@ its own domain (Specification, section 7.2).
 
 .. table:: Resets
 
-   ============= ============================ ============ ==========================================================
-   Reset         Pin                          Domain       First transfer after release
-   ============= ============================ ============ ==========================================================
-   ``rst_n``     west edge, y = 71.148 um     ``clk``      ``op_ready`` high in the cycle after the fifth ``clk``
-                                                           edge after ``rst_n`` rises
-   ``reg_rst_n`` north edge, x = 3.420 um     ``reg_clk``  ``reg_ack`` of a request raised at once rises at the
-                                                           eighth ``reg_clk`` edge at the earliest
-   ============= ============================ ============ ==========================================================
+   ============= ========================= ============ ================== ================================================
+   Reset         Pin                       Domain       Shortest low time  First transfer after release
+   ============= ========================= ============ ================== ================================================
+   ``rst_n``     west edge, y = 71.148 um  ``clk``      two ``reg_clk``    ``op_ready`` high in the cycle after the fifth
+                                                        cycles (10 ns)     ``clk`` edge after ``rst_n`` rises
+   ``reg_rst_n`` north edge, x = 3.420 um  ``reg_clk``  the clear pin's    ``reg_ack`` of a request raised at once rises at
+                                                        pulse width        the eighth or ninth ``reg_clk`` edge
+   ============= ========================= ============ ================== ================================================
+
+A shorter low time of ``rst_n`` resets the core but can pass unseen by
+the register port, which takes the core reset state through a
+``reg_clk`` synchronizer, so ``reg_ack`` can then rise while the core is
+in reset. ``reg_rst_n`` needs no figure of its own beyond the pulse
+width of its synchronizer's clear pins, because the synchronizer holds
+the port in reset for at least two ``reg_clk`` cycles after any pulse.
 
 Either reset can be asserted alone while the other domain runs. What each
 does at the ports, an access that it cuts included, is given in the
@@ -255,7 +262,10 @@ Table contents are kept across a reset of either domain and are
 undefined at power-up. After power-up the resets are released, the nine
 tables are loaded through the register port while no operand is offered,
 and operands follow. A core reset during table loading calls for the
-tables to be loaded again (Interface, section 6.1).
+tables to be loaded again (Interface, section 6.1). A register-port reset
+during table loading calls for the word in flight to be written again,
+both halves, or for the tables to be loaded again (Interface, section
+6.2).
 
 In the functional mode the path from each reset pin to its synchronizer
 is bounded inside the block to one core period (1,111 ps), and the
@@ -272,11 +282,12 @@ follows:
 
 1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
    ``reg_wdata``, and holds all four while ``reg_req`` is high.
-2. The block raises ``reg_ack`` three or four ``reg_clk`` cycles later,
-   and up to seven when a request follows straight on the last one. In
-   the wide-table derivative a table commit takes one cycle more: four
-   or five, and up to eight straight on. A read returns ``reg_rdata``
-   while ``reg_ack`` is high.
+2. The block raises ``reg_ack`` three or four ``reg_clk`` cycles after
+   the edge that samples ``reg_req`` high, and up to seven when the
+   request is raised within two cycles after ``reg_ack`` of the last one
+   is seen low. In the wide-table derivative a table commit takes one
+   cycle more: four or five, and up to eight. A read returns
+   ``reg_rdata`` while ``reg_ack`` is high.
 3. The master lowers ``reg_req``, and the block lowers ``reg_ack`` at the
    next edge that samples it low.
 4. The next request may be raised in the cycle after ``reg_ack`` is seen

@@ -112,7 +112,9 @@ exponent only. The threshold differs between the steppings, as given below.
    ======== ================ ===========================
 
 Such a result is replaced by microcode. ``res_data`` then holds the operand
-unchanged and ``res_flags`` is 0. Infinities and NaNs never set
+unchanged and ``res_flags`` is 0. The result is formed through coefficient
+entry 217 and constant entry 236, so it is the operand only while those
+entries hold the words of the table image. Infinities and NaNs never set
 ``res_oor``. In steppings B and C every result that leaves with ``res_oor``
 high also sets ``OOR_STICKY`` (section 4.6).
 
@@ -145,13 +147,15 @@ The request crosses into the core through a two-stage synchronizer, the
 access waits for the next phase-1 core cycle, and the acknowledge crosses
 back through a two-stage synchronizer. ``reg_ack`` rises three or four
 ``reg_clk`` cycles after the edge that samples ``reg_req`` high, depending
-on the phase of the two clocks, or up to seven when a
-request follows straight on the previous one, because a new request waits
-until the core's acknowledge of the last one has returned low. In the
+on the phase of the two clocks, or up to seven when the request is
+raised within two cycles after ``reg_ack`` is seen low, because a new
+request waits until the core's acknowledge of the last one has returned
+low. In the
 wide-table derivative a table commit completes only after its write slot
 (section 4.4), one element period after the access is issued, which
 adds at most one ``reg_clk`` cycle: ``reg_ack`` of a commit rises four or
-five cycles after the sampling edge, and up to eight straight on. Table
+five cycles after the sampling edge, and up to eight when it is raised
+within two cycles after ``reg_ack`` is seen low. Table
 accesses never hold off an operand.
 
 4.2 Register map
@@ -241,13 +245,13 @@ that finds no valid staged low half of the same table and entry is dropped,
 writes nothing and sets ``STAGE_ERROR``.
 
 Table 6 (c6) holds 32-bit words. A write of its low half writes the word at
-once. Its high half reads 0 and ignores writes without setting
+once and clears the staging register's valid bit. Its high half reads 0 and ignores writes without setting
 ``STAGE_ERROR``, and an access to it clears the staging register like any
 other.
 
 A table read of half h returns bits 32h+31 to 32h of the stored word.
 An access to ``STATUS`` or ``CONTROL`` clears the staging register's valid
-bit like any other access that is not a low-half write.
+bit like any other access that is not a staged low-half write.
 
 4.4 Order against elements in flight
 ------------------------------------
@@ -256,8 +260,8 @@ The macros are read by elements at fixed offsets from capture and by the
 register port in phase-1 cycles, so no element and no register access ever
 meet on a macro port. Their order is defined as follows:
 
-- An element captured after ``reg_ack`` of the committing write has been
-  seen high uses the new word.
+- An element captured at a ``clk`` edge at or after the ``reg_clk`` edge
+  that raises ``reg_ack`` of the committing write uses the new word.
 - An element captured before ``reg_req`` of the committing write rose uses
   the old word if its last table read (edge 17) precedes the commit, and
   otherwise the new one. Because the two clocks are asynchronous this order
@@ -275,8 +279,8 @@ with the write's cycle as the commit:
   old row, both halves, and the partner table's half is the same before
   and after the write.
 - An element whose table read follows the write uses the new word, and an
-  element captured after ``reg_ack`` of the commit has been seen high uses
-  it too.
+  element captured at a ``clk`` edge at or after the ``reg_clk`` edge that
+  raises ``reg_ack`` of the commit uses it too.
 - A commit never changes the partner table's half, whatever the order of
   commits to the two tables of a pair. A read of either half returns the
   row as it stood at the phase-1 cycle that served it.
@@ -407,6 +411,8 @@ synchronizer on ``clk``. The register port keeps running.
                                still leave in the two cycles after it falls, and none after that
    ``res_valid``               low from the second ``clk`` edge after ``rst_n`` falls until the
                                first new result
+   ``res_data``, ``res_tag``,  hold their last value
+   ``res_flags``, ``res_oor``
    staging register            cleared
    ``STATUS``                  bits cleared (``OOR_STICKY`` in steppings B and C too)
    ``CONTROL``                 stepping C: ``OOR_HIGH`` cleared at the second ``clk`` edge after
@@ -418,9 +424,14 @@ synchronizer on ``clk``. The register port keeps running.
    register access in flight   if the core had completed it, ``reg_ack`` rises once the core has
                                left reset and a read returns the word; otherwise the core carries
                                out the access after it leaves reset (a write that had already
-                               reached the macro is carried out again)
-   ``reg_ack``                 low while the core is in reset; never rises for an access that the
-                               core did not complete; changes only on ``reg_clk`` edges
+                               reached the macro is carried out again); either way ``reg_ack``
+                               rises at most five ``reg_clk`` cycles after the core has left reset
+                               (the fifth ``clk`` edge after ``rst_n`` rises)
+   ``reg_ack``                 low from two ``reg_clk`` cycles and one ``clk`` cycle after ``rst_n``
+                               falls until after the core has left reset; before then it may still
+                               rise for an access that the core completed before the reset, with
+                               its read word; never rises for an access that the core did not
+                               complete; changes only on ``reg_clk`` edges
    release                     ``op_ready`` is first high in the cycle that follows the fifth
                                ``clk`` edge after ``rst_n`` rises; an operand offered then is
                                captured and computed normally
@@ -455,9 +466,14 @@ results are not affected.
    ``reg_rdata``               0 during reset
    register access in flight   abandoned; a write may or may not have reached the tables, and a
                                table word then holds either its old or its new value, the
-                               partner half in the wide-table derivative unchanged
+                               partner half in the wide-table derivative unchanged; a table
+                               write that is carried out has taken effect one ``reg_clk`` cycle
+                               and three ``clk`` cycles after ``reg_rst_n`` falls, and one element
+                               period later in the wide-table derivative, whose issued commit a
+                               port reset does not cancel (specification, section 12.3)
    staging register            cleared within one ``reg_clk`` cycle and three ``clk`` cycles after
-                               ``reg_rst_n`` falls
+                               ``reg_rst_n`` falls, a low-half write in flight included, so
+                               ``STAGED`` reads 0 after the reset
    ``STATUS``                  kept (``OOR_STICKY`` in steppings B and C too)
    ``CONTROL``                 stepping C: kept, and operands go on using it; a write of
                                ``CONTROL`` acknowledged before the reset has been carried out; one
@@ -468,8 +484,8 @@ results are not affected.
    release                     a request raised in the first ``reg_clk`` cycle after release is
                                carried out normally; the port takes no request until it has seen
                                the crossed acknowledge low, so ``reg_ack`` of the first request
-                               after release rises at the eighth ``reg_clk`` edge at the earliest,
-                               edge 1 being the first that samples ``reg_rst_n`` high
+                               after release rises at the eighth or ninth ``reg_clk`` edge, edge 1
+                               being the first that samples ``reg_rst_n`` high
    =========================== ======================================================================
 
 6.3 Both resets

@@ -14,8 +14,8 @@ datapath is on integers, and the reference model (model/efu_model.py)
 computes every step bit for bit.
 
 The accuracy contract is an error of at most 1 ulp for every finite result.
-The approximation before rounding is kept within about 0.25 ulp, so the
-rounded result stays within 0.75 ulp. Section 9 gives the measured figures.
+The worst result found is 0.835 ulp, for log of 0x3FF0200023CE800F, just
+above 1 + 2^-7. Section 9 gives the measured figures.
 
 A value "at 2^-F" is held as the integer V = v·2^F. A right shift is an
 arithmetic shift, which rounds toward minus infinity. Bit positions are
@@ -549,8 +549,16 @@ below. All 244 coefficient sets and all 237 constant entries were used.
    cos         106560     0.6230 0x40742036427a981e     1309      0      0      85      45
    ======== ========= ========== ================== ======== ====== ====== ======= =======
 
-Every result is within 0.67 ulp, against the contract of 1 ulp, and no
-flag differs. The sweep was also seen to fail. With --corrupt, which flips
+Every result of the sample is within 0.67 ulp, against the contract of
+1 ulp, and no flag differs. These figures are those of the sample. The
+worst result known is 0.835 ulp, for log of 0x3FF0200023CE800F (result
+0x3F7FE04DF2816CBE, inexact, against mpmath at 320 bits as in the sweep),
+which the sample does not contain. That
+operand takes the near-1 set of binade 6 for d > 0 (coefficient index 77,
+constant index 236). There ln(x) lies just below 2^-7, at the bottom of
+the set's range, where the result's ulp is half that of the rest of the
+range against which the set's absolute error was fitted. log of
+0x3FEFA24E862FDF7D gives 0.710 ulp. The sweep was also seen to fail. With --corrupt, which flips
 bit 20 of c1 in the exp set for j = 5, it reported 41 exp results over
 1 ulp (2833 ulp at most) and exited with status 1.
 

@@ -272,15 +272,17 @@ port completes a transfer in the part-cycle after its reset falls. The
 second follows the first by one register, so both of its edges fall on
 clock edges. It drives every synchronous reset and the macro write
 enables, so that an asynchronous reset edge never reaches a macro inside
-its setup or hold window. All other registers reset synchronously, because
-ASAP7 scan flops have no asynchronous reset.
+its setup or hold window. The other registers reset synchronously, because
+ASAP7 scan flops have no asynchronous reset, except the result registers
+(``res_data``, ``res_flags``, ``res_tag``, ``res_oor``) and the core-side
+read holding register, which have no reset and hold their last value.
 
 The core reset state is synchronized into ``reg_clk`` before it gates
 ``reg_ack``, so ``reg_ack`` changes only on ``reg_clk`` edges. The
 register-port reset state is synchronized into ``clk``, where it clears the
-staging register's valid bit and the core side of the handshake. The core-side read
-holding register has no reset. The behaviour of each reset alone is given
-in the interface description, section 6.
+staging register's valid bit and the core side of the handshake. The
+behaviour of each reset alone is given in the interface description,
+section 6.
 
 7.3 Modes
 ---------
