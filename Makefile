@@ -509,7 +509,7 @@ wide-signoff: wide-layout
 # Hand-off views
 # ------------------------------------------------------------------
 
-.PHONY: handoff handoff-stepping
+.PHONY: handoff handoff-stepping reset-outputs
 
 # Both steppings unless STEPPING names one. Every routed database is
 # looked for before any view is written, so a missing stepping B stops
@@ -534,8 +534,21 @@ handoff-stepping:
 	test $$status -eq 0 || { tail -5 $(HANDOFF_WORK)/sdc_*.log; exit 1; }
 	$(MAKE) handoff-models
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_WORK)/6_final.def --logs $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory reset-outputs
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --stepping '$(HANDOFF_STEPPING)$(if $(GRADE_TITLE), of the $(GRADE_TITLE))' \
 	  --source $(HANDOFF_WORK)/6_final.odb --copied-from $(HANDOFF_RESULTS)/6_final.odb
+
+# The reset cuts of op_ready, reg_ack and reg_rdata on one stepping's
+# views, with their own SDC, at each corner.
+reset-outputs:
+	pids=""; \
+	for corner in ss tt ff; do \
+	  FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CORNER=$$corner \
+	    sta -no_splash -exit scripts/check_reset_outputs.tcl > $(HANDOFF_WORK)/reset_outputs_$$corner.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E '^(MISS|RESET OUTPUTS)|> (op_ready|reg_ack) ' $(HANDOFF_WORK)/reset_outputs_ss.log $(HANDOFF_WORK)/reset_outputs_tt.log \
+	  $(HANDOFF_WORK)/reset_outputs_ff.log; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -67,9 +67,18 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # ------------------------------------------------------------------
 
 # Each reset asserts at the clear pins of its reset synchronizer within
-# one core period. The bound stops at the clear pins because the cut of
-# op_ready and reg_ack by an asserting reset is asynchronous by design.
+# one core period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [all_registers -async_pins]
+
+# An asserting reset also pulls op_ready, and reg_ack with reg_rdata, low
+# through the clear-to-output arc of its synchronizer's second stage, so
+# the timer must follow clear arcs. Each cut reaches its pin within one
+# period of the port's clock, less the output budget that counts against
+# it, so a sender sees the port low at every edge one period or more
+# after the reset fell.
+set ::sta_preset_clear_arcs_enabled 1
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports op_ready]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n] -to $register_outputs
 
 # The synchronizers take the release on their own clock, so the outside
 # edge has no hold relation to either clock.
