@@ -137,6 +137,61 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper
 detailed_placement
+
+# ------------------------------------------------------------------
+# Port registers after repair
+# ------------------------------------------------------------------
+
+# The repair's buffers can crowd the west edge so much that legalization
+# pushes an operand or result register out of its pin's reach. Such a
+# register is put back on the legal site level with its pin and held
+# there while the placer moves the cells around it.
+proc register_distance { inst bterm } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  expr { hypot(([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2.0,
+               ([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2.0) / $dbu }
+}
+
+set stray {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^(op_|res_)} [$bterm getName]] } {
+    continue
+  }
+  foreach inst [port_registers $bterm] {
+    if { [register_distance $inst $bterm] > $::port_register_reach } {
+      lappend stray $inst $bterm
+    }
+  }
+}
+
+foreach {inst bterm} $stray {
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set nearest {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set gap [expr { abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y) }]
+    if { $nearest == {} || $gap < [lindex $nearest 0] } {
+      set nearest [list $gap $row]
+    }
+  }
+  set row  [lindex $nearest 1]
+  set site [[$row getSite] getWidth]
+  lassign [$row getOrigin] row_x row_y
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr { $row_x + $site * 8 }] $row_y
+  $inst setPlacementStatus FIRM
+}
+if { [llength $stray] > 0 } {
+  detailed_placement
+  foreach {inst bterm} $stray {
+    $inst setPlacementStatus PLACED
+    utl::info FLW 967 [format "%s put back %.1f um from its pin." [$inst getName] [register_distance $inst $bterm]]
+  }
+}
+utl::info FLW 968 "Port registers beyond reach after repair: [expr { [llength $stray] / 2 }]."
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
