@@ -63,8 +63,8 @@ The findings are listed below with their severity.
    * - R3
      - serious
      - A transfer could complete at the edge where a reset takes effect, and a stale acknowledge could leave the register port during reset.
-     - ``op_ready`` and ``reg_ack`` are cut by the reset state, and the read holding register has no reset.
-     - ``core_reset`` and ``reg_reset`` runs (reset between edges at several phases, access right after release)
+     - ``op_ready`` and ``reg_ack`` are cut by the reset state, and the read holding register has no reset. The functional constraints bound each cut from the reset pin to the output pin.
+     - ``core_reset`` and ``reg_reset`` runs (reset between edges at several phases, access right after release), ``make reset-outputs`` on every stepping's hand-off views at SS, TT and FF
    * - R4
      - serious
      - log(1 + 2^−40) was 2^20 ulp out, because a fixed-point t loses relative accuracy near log(1) and sin(0).

@@ -269,7 +269,16 @@ both halves, or for the tables to be loaded again (Interface, section
 
 In the functional mode the path from each reset pin to its synchronizer
 is bounded inside the block to one core period (1,111 ps), and the
-release has no timing relation to either clock. In scan shift the
+release has no timing relation to either clock. The cut of ``op_ready``
+by ``rst_n`` is bounded from pin to pin to 391 ps (280 ps in the 1.0 GHz
+grade), and that of ``reg_ack`` and ``reg_rdata`` by ``reg_rst_n`` to
+2,750 ps, so that with each port's output delay the port is seen low one
+period of its clock after the reset falls (Interface, section 6). These
+paths pass the clear arc of a synchronizer flop, which a timer follows
+only when told to. The functional hand-off SDC sets
+``sta_preset_clear_arcs_enabled`` for OpenSTA, and the functional timing
+models carry them as combinational arcs from ``rst_n`` and
+``reg_rst_n``. In scan shift the
 synchronizers are bypassed, and both resets are timed against their
 clocks like the scan inputs.
 

@@ -405,8 +405,12 @@ synchronizer on ``clk``. The register port keeps running.
    =========================== ======================================================================
    Item                        Effect
    =========================== ======================================================================
-   ``op_ready``                low at once when ``rst_n`` falls, within the cycle, and low until
-                               after release
+   ``op_ready``                falls at the pin at most 391 ps after ``rst_n`` falls at the pin
+                               (280 ps in the 1.0 GHz grade), which with the port's output delay
+                               of 720 ps is one ``clk`` period, and stays low until after
+                               release; an operand offered at a ``clk`` edge less than one period
+                               after ``rst_n`` fell may be captured and is then discarded without
+                               a result, like an element in flight
    elements in flight          discarded; results of elements captured before ``rst_n`` fell may
                                still leave in the two cycles after it falls, and none after that
    ``res_valid``               low from the second ``clk`` edge after ``rst_n`` falls until the
@@ -462,8 +466,12 @@ results are not affected.
    =========================== ======================================================================
    Item                        Effect
    =========================== ======================================================================
-   ``reg_ack``                 low at once when ``reg_rst_n`` falls, and low until after release
-   ``reg_rdata``               0 during reset
+   ``reg_ack``                 falls at the pin at most 2,750 ps after ``reg_rst_n`` falls at the
+                               pin, which with the port's output delay of 2,250 ps is one
+                               ``reg_clk`` period, and stays low until after release; a master
+                               that samples it less than one period after ``reg_rst_n`` fell may
+                               still see it high, for an access that the reset abandons
+   ``reg_rdata``               0 during reset; falls within the same bound as ``reg_ack``
    register access in flight   abandoned; a write may or may not have reached the tables, and a
                                table word then holds either its old or its new value, the
                                partner half in the wide-table derivative unchanged; a table

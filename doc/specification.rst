@@ -267,8 +267,11 @@ as qualified data, bounded in time by the constraints.
 Each domain has its own reset, asserted asynchronously and released
 through ``efu_reset_sync`` in its own domain. The synchronizer has two
 outputs. The first asserts at once and releases on the clock. It only
-gates ``op_ready`` (core) and ``reg_ack`` (register port), so that neither
-port completes a transfer in the part-cycle after its reset falls. The
+gates ``op_ready`` (core), and ``reg_ack`` and ``reg_rdata`` (register
+port), so that neither port completes a transfer in the part-cycle after
+its reset falls. The functional constraints bound each such path from
+the reset pin through the clear arc of the second stage to the output
+pin, to one period of the port's clock less its output delay. The
 second follows the first by one register, so both of its edges fall on
 clock edges. It drives every synchronous reset and the macro write
 enables, so that an asynchronous reset edge never reaches a macro inside
