@@ -117,15 +117,25 @@ pnr-route:
 
 # Outputs are removed first and looked for after, so that a database of
 # an earlier run never stands in for one that this run did not write.
+# ECO_REMOVAL = 1 in a layout's settings runs flow/eco_removal.tcl in
+# shift mode after the functional pass, on that pass's database.
 pnr-eco:
-	rm -f $(PNR_RESULTS)/5_2_eco_shift.odb $(PNR_RESULTS)/5_2_route.odb
+	rm -f $(PNR_RESULTS)/5_2_eco_shift.odb $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_eco_func.odb
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/efu_shift.sdc \
 	  > $(PNR_RESULTS)/5_2_eco_shift.sdc
 	$(PNR_FLOW) run ECO_INPUT=5_2_route_drt.odb ECO_SDC=5_2_eco_shift.sdc \
 	  ECO_OUTPUT=5_2_eco_shift.odb RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift
 	test -s $(PNR_RESULTS)/5_2_eco_shift.odb
+ifeq ($(ECO_REMOVAL),1)
+	$(PNR_FLOW) run ECO_INPUT=5_2_eco_shift.odb ECO_SDC=5_1_grt.sdc \
+	  ECO_OUTPUT=5_2_eco_func.odb RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func
+	test -s $(PNR_RESULTS)/5_2_eco_func.odb
+	$(PNR_FLOW) run ECO_INPUT=5_2_eco_func.odb ECO_SDC=5_2_eco_shift.sdc \
+	  ECO_OUTPUT=5_2_route.odb RUN_SCRIPT=$(CURDIR)/flow/eco_removal.tcl RUN_LOG_NAME_STEM=5_2_eco_removal
+else
 	$(PNR_FLOW) run ECO_INPUT=5_2_eco_shift.odb ECO_SDC=5_1_grt.sdc \
 	  ECO_OUTPUT=5_2_route.odb RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func
+endif
 	test -s $(PNR_RESULTS)/5_2_route.odb
 
 pnr-fill:
