@@ -16,18 +16,19 @@ Floorplan and Clocking*.
 
 The block is delivered in two steppings, A and B, which share the
 outline, the pins and every layer below M1 (section 11). Stepping A is
-signed off by the whole sign-off run signoff-05 on the layout of run
-route-07. Stepping B was built from that layout and signed off by its own
-whole sign-off run, eco-b-01 (section 11). Unless a table says otherwise,
-the figures below are those of stepping A, taken from signoff-05 or read
-from the final DEF and netlist of route-07. Figures marked as estimates
-rest on the SRAMs' typical-only views (section 12).
+signed off by the whole sign-off run of configuration ``efu`` in run
+reset-bounds-01. Stepping B was built from that layout and signed off by
+its own whole sign-off run in the same record (``efu_b``, section 11).
+Unless a table says otherwise, the figures below are those of stepping A,
+taken from reset-bounds-01 or read from the final DEF and netlist of its
+layout. Figures marked as estimates rest on the SRAMs' typical-only views
+(section 12).
 
 2. Outline
 ==========
 
 The outline is a plain rectangle. Its corners are listed below, with the
-lower left corner of the die at the origin (signoff-05).
+lower left corner of the die at the origin (reset-bounds-01).
 
 .. table:: Outline
 
@@ -108,40 +109,40 @@ grid is derived in Floorplan and Clocking, section 5.
 4.2 Power at the workload
 -------------------------
 
-The block draws 41.3 mW at TT (0.70 V, 25 C) at the testbench's
+The block draws 41.4 mW at TT (0.70 V, 25 C) at the testbench's
 sustained workload, with the activity of that run on every pin. The
-split below is the sign-off command's own report of signoff-05, by cell
-group and by instance. Stepping B draws the same to within 0.01 mW
-(eco-b-01).
+split below is the sign-off command's own report in reset-bounds-01, by
+cell group and by instance. Stepping B draws the same to within 0.01 mW
+(reset-bounds-01, ``efu_b``).
 
-.. table:: Power at the workload (signoff-05)
+.. table:: Power at the workload (reset-bounds-01)
 
    ================================ ========== ==============================================
    Part                             Power (mW) Basis
    ================================ ========== ==============================================
-   Clock network                    1.61       cells of the clock network
-   Registers                        3.05       flip-flops
-   Combinational logic              0.76       all other standard cells
-   Logic                            5.42       sum of the three rows above
+   Clock network                    1.63       cells of the clock network
+   Registers                        3.21       flip-flops
+   Combinational logic              0.73       all other standard cells
+   Logic                            5.56       sum of the three rows above
    Macro views                      22.98      internal power of the nine typical-only views,
                                                2.55 mW for each instance
    Specification's macro estimate   12.90      1.5 mW for each of the eight 256x64 macros
                                                and 0.9 mW for the 256x32
    Macros                           35.88      sum of the two rows above
-   Block                            41.30      logic and macros
+   Block                            41.44      logic and macros
    ================================ ========== ==============================================
 
 The sign-off configuration adds the specification's estimate to what the
 macro views state, so the macros' share counts both. A chip team with
-its own SRAM figures takes the logic's 5.42 mW and adds its own figure
+its own SRAM figures takes the logic's 5.56 mW and adds its own figure
 for each of the nine memories in place of the 35.88 mW. The IR drop
-below rests on the whole 41.3 mW.
+below rests on the whole 41.4 mW.
 
 4.3 Static IR drop
 ------------------
 
 The static drop inside the block is listed below. Sign-off computed it
-in run signoff-05 at 0.70 V with 41.3 mW drawn at the testbench's
+in run reset-bounds-01 at 0.70 V with 41.4 mW drawn at the testbench's
 sustained workload, with ideal supplies at the 17 M9 straps of each net.
 Both figures are estimates (section 12).
 
@@ -150,18 +151,17 @@ Both figures are estimates (section 12).
    ====== =========== ============ ============================ =======================
    Rail   Worst drop  Share        Place                        Specification's limit
    ====== =========== ============ ============================ =======================
-   VDD    2.85 mV     0.41%        macro clock driver of c5,    3%
-                                   (156.1, 44.0) um
-   VSS    2.99 mV     0.43%        macro clock driver of the    3%
-                                   constant low table,
-                                   (86.2, 139.3) um
+   VDD    2.51 mV     0.36%        macro clock driver of c3,    3%
+                                   (108.6, 44.6) um
+   VSS    3.08 mV     0.44%        macro clock driver of c3,    3%
+                                   (108.6, 44.3) um
    ====== =========== ============ ============================ =======================
 
 The drops of the levels of a hierarchy add. The level above therefore
 budgets its own drop, down to the block's M9 straps, against what the
 block leaves of the chip's limit. If the chip holds the specification's
 3% per rail from its supply to every cell, the grid above the block may
-drop at most 2.59% (18.1 mV at 0.70 V) on VDD and 2.57% (18.0 mV) on
+drop at most 2.64% (18.5 mV at 0.70 V) on VDD and 2.56% (17.9 mV) on
 VSS where it meets the block. The figure of the block assumes that every
 one of its M9 straps is fed. The average current at the workload is about
 59 mA on each rail (estimate).
@@ -171,7 +171,7 @@ one of its M9 straps is fed. The average current at the workload is about
 
 The block uses every metal layer from M1 to M9, as listed below.
 Sign-off found no signal wire above M7 and no supply wire above M9
-(signoff-05).
+(reset-bounds-01).
 
 .. table:: Layers used inside the block
 
@@ -199,7 +199,8 @@ side, which concerns the block alone.
 =========
 
 The two clocks and their insertion delay are listed below. The insertion
-delay is the mean clock arrival at the registers from the clock pin, measured by sign-off on the extracted layout in run signoff-05. It
+delay is the mean clock arrival at the registers from the clock pin,
+measured by sign-off on the extracted layout in run reset-bounds-01. It
 is the same in both modes.
 
 .. table:: Clocks
@@ -207,23 +208,22 @@ is the same in both modes.
    =========== ========================== ========== ======== ======== ======== ========
    Clock       Pin                        Functional Shift    SS       TT       FF
    =========== ========================== ========== ======== ======== ======== ========
-   ``clk``     west edge, y = 71.964 um   1.111 ns   10.0 ns  190 ps   140 ps   113 ps
-   ``reg_clk`` north edge, x = 2.796 um   5.0 ns     10.0 ns  95 ps    70 ps    56 ps
+   ``clk``     west edge, y = 71.964 um   1.111 ns   10.0 ns  192 ps   142 ps   114 ps
+   ``reg_clk`` north edge, x = 2.796 um   5.0 ns     10.0 ns  102 ps   75 ps    60 ps
    =========== ========================== ========== ======== ======== ======== ========
 
 The two clocks are asynchronous. The only crossing is the register-port
 handshake inside the block (Specification, section 7.1), so the top
 needs no phase relation between them. At SS the ``clk`` tree has 24 ps
-of skew, its port registers lie within 9.2 ps of the mean arrival in the
-functional mode and within 10.2 ps in shift, and clock slew is at most
-33.6 ps at TT.
+of skew, its port registers lie within 10.7 ps of the mean arrival in
+both modes, and clock slew is at most 34.8 ps at TT.
 
 The port budgets of the Interface, section 8, count from the mean
 arrival in the table, and the minimum input and output delays are 0 ps
 against it. The timing models carry the tree latency on their clock
 pins, so a top tree balanced against them reaches the block's ``clk``
 pin that much earlier than the top's own registers. The narrowest hold
-at the ports is 11.7 ps at FF (``reg_wdata[31]``, signoff-05).
+at the ports is 13.4 ps at FF (``reg_wdata[23]``, reset-bounds-01).
 
 7. Resets
 =========
@@ -334,14 +334,14 @@ flops lie on a chain, the 126 spare flops included. ASAP7 scan flops
 have only an inverting output, so a chain of odd length inverts the
 pattern.
 
-A full load takes 704 shift cycles on ``clk`` and 88 on ``reg_clk``.
-In shift every port is timed against the clock of its chain, with the
-shift budgets of the Interface, section 8. Shift setup slack is
-+3,516 ps at SS and hold slack +11.3 ps at FF (signoff-05). Only the functional and shift modes
-are signed off, so a capture cycle with ``scan_mode`` at 1 and
-``scan_en`` at 0 has no timing mode of its own. In ``scan_mode`` the
-table writes are blocked. The sequence that leaves scan without writing
-the tables is given in the Interface, section 7.
+A full load takes 704 shift cycles on ``clk`` and 88 on ``reg_clk``. In
+shift every port is timed against the clock of its chain, with the shift
+budgets of the Interface, section 8. Shift setup slack is +3,449 ps at
+SS and hold slack +12.2 ps at FF (reset-bounds-01). Only the functional
+and shift modes are signed off, so a capture cycle with ``scan_mode`` at
+1 and ``scan_en`` at 0 has no timing mode of its own. In ``scan_mode``
+the table writes are blocked. The sequence that leaves scan without
+writing the tables is given in the Interface, section 7.
 
 10. Hand-off views
 ==================
@@ -386,8 +386,8 @@ shift. Shift is signed off for setup at SS and for hold at FF, so its
 models are written at those two corners only. The kit's extraction rules
 hold one RC model, which sign-off also used at all three corners, so the
 three SPEF files carry the same parasitics. The memories are black boxes
-in the GDS, and the DRC and LVS of signoff-05 and eco-b-01 took them as
-their LEF pins. The dates in the GDS library and cell headers are
+in the GDS, and the DRC and LVS of both steppings in reset-bounds-01
+took them as their LEF pins. The dates in the GDS library and cell headers are
 written as zero, so an unchanged layout gives an unchanged checksum in
 the manifest.
 
@@ -432,14 +432,15 @@ A top that sets its OCV on the whole design (``set_timing_derate
 times the block as sign-off did, because that derate scales the
 clock-to-output arcs of the models and leaves their setup and hold arcs
 as they are. The table was checked on the functional model of stepping A
-at SS, and the shift models are written by the same step. A model written
-from the same SDC without its derate lines had the same clock-to-output
-tables, while its setup and hold tables moved by about 14 ps (first
-rise entry of ``op_data[0]``: setup -14.5 ps with the derate and
--28.1 ps without, hold 74.3 ps and 60.2 ps). A model written without the
-macros' derate alone was the same as ``efu_ss.lib``. On ``efu.v`` and
-``efu_ss.spef`` the timer gives a latest arrival of 349.4 ps at
-``res_valid`` (5 fF) with the derate and 332.8 ps without it. A top that
+at SS, from the views of the layout signed off in reset-bounds-01, and
+the shift models are written by the same step. A model written from the
+same SDC without its derate lines had the same clock-to-output tables,
+while its setup and hold tables moved by about 14 ps (first rise entry
+of ``op_data[0]``: setup -15.4 ps with the derate and -29.6 ps without,
+hold 72.2 ps and 57.5 ps). A model written without the macros' derate
+alone was the same as ``efu_ss.lib``. On ``efu.v`` and ``efu_ss.spef``
+the timer gives a latest arrival of 345.3 ps at ``res_valid`` (5 fF)
+with the derate and 328.9 ps without it. A top that
 reads ``efu_ss.lib`` with a whole-design derate of 1.05 late gets a
 clock-to-output arc 5% longer and the same setup and hold arcs.
 
@@ -460,22 +461,23 @@ Stepping B is a metal-only change of the routed database of stepping A
    Layers below M1                    .                              the same as A
    Outline, pins, abstract            .                              the same as A
    Metal                              .                              tie outputs and 11 spare cells reconnected,
-                                                                     31 nets routed again
+                                                                     30 nets routed again
    Netlist                            .                              connections of the threshold and the sticky
                                                                      bit changed
    Timing models and SPEF             .                              differ from A only by the nets routed again
    SDC                                .                              the same as A but for the title
                                                                      line, which names the stepping
-   Whole sign-off run                 signoff-05                     eco-b-01
+   Whole sign-off run                 reset-bounds-01, ``efu``       reset-bounds-01, ``efu_b``
    ================================== ============================== ================================================
 
 The threshold and the sticky bit are specified in the Interface,
 sections 3.3, 4.2 and 4.6. The counts of reconnected spares and rerouted
 nets are those reported by the layout step of stepping B, and the
-frozen check of eco-b-01 counts the same 31 nets with no cell added,
-removed, moved or resized. That sign-off gives the figures of sections 4,
-6, 9 and 12 unchanged at the precision shown, and the same worst setup
-slack in the functional mode at SS as stepping A (+43.0 ps). A top built
+frozen check of stepping B's sign-off counts the same 30 nets with no
+cell added, removed, moved or resized. That sign-off gives the figures
+of sections 4 and 9 unchanged at the precision shown, those of sections
+6 and 12 within 0.1 ps, and the same worst setup slack in the functional
+mode at SS as stepping A (+9.9 ps). A top built
 for one stepping takes the other by swapping the GDS, netlist, timing
 models and SPEF, and its floorplan, routing and supply stay as they are.
 
@@ -492,13 +494,13 @@ them are estimates. They are listed below.
    ==================== ============================================== ==================================================
    SRAM timing          macro cell delays derated by 10% (0.90 early,  typical view at every corner, on top of the 5%
                         1.10 late)                                     OCV of the cells. No port arc passes through a
-                                                                       macro. The worst setup slack at SS is +466.0 ps
-                                                                       at the macro pins and +774.0 ps at the read
-                                                                       capture registers (signoff-05)
-   Power at the         41.3 mW at TT, 35.9 mW of it in the macros     the macros' typical views plus the
+                                                                       macro. The worst setup slack at SS is +418.3 ps
+                                                                       at the macro pins and +778.3 ps at the read
+                                                                       capture registers (reset-bounds-01)
+   Power at the         41.4 mW at TT, 35.9 mW of it in the macros     the macros' typical views plus the
    workload             (section 4.2)                                  specification's 1.5 mW per 256x64 macro and
-                                                                       0.9 mW for the 256x32 (signoff-05)
-   Static IR drop       0.41% on VDD, 0.43% on VSS                     that power (signoff-05)
+                                                                       0.9 mW for the 256x32 (reset-bounds-01)
+   Static IR drop       0.36% on VDD, 0.44% on VSS                     that power (reset-bounds-01)
    ==================== ============================================== ==================================================
 
 13. 1.0 GHz grade
@@ -507,10 +509,7 @@ them are estimates. They are listed below.
 The 1.0 GHz grade is stepping A's function with ``clk`` at 1.0 ns
 (Specification, section 10). A top built for the grade takes it in the
 place of stepping A. What stays the same and what differs is listed
-below, from the whole sign-off run signoff-1ghz-02 and the grade's
-hand-off views of release 1.2. Release 1.2's layout of the grade
-replaces release 1.1's, with the same abstract, pins and cycle
-behaviour, fewer hold buffers and lower leakage.
+below, from reset-bounds-01 and the grade's hand-off views.
 
 .. table:: The 1.0 GHz grade against stepping A
 
@@ -527,45 +526,44 @@ behaviour, fewer hold buffers and lower leakage.
    ``clk`` in ``efu_func.sdc``    1.111 ns                       1.0 ns; crossing and reset
                                                                  bounds 1.0 ns
    Netlist, timing models, SPEF   from stepping A's layout       from the grade's own layout
-   ``clk`` mean arrival at the    190 / 140 / 113 ps             181 / 133 / 107 ps
+   ``clk`` mean arrival at the    192 / 142 / 114 ps             197 / 146 / 118 ps
    port registers, SS / TT / FF
-   ``reg_clk`` mean arrival, SS / 95 / 70 / 56 ps                112 / 82 / 66 ps
+   ``reg_clk`` mean arrival, SS / 102 / 75 / 60 ps               118 / 87 / 70 ps
    TT / FF
-   Port registers from the mean   at most 10.2 ps                at most 10.7 ps
+   Port registers from the mean   at most 10.7 ps                at most 10.2 ps
    arrival, both modes
-   Narrowest hold at the ports    11.7 ps (``reg_wdata[31]``)    12.3 ps (``reg_wdata[24]``)
+   Narrowest hold at the ports    13.4 ps (``reg_wdata[23]``)    9.2 ps (``op_data[58]``)
    (FF)
-   Hold buffers                   705                            426
-   LVT / RVT / SLVT cells         8,878 / 30,371 / 3,331         8,995 / 31,922 / 2,496
-   SLVT share of placed standard  7.82% by count, 6.16% by area  5.75% by count, 3.70% by area
+   Hold buffers                   1,273                          502
+   LVT / RVT / SLVT cells         13,679 / 27,085 / 2,281        8,199 / 32,654 / 2,972
+   SLVT share of placed standard  5.30% by count, 3.17% by area  6.78% by count, 4.83% by area
    cells
-   Placed standard cells          42,580                         43,413
-   Power at the workload (TT)     41.3 mW: logic 5.42, macros    44.35 mW: logic 6.05, macros
+   Placed standard cells          43,045                         43,825
+   Power at the workload (TT)     41.44 mW: logic 5.56, macros   44.32 mW: logic 6.02, macros
                                   35.88                          38.30
-   Leakage at SS, standard cells  482 uW (1,642 uW)              412 uW (1,573 uW)
+   Leakage at SS, standard cells  466 uW (1,626 uW)              440 uW (1,600 uW)
    (with the macro views)
-   Leakage at TT, standard cells  66 uW (1,227 uW)               54 uW (1,214 uW)
+   Leakage at TT, standard cells  59 uW (1,219 uW)               60 uW (1,220 uW)
    (with the macro views)
-   Static IR drop                 0.43%                          0.52%
+   Static IR drop                 0.44%                          0.55%
    ============================== ============================== ==============================
 
-The logic's 6.05 mW is 1.91 mW of clock network, 3.40 mW of registers
-and 0.75 mW of other cells. The macros' share is again the views' own
+The logic's 6.02 mW is 1.90 mW of clock network, 3.37 mW of registers
+and 0.76 mW of other cells. The macros' share is again the views' own
 power plus the specification's fixed estimate of 12.90 mW, which does
 not follow the clock, so a chip team replaces it with its own SRAM
 figures at 1.0 GHz. Leakage is the power check's on the same workload,
-at TT and, by its own configuration, at SS (0.63 V, 100 C). For stepping
-A it was measured on route-07's layout as release 1.0 rebuilt it. The
-macro views leak a fixed 1,160.1 uW at every corner. All power figures
-rest on the macros' typical views and are estimates.
+at TT and, by its own configuration, at SS (0.63 V, 100 C), on the
+layouts of reset-bounds-01 for both columns. The macro views leak a
+fixed 1,160.1 uW at every corner. All power figures rest on the macros'
+typical views and are estimates.
 
 The grade's stepping B is a metal-only change of the grade's routed
 database, made by the same scripts and patches as stepping B of section
 11. A top built for the grade takes its stepping B by swapping the GDS,
 netlist, timing models and SPEF, as in section 11. The two steppings of
-the grade are compared below, from the whole sign-off runs
-signoff-1ghz-02 and signoff-1ghz-b-02 and the layout record
-eco-b-1ghz-01.
+the grade are compared below, from the sign-off runs of reset-bounds-01
+and the layout step of stepping B.
 
 .. table:: Steppings A and B of the 1.0 GHz grade
 
@@ -579,36 +577,48 @@ eco-b-1ghz-01.
                                                                  kit's map, XOR empty)
    Outline, pins, abstract        .                              the same as A
    Metal                          .                              tie outputs and 11 spare cells
-                                                                 reconnected; 31 nets routed
-                                                                 again, 33 by the frozen check
-   Set term of the sticky bit     .                              AO22 (``spare_054_ao22``) on the
+                                                                 reconnected, 30 nets routed
+                                                                 again, 30 by the frozen check
+   Set term of the sticky bit     .                              AO22 (``spare_039_ao22``) on the
                                                                  ``res_valid`` and ``res_oor``
                                                                  port nets
-   Sticky flop                    .                              ``spare_101_flop``, leaf
-                                                                 ``clknet_leaf_13_clk``, chain 3,
-                                                                 position 188 of 703
-   Setup, func SS / TT / FF       +42.4 / +101.1 / +132.1 ps     +43.0 / +101.1 / +131.5 ps
-   Hold, func SS / TT / FF        +30.2 / +17.9 / +7.4 ps        +30.2 / +17.9 / +7.4 ps
-   Hold, shift SS / TT / FF       +28.9 / +17.7 / +7.4 ps        +30.2 / +17.7 / +7.4 ps
-   Worst change at the points of  .                              −1.7 ps setup at SS, on the
-   the change (func)                                             ``res_valid`` port path
-   Power at the workload, TT / SS 44.35 / 43.49 mW               44.35 / 43.49 mW
-   Leakage at SS, standard cells  412 uW (1,573 uW)              412 uW (1,573 uW)
+   Sticky flop                    .                              ``spare_087_flop``, leaf
+                                                                 ``clknet_leaf_21_clk``, chain 2,
+                                                                 position 383 of 703
+   Setup, func SS / TT / FF       +10.5 / +90.8 / +132.5 ps      +10.5 / +90.8 / +132.5 ps
+   Hold, func SS / TT / FF        +28.7 / +17.0 / +9.2 ps        +28.7 / +17.0 / +9.1 ps
+   Hold, shift SS / TT / FF       +20.8 / +12.1 / +9.2 ps        +21.6 / +12.2 / +9.1 ps
+   Worst change at the points of  .                              −5.0 ps setup at SS, on the
+   the change (func)                                             ``res_oor`` port path
+   Power at the workload, TT / SS 44.32 / 43.46 mW               44.32 / 43.46 mW
+   Leakage at SS, standard cells  440 uW (1,600 uW)              440 uW (1,600 uW)
    (with the macro views)
-   Leakage at TT, standard cells  54 uW (1,214 uW)               54 uW (1,214 uW)
+   Leakage at TT, standard cells  60 uW (1,220 uW)               60 uW (1,220 uW)
    (with the macro views)
-   Static IR drop                 0.52%                          0.52%
+   Static IR drop                 0.55%                          0.55%
    ============================== ============================== ================================
 
 The spares of the sticky bit were chosen by the timing of their paths,
 so the set term loads the output buffers of ``res_valid`` and
-``res_oor`` rather than the result registers, whose weak outputs lost up
-to 41 ps of the port paths with a spare 17 um away. The spares used and
-left, and the pins moved, are listed in Spare cells of stepping B,
-section 2. The grade's views of both steppings are written by ``make
-signoff-1ghz`` into build/1ghz/handoff/A and build/1ghz/handoff/B, with
-the same files and checks as section 10, and the derates of section 10
-hold for them in the same way.
+``res_oor`` rather than the result registers. On placement parasitics a
+NOR2 on the registers' QN outputs, the plan by distance, fell 44.7 ps
+below its floor at ``u_recon.oor_5``, against 4.6 ps for the AO22 at the
+``res_oor`` output buffer. The worst change at the points of the change
+in the table above is timed on the flow's own extraction of both final
+layouts. The spares used and left, and the pins moved, are listed in
+Spare cells of stepping B, section 2. The grade's views of both
+steppings are written by ``make signoff-1ghz`` into build/1ghz/handoff/A
+and build/1ghz/handoff/B, with the same files and checks as section 10,
+and the derates of section 10 hold for them in the same way.
+
+The worst functional setup at SS is the bounded cut of ``op_ready`` by
+``rst_n`` (section 7), which has 280 ps at 1.0 GHz, and the paths
+between registers keep +41.0 ps. The cut and removal at the core reset
+synchronizer in shift meet on one net, so after the functional repair of
+the routed block the grade takes the synchronizer's first stage to the
+flavor with the shortest removal time and the reset buffers before it
+to slower flavors until each clear pin keeps the 10 ps hold margin
+(``flow/eco_removal.tcl``). No cell moves and no wire changes.
 
 14. Compact derivative
 ======================
@@ -617,11 +627,11 @@ The compact derivative (``efu_compact``) is the 900 MHz block on an
 outline of 21,674 um2 in place of 25,853 um2 (Specification, section 11).
 Its function, netlist, constraints, clocks, modes, scan chains and cycle
 behaviour are stepping A's, so a top takes it as the block with a new
-abstract. The figures below come from the whole sign-off runs
-signoff-compact-02 and signoff-compact-b-01 and from the derivative's
-hand-off views, which ``make signoff-compact`` writes into
-build/compact/handoff/A and build/compact/handoff/B with the files and
-checks of section 10.
+abstract. The figures below come from the whole sign-off runs of
+configurations ``efu_compact`` and ``efu_compact_b`` in reset-bounds-01
+and from the derivative's hand-off views, which ``make signoff-compact``
+writes into build/compact/handoff/A and build/compact/handoff/B with the
+files and checks of section 10.
 
 14.1 Abstract
 -------------
@@ -665,53 +675,54 @@ abstract differ from the block's.
 14.2 Against the block
 ----------------------
 
-The derivative is compared below with route-07, the layout of the
-block's release 1.0, as sign-off measured both. The block's slack at TT
-and FF and in shift comes from ``signoff run signoff/efu.toml --only
-slack`` on route-07's layout as release 1.0 rebuilt it.
+The derivative is compared below with the block, as the sign-off runs
+of reset-bounds-01 measured both.
 
-.. table:: The derivative against route-07
+.. table:: The derivative against the block
 
    ============================== ================== ================== ==================
-   Item                           Block (route-07)   Derivative, A      Derivative, B
+   Item                           Block              Derivative, A      Derivative, B
    ============================== ================== ================== ==================
    Die area                       25,853 um2         21,674 um2         21,674 um2
-   Placed standard cells          42,580             42,345             42,345
-   Standard-cell area             6,470 um2          6,449 um2          6,449 um2
-   Hold buffers                   705                339                339
-   LVT / RVT / SLVT cells         8,878 / 30,371 /   6,170 / 34,668 /   the same cells
-                                  3,331              1,507
-   Wire length                    331,760 um         316,086 um         316,362 um
-   Logic power at TT: clock,      5.42 mW: 1.61,     5.24 mW: 1.49,     5.24 mW: 1.49,
-   registers, other cells         3.05, 0.76         3.05, 0.70         3.05, 0.70
-   Power at the workload, TT      41.30 mW           41.12 mW           41.12 mW
-   Leakage at SS, standard cells  482 uW (1,642 uW)  296 uW (1,456 uW)  296 uW (1,456 uW)
+   Placed standard cells          43,045             42,131             42,131
+   Standard-cell area             6,512 um2          6,446 um2          6,446 um2
+   Hold buffers                   1,273              393                393
+   LVT / RVT / SLVT cells         13,679 / 27,085 /  11,525 / 29,166 /  the same cells
+                                  2,281              1,440
+   Wire length                    335,250 um         318,428 um         318,636 um
+   Logic power at TT: clock,      5.56 mW: 1.63,     5.48 mW: 1.59,     5.49 mW: 1.59,
+   registers, other cells         3.21, 0.73         3.19, 0.70         3.19, 0.70
+   Power at the workload, TT      41.44 mW           41.36 mW           41.36 mW
+   Leakage at SS, standard cells  466 uW (1,626 uW)  377 uW (1,537 uW)  377 uW (1,537 uW)
    (with the macro views)
-   Leakage at TT, standard cells  66 uW (1,227 uW)   38 uW (1,198 uW)   38 uW (1,198 uW)
+   Leakage at TT, standard cells  59 uW (1,219 uW)   46 uW (1,206 uW)   46 uW (1,206 uW)
    (with the macro views)
-   Static IR drop, worst rail     0.43%              0.67% (VSS)        0.67% (VSS)
-   Setup, func SS / TT / FF       +43.0 / +196.8 /   +36.1 / +173.2 /   +36.1 / +173.1 /
-                                  +230.8 ps          +225.8 ps          +225.5 ps
-   Setup, shift SS / TT / FF      +3,516 / +3,658 /  +3,551 / +3,689 /  +3,551 / +3,689 /
-                                  +3,738 ps          +3,765 ps          +3,765 ps
-   Hold, SS / TT / FF, both modes +33.4 / +20.2 /    +27.9 / +16.3 /    +27.9 / +16.3 /
-                                  +11.3 ps           +8.9 ps            +8.9 ps
+   Static IR drop, worst rail     0.44% (VSS)        0.70% (VSS)        0.70% (VSS)
+   Setup, func SS / TT / FF       +9.9 / +128.1 /    +21.8 / +144.3 /   +22.2 / +144.6 /
+                                  +195.4 ps          +211.9 ps          +212.1 ps
+   Setup, shift SS / TT / FF      +3,449 / +3,619 /  +3,530 / +3,670 /  +3,529 / +3,670 /
+                                  +3,711 ps          +3,749 ps          +3,749 ps
+   Hold, SS / TT / FF, both modes +35.6 / +20.4 /    +29.6 / +17.9 /    +29.6 / +17.9 /
+                                  +12.2 ps           +9.4 ps            +9.4 ps
    ============================== ================== ================== ==================
 
 The die is 16.2% smaller. The cells are the block's netlist after the
-derivative's repair, so their count and area stay within 0.6%. The
-hold repair adds delay only at ends under its margin, which halves the
-hold buffers, and the threshold recovery on the routed block moves
-cells with slack to spare to RVT, which takes the standard cells'
-leakage down (runs/compact-02.rst). The shorter distances save 4.7% of
-wire and 0.18 mW of logic power, most of it in the clock network. Setup
-at SS is 6.9 ps lower, at the reduction's ``stage3_t`` cone in the
-narrower west zone, and the hold margins are lower because the repair
-no longer pads ends that already meet the 10 ps margin of the flow. The
-drop is higher because the same current flows through 15 M9 straps a
-net instead of 17, and stays well within the 3% limit. The macros'
-power is the views' own and the specification's estimate, the same in
-every layout, and all power figures are estimates.
+derivative's repair, so their count stays within 2.2% and their area
+within 1.1%. The hold repair adds delay only at ends under its margin,
+which leaves less than a third of the block's hold buffers, and the
+threshold recovery on the routed block moves cells with slack to spare
+to RVT, which takes the standard cells' leakage down (runs/compact-02.rst).
+The shorter distances save 5.0% of wire and 0.08 mW of logic power,
+about half of it in the clock network. In both layouts the worst setup
+at SS is the bounded cut of ``op_ready`` by ``rst_n`` (section 7), which
+keeps 11.9 ps more in the derivative. Between registers the derivative
+keeps 31.8 ps at SS, in reconstruction, against 40.9 ps in the block's
+reduction. The hold margins are lower because the repair no longer pads
+ends that already meet the 10 ps margin of the flow. The drop is higher
+because the same current flows through 15 M9 straps a net instead of
+17, and stays well within the 3% limit. The macros' power is the views'
+own and the specification's estimate, the same in every layout, and all
+power figures are estimates.
 
 14.3 Timing models
 ------------------
@@ -721,26 +732,27 @@ session a corner, from the final SDC without ``set_driving_cell``, with
 the same derates. A top that swaps the block for the derivative takes
 the derivative's models and SPEF, since its clock arrival at the port
 registers differs. The mean arrival of ``clk`` at the port registers is
-192.6, 142.2 and 114.2 ps at SS, TT and FF, and that of ``reg_clk`` 106.2,
-78.3 and 62.6 ps. No port register strays more than 7.2 ps from its
-mean.
+180.4, 133.3 and 107.4 ps at SS, TT and FF, and that of ``reg_clk`` 86.4,
+63.9 and 51.2 ps (reset-bounds-01). No port register strays more than
+8.2 ps from its mean.
 
 14.4 Stepping B
 ---------------
 
 The derivative's stepping B is a metal-only change of its routed
 database by the scripts and patches of section 11. Its spares were
-chosen by the timing of their paths on the derivative's layout. The
-set term of the sticky bit is a NOR2 (``spare_076_nor2_0``) on the QN
-outputs of the result registers, 5.0 um from them, and the bit sits in
-``spare_107_flop`` on the leaf ``clknet_leaf_15_clk``, at position 698
-of the 703 flops of chain 4. The change connects 11 spare cells and
-moves 5 pins of stepping A's cells, and 32 nets are routed again. Its
-worst loss at the points of the change is 32.1 ps of setup at SS on the
-``res_oor`` port path, which keeps 95.8 ps (runs/eco-b-compact-01.rst).
-The spares used and left are listed in Spare cells of stepping B,
-section 3. A top takes the derivative's stepping B by swapping its GDS,
-netlist, timing models and SPEF, as in section 11.
+chosen by the timing of their paths on the derivative's layout. The set
+term of the sticky bit is a NOR2 (``spare_076_nor2_1``) on the QN output
+of ``u_recon.valid_5`` and a buffered copy of that of ``u_recon.oor_5``,
+and the bit sits in ``spare_107_flop`` on the leaf
+``clknet_leaf_22_clk``, at position 282 of the 703 flops of chain 4. The
+change connects 11 spare cells and moves 4 pins of stepping A's cells,
+and 29 nets are routed again. At the points of the change the worst
+setup slack at SS falls by 9.4 ps, to 145.6 ps on the ``res_valid`` port
+path, on the flow's own extraction of the reset-bounds-01 layouts. The
+spares used and left are listed in Spare cells of stepping B, section 3.
+A top takes the derivative's stepping B by swapping its GDS, netlist,
+timing models and SPEF, as in section 11.
 
 14.5 Stepping C
 ---------------
@@ -767,14 +779,13 @@ drain the unit before the write. ``STATUS`` writes never change
 scan, both resets are held low as in the Interface, section 7.
 
 The change uses 14 spare cells that stepping B left: one scan flop,
-``spare_113_flop``, on the leaf ``clknet_leaf_16_clk`` at position 362
+``spare_114_flop``, on the leaf ``clknet_leaf_27_clk`` at position 584
 of the 703 flops of chain 4, six gates of the address decode, four of
 the write and the next state, the inverter to the threshold pins and two
-gates of the read. It
-moves the four threshold pins that stepping B tied low and the D pin of
-read holding bit 0, and routes 36 nets again (runs/eco-c-compact-01.rst).
-The spares used and left are listed in Spare cells of steppings B and C,
-section 4.
+gates of the read. It moves the three threshold pins that stepping B
+tied low and the D pin of read holding bit 0, and routes 33 nets again
+(layout step of stepping C in reset-bounds-01). The spares used and left
+are listed in Spare cells of steppings B and C, section 4.
 
 
 15. Wide-table derivative
@@ -784,13 +795,13 @@ The wide-table derivative (``efu_wide``) is the compact derivative with
 its nine table SRAMs in five macros (Specification, section 12). Its
 function, ports, clocks, modes, constraints, outline and pins are the
 compact derivative's, and in each stepping its cycle behaviour at the
-operand and result ports is the compact derivative's in that stepping. A top that places many copies of the block then
-carries five memory instances per copy, each with its own test and
-repair collar, halo and pin channel, instead of nine. The figures below
-come from the whole sign-off run signoff-wide-03 on the layout of
-release 1.7 and from the hand-off views that ``make signoff-wide``
-writes into build/wide/handoff/A, and those of steppings B and C from
-section 15.4.
+operand and result ports is the compact derivative's in that stepping.
+A top that places many copies of the block then carries five memory
+instances per copy, each with its own test and repair collar, halo and
+pin channel, instead of nine. The figures below come from the whole
+sign-off run of configuration ``efu_wide`` in reset-bounds-01 and from
+the hand-off views that ``make signoff-wide`` writes into
+build/wide/handoff/A, and those of steppings B and C from section 15.4.
 
 15.1 Macros
 -----------
@@ -827,9 +838,9 @@ the GDS, the netlist, the timing models and the SPEF, and the
 stand-alone SDC if it times the block alone. The floorplan, the routing
 and the supply of the top stay as they are. The timing models differ,
 since the clock tree differs: the sign-off command's clock arrival of
-``clk`` (``clock_arrival_clk_func_SS_ns``) is 199.5 ps at SS in
-signoff-wide-03, against 175.4 ps in signoff-compact-02. Release 1.7's
-models replace release 1.6's, whose arrival was 192.8 ps.
+``clk`` (``clock_arrival_clk_func_SS_ns``) is 179.5 ps at SS in the
+derivative's run of reset-bounds-01, against 180.4 ps in the compact
+derivative's.
 
 The register port behaves as the compact derivative's, but a table
 commit takes one element period longer in the core before ``reg_ack``
@@ -844,19 +855,19 @@ table's half of the row never changes (Interface, section 6).
 -------------------
 
 The sign-off command takes 3.0 mW for each 256x128 macro and 0.9 mW for
-c6, as the specification's limits state, for the static drop. With
-them, the drop is 0.37% on VDD and 0.38% on VSS, against 0.48% and 0.67%
-in the compact derivative, far within the limit of 3%. The macros' total
-is 12.9 mW in both. The macro views give a 256x128 access the energy of
-a 256x64 access, so the power at the workload is 30.95 mW at TT, of it
-25.68 mW in the macros, against 41.12 mW and 35.88 mW in the compact
-derivative. That saving rests on the views alone and is an estimate, as
-are all power figures that include the macros. The standard cells'
-leakage is 28 uW at TT (672 uW with the macro views) and 239 uW at SS
-(884 uW), against 38 uW and 296 uW in the compact derivative. Its
-registers take RVT after placement where their paths allow, and the
-threshold recovery on the routed block tries one cell at a time the
-cells that its rounds leave fast (runs/wide-03.rst).
+c6, as the specification's limits state, for the static drop. With them,
+the drop is 0.34% on VDD and 0.39% on VSS, against 0.58% and 0.70% in
+the compact derivative, far within the limit of 3% (reset-bounds-01).
+The macros' total is 12.9 mW in both. The macro views give a 256x128
+access the energy of a 256x64 access, so the power at the workload is
+30.95 mW at TT, of it 25.68 mW in the macros, against 41.36 mW and 35.88
+mW in the compact derivative. That saving rests on the views alone and
+is an estimate, as are all power figures that include the macros. The
+standard cells' leakage is 30 uW at TT (674 uW with the macro views) and
+244 uW at SS (888 uW), against 46 uW and 377 uW in the compact
+derivative. Its registers take RVT after placement where their paths
+allow, and the threshold recovery on the routed block tries one cell at
+a time the cells that its rounds leave fast (runs/wide-03.rst).
 
 15.4 Steppings
 --------------
@@ -881,15 +892,15 @@ listed below.
    Reset values                       .                          ``OOR_STICKY`` 0 after     as B, and ``OOR_HIGH`` 0
                                                                  ``rst_n``, kept by         after ``rst_n``, kept by
                                                                  ``reg_rst_n``              ``reg_rst_n``
-   Register bits held in spare flops  .                          ``spare_093_flop``,        as B, and ``spare_123_flop``,
-                                                                 ``clknet_leaf_19_clk``,    ``clknet_leaf_44_clk``,
+   Register bits held in spare flops  .                          ``spare_104_flop``,        as B, and ``spare_122_flop``,
+                                                                 ``clknet_leaf_30_clk``,    ``clknet_leaf_33_clk``,
                                                                  chain from ``scan_in[2]``, chain from ``scan_in[2]``,
-                                                                 position 33 of 712         position 47 of 712
+                                                                 position 115 of 712        position 237 of 712
    Cells, placement, layers below M1  .                          as A                       as A
    Outline, pins, abstract (efu.lef)  4aea22cc...                as A                       as A
    Metal                              .                          11 spares and the          13 more spares, the
                                                                  threshold's loads          threshold's loads and read
-                                                                 reconnected, 33 nets       holding bit 0, 29 nets routed
+                                                                 reconnected, 33 nets       holding bit 0, 31 nets routed
                                                                  routed again               again (60 against A)
    GDS, netlist, timing models, SPEF  .                          differ from A              differ from B
    SDC                                .                          A's constraints; the       as B
@@ -898,20 +909,27 @@ listed below.
                                                                  another register nearest
                                                                  the mean clock arrival as
                                                                  the ports' reference
-   Whole sign-off run                 signoff-wide-03            signoff-wide-b-01          signoff-wide-c-01
+   Whole sign-off run                 reset-bounds-01,           reset-bounds-01,           reset-bounds-01,
+                                      ``efu_wide``               ``efu_wide_b``             ``efu_wide_c``
    ================================== ========================== ========================== ==============================
 
 A top built for one stepping takes another by swapping the GDS, the
 netlist, the timing models and the SPEF, and the stand-alone SDC if it
 times the block alone, and its floorplan, routing and supply stay as
-they are. The three steppings have the same clock
-arrival of ``clk`` at SS in the sign-off runs (199.5 ps) and the same
-worst setup slack at SS (+42.1 ps) and hold slack at FF (+8.8 ps), so a
-top's own timing moves only on the paths of the changes, at the
-path to ``res_oor``, which also drives the set gate, in B (78.3 ps left
-at SS) and at
-read holding bit 0 in C (135.5 ps). The operand's path through the
-threshold compare keeps 114.8 ps at SS in A and B and 114.7 ps in C
-(runs/eco-b-wide-01.rst, runs/eco-c-wide-01.rst). The library writes
-``CONTROL`` in stepping C as section 14.5 describes. The spares used and
-left are in Spare cells of steppings B and C, sections 5 and 6.
+they are. The three steppings have the same clock arrival of ``clk`` at
+SS in the sign-off runs of reset-bounds-01 (179.5 ps), the same hold
+slack at FF (+10.0 ps) and the same worst setup slack at SS between
+registers (+39.7 ps). The worst setup at SS is the bounded cut of
+``op_ready`` by ``rst_n`` in all three, +8.4 ps in A and B and +8.1 ps
+in C. A top's own timing therefore moves only on the paths of the
+changes. In B the worst of them passes the decode of the ``STATUS``
+select (``u_regport._0376_`` and ``u_regport._0378_``), which now also
+drives the clear and read gates of the sticky bit, and keeps 41.6 ps at
+SS against 120.7 ps in A. In C the same decode also feeds the
+``CONTROL`` decode and keeps 25.8 ps, and the path into read holding bit
+0 keeps 73.7 ps. The operand's path through the threshold compare keeps
+265.0 ps at SS in A, 271.2 ps in B and 264.5 ps in C. These path figures
+are timed on the flow's own extraction of the three final layouts. The
+library writes ``CONTROL`` in stepping C as section 14.5 describes. The
+spares used and left are in Spare cells of steppings B and C, sections 5
+and 6.

@@ -434,8 +434,8 @@ section 7).
    NOR2           bit AND NOT write, from the flop's QN
    AO22           next state: write AND data bit 0, OR ``reset_n`` AND the
                   term above
-   INV            the bit, from the flop's QN, to the four threshold pins
-                  and the read
+   INV            the bit, from the flop's QN, to the threshold pins of
+                  bits 1 and 0 and the read
    INV            ``CONTROL`` selected
    AO22           read holding register bit 0: its old input, ORed with the
                   bit AND ``CONTROL`` selected
@@ -449,11 +449,12 @@ true exactly when bits 15 to 1 are 0, and their AND with bit 0 selects
 0x0001 alone. The script reads the tree from the database, stops if a
 gate on the path is not an AND, and takes the bit-0 input of the tree in
 its polarity there. The equivalence of C's final netlist with C's RTL
-proves the decode. In the compact derivative the path holds two AND
-gates with six other inputs, which take six decode gates. In the
-wide-table derivative it holds five other inputs, which take five
-(runs/eco-c-wide-01.rst). The inverter's output takes the four pins that stepping B
-moved to a tie-low output, so the operand's path through the compare gains
+proves the decode. In the compact derivative the AND gates on the path
+have six other inputs, which take six decode gates, and in the
+wide-table derivative five, which take five (runs/reset-bounds-01.rst).
+The inverter's output takes the pins that stepping B moved to a
+tie-low output, three in the compact derivative and four in the
+wide-table derivative, so the operand's path through the compare gains
 no gate. The change adds these paths:
 
 - the flop through its inverter and the compare into the registers of the
@@ -469,9 +470,8 @@ no gate. The change adds these paths:
 The spares are chosen by the timing of these paths at placement
 parasitics, from the spares nearest to each gate's inputs. The flop's
 clock leaf, scan chain and position and every spare used are given in
-the record of the change (runs/eco-c-compact-01.rst) and in the spare
-list (doc/spares.rst, section 4), and for the wide-table derivative in
-runs/eco-c-wide-01.rst and section 6 of that list.
+the record of the layouts (runs/reset-bounds-01.rst) and in the spare
+list (doc/spares.rst, sections 4 and 6).
 
 10. 1.0 GHz grade
 =================
