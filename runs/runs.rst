@@ -144,6 +144,21 @@ Figures that rest on the typical-only SRAM views are estimates.
    release-   ba7bc5e  GDS, wide   +42.1    0         +8.8   33       0     43,071    6,536     make signoff-wide from a clean
    1.8 [19]            A, B and C                                                               checkout, release bars passed
                                                                                                 for all three
+   reset-     a07891b  GDS, block  +9.9     0         +12.2  2        0     43,045    6,512     reset cuts bounded: SIGNOFF
+   bounds-01           A and B                                                                  PASS (efu, efu_b)
+   [20]
+   reset-     a07891b  GDS, grade  +33.7    0         −5.7   4        0     43,825    6,585     SIGNOFF FAIL: removal in shift
+   bounds-01           A                                                                        at the core reset synchronizer
+   [20]
+   reset-     57b6ddc  GDS, grade  +10.5    0         +9.2   4        0     43,825    6,585     removal repaired by flavor:
+   bounds-01           A and B                                                                  SIGNOFF PASS (efu_1ghz, _b)
+   [20]
+   reset-     c05a52f  GDS,        +21.8    0         +9.4   1        0     42,131    6,446     port register put back: SIGNOFF
+   bounds-01           compact                                                                  PASS (efu_compact, _b, _c)
+   [20]                A, B and C
+   reset-     a07891b  GDS, wide   +8.4     0         +10.0  2        0     43,113    6,549     SIGNOFF PASS (efu_wide, _b,
+   bounds-01           A, B and C                                                               _c)
+   [20]
    ========== ======== =========== ======== ========= ====== ======== ===== ========= ========= ================================
 
 [1] Ideal clocks, wires by fan-out, before repair. The synthesis estimate
@@ -258,3 +273,11 @@ derivative's stepping A. It repeated 03d's layout, eco-b-wide-01 and
 eco-c-wide-01 and the figures of signoff-wide-03, signoff-wide-b-01 and
 signoff-wide-c-01. Releases 1.0, 1.3 and 1.5 were rebuilt from commit
 ba7bc5e with their layouts and views unchanged.
+
+[20] The rows are runs/reset-bounds-01.rst, with the figures of each
+level's stepping A. WNS is the functional setup at SS, which in every
+layout is the bounded cut of ``op_ready`` by ``rst_n``. Each row's commit
+is the one its layouts were built at, and commit 57b6ddc builds all ten
+final layouts of the record bit for bit from a clean checkout. The
+grade's first row is its first layout, whose run failed removal in
+shift (hold column).
