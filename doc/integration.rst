@@ -278,9 +278,8 @@ paths pass the clear arc of a synchronizer flop, which a timer follows
 only when told to. The functional hand-off SDC sets
 ``sta_preset_clear_arcs_enabled`` for OpenSTA, and the functional timing
 models carry them as combinational arcs from ``rst_n`` and
-``reg_rst_n``. In scan shift the
-synchronizers are bypassed, and both resets are timed against their
-clocks like the scan inputs.
+``reg_rst_n``. In scan shift the synchronizers are bypassed, and both
+resets are timed against their clocks like the scan inputs.
 
 8. Register port
 ================
