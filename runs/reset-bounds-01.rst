@@ -276,7 +276,10 @@ wide-layout`` and gave the final DEF, GDS and netlist of all ten
 steppings bit for bit as signed off (block A f75eb030..., B bbf458db...;
 grade A 28d79aaa..., B 31cf5751...; compact A 989cb7b6..., B 593d933b...,
 C 480d1032...; wide-table A 10f5ee77..., B af3c0962..., C cf1c67e8...).
-It ran no sign-off, own check or hand-off.
+It ran no sign-off, own check or hand-off. ``.ci/run`` in a clean clone
+of commit 79253d6, with only PATH kept in the environment and an empty
+HOME, passed in 789 s; the early runs of every level pass with the new
+constraints.
 
 The release bars (``signoff run --release``) were not run on these
 layouts, so no release holds them. The old releases were not rebuilt
