@@ -246,9 +246,13 @@ its own domain (Specification, section 7.2).
 A shorter low time of ``rst_n`` resets the core but can pass unseen by
 the register port, which takes the core reset state through a
 ``reg_clk`` synchronizer, so ``reg_ack`` can then rise while the core is
-in reset. ``reg_rst_n`` needs no figure of its own beyond the pulse
-width of its synchronizer's clear pins, because the synchronizer holds
-the port in reset for at least two ``reg_clk`` cycles after any pulse.
+in reset. When ``rst_n`` falls again before the fifth ``clk`` edge after
+it rises, ``reg_ack`` can likewise rise for one ``reg_clk`` cycle before
+the core has left reset, for an access that the core completed before
+the reset (Interface, section 6.1). ``reg_rst_n`` needs no figure of its
+own beyond the pulse width of its synchronizer's clear pins, because the
+synchronizer holds the port in reset for at least two ``reg_clk`` cycles
+after any pulse.
 
 Either reset can be asserted alone while the other domain runs. What each
 does at the ports, an access that it cuts included, is given in the

@@ -431,11 +431,12 @@ synchronizer on ``clk``. The register port keeps running.
                                reached the macro is carried out again); either way ``reg_ack``
                                rises at most five ``reg_clk`` cycles after the core has left reset
                                (the fifth ``clk`` edge after ``rst_n`` rises)
-   ``reg_ack``                 low from two ``reg_clk`` cycles and one ``clk`` cycle after ``rst_n``
-                               falls until after the core has left reset; before then it may still
-                               rise for an access that the core completed before the reset, with
-                               its read word; never rises for an access that the core did not
-                               complete; changes only on ``reg_clk`` edges
+   ``reg_ack``                 low from two ``reg_clk`` cycles and one ``clk`` cycle after each fall
+                               of ``rst_n`` until the fifth ``clk`` edge after the rise that follows
+                               it, even when ``rst_n`` falls again before that edge; before such a
+                               window begins it may still rise for an access that the core completed
+                               before that fall, with its read word; never rises for an access that
+                               the core did not complete; changes only on ``reg_clk`` edges
    release                     ``op_ready`` is first high in the cycle that follows the fifth
                                ``clk`` edge after ``rst_n`` rises; an operand offered then is
                                captured and computed normally
