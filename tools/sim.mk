@@ -6,7 +6,7 @@ POPPY    ?= poppy
 ICG_MODEL = $(CURDIR)/tb/models/ICGx2_ASAP7_75t_L.v
 UNIT_SEED ?= 1
 
-.PHONY: bench unit unit-array unit-recon unit-regport unit-reduce unit-tables-wide \
+.PHONY: bench bench-two unit unit-array unit-recon unit-regport unit-reduce unit-tables-wide \
         unit-wide-steppings wide-stepping-run
 
 # Every run of the top-level bench in Verilator and in the simulator.
@@ -15,13 +15,16 @@ bench:
 
 unit: unit-array unit-regport unit-reduce unit-recon unit-tables-wide
 
+# The array with three units (period 3) and then with two (period 4)
 unit-array:
 	mkdir -p $(BUILD)/array
 	$(PYTHON) tests/unit/array/reference.py --out $(BUILD)/array
 	$(POPPY) sim -f tests/unit/array/efu_mul.f --top tb_efu_mul --seed $(UNIT_SEED) \
 	    +vectors=$(BUILD)/array/mul_vectors.hex
-	$(POPPY) sim -f tests/unit/array/efu_array.f --top tb_efu_array --seed $(UNIT_SEED) \
-	    +vectors=$(BUILD)/array/array_vectors.hex
+	for multipliers in 3 2; do \
+	  $(POPPY) sim -f tests/unit/array/efu_array.f --top tb_efu_array -G NUM_MULTIPLIERS=$$multipliers \
+	      --seed $(UNIT_SEED) +vectors=$(BUILD)/array/array_vectors.hex || exit 1; \
+	done
 
 unit-regport:
 	$(POPPY) sim -f tests/unit/regport/files.f tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
@@ -39,6 +42,21 @@ unit-recon:
 	$(PYTHON) tests/unit/recon/gen_vectors.py --out $(BUILD)/recon
 	cd $(BUILD)/recon && $(POPPY) sim -F $(CURDIR)/tests/unit/recon/files.f $(ICG_MODEL) \
 	    --top tb_recon --timescale 1ns/1ps --seed $(UNIT_SEED) +seed=$(UNIT_SEED)
+
+# Every run of the top-level bench on the block built with two units
+# (period 4). The sign-off command's bench cannot set a parameter of the
+# design, so a patch sets it, and the bench's latency and operand spacing,
+# in a copy of the bench.
+BENCH_TWO_RUN = $(BUILD)/bench_two
+
+bench-two:
+	rm -rf $(BENCH_TWO_RUN)
+	mkdir -p $(BENCH_TWO_RUN)/src/tb
+	cp tb/efu_tb.sv $(BENCH_TWO_RUN)/src/tb/
+	patch -p1 -s -d $(BENCH_TWO_RUN)/src < tests/two/efu_tb.patch
+	{ echo "+incdir+rtl"; ls $(RTL_FILES) tb/models/*.v; echo $(BENCH_TWO_RUN)/src/tb/efu_tb.sv; } > $(BENCH_TWO_RUN)/sources.f
+	$(PYTHON) scripts/bench_runs.py --runs tb/runs.txt --design design.json --out $(BENCH_TWO_RUN)/runs --jobs 5 -- \
+	    $(POPPY) sim -f $(BENCH_TWO_RUN)/sources.f --top efu_tb --timescale 1ns/1ps --threads 1
 
 # The wide-table unit with the register port, at period 3 and then at
 # period 4. Poppy exits 1 on $error, and a run without the verdict line
