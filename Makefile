@@ -100,6 +100,27 @@ mutant-survivor:
 	  grep -E 'DONE|failed assertion' $(MUTANT_BUILD)/$$task.log; test $$status -eq 2 || exit 1; done
 
 # ------------------------------------------------------------------
+# Mutants of the two-unit build
+# ------------------------------------------------------------------
+
+# Each patch in tests/mutants/two/ spoils the array or scheduler of the
+# block built with two units, in a copy of the project. The sign-off
+# command's bench runs the block as built, with three units, so such a
+# mutant must be killed by the bench's two-unit runs or by the array unit
+# test's period-4 run.
+MUTANT_TWO_BUILD = $(abspath $(BUILD))/mutants_two
+
+.PHONY: mutants-two
+
+mutants-two:
+	rm -rf $(MUTANT_TWO_BUILD)
+	mkdir -p $(MUTANT_TWO_BUILD)/src
+	rsync -a --exclude /build --exclude /.git ./ $(MUTANT_TWO_BUILD)/src/
+	$(PYTHON) scripts/run_mutants.py --project-copy --design design.json --sources $(MUTANT_TWO_BUILD)/src \
+	  --mutants tests/mutants/two --work $(MUTANT_TWO_BUILD)/work --config signoff/efu.toml \
+	  --unit 'make -s -C {sources} bench-two unit-array'
+
+# ------------------------------------------------------------------
 # Checks on the synthesized netlist
 # ------------------------------------------------------------------
 
@@ -564,8 +585,8 @@ ci:
 ci-block:
 	$(MAKE) -j1 ci-block-steps
 
-ci-block-steps: lint check-vectors signoff-function signoff-function-b synth reset-paths pnr-place equivalence-placed early \
-    check-floorplan check-placed check-targets scan-shift xprop
+ci-block-steps: lint check-vectors signoff-function signoff-function-b unit-array bench-two mutants-two synth reset-paths \
+    pnr-place equivalence-placed early check-floorplan check-placed check-targets scan-shift xprop
 	$(MAKE) GRADE=1ghz grade-early
 	$(MAKE) GRADE=1ghz signoff-function-b
 	signoff run signoff/efu_compact.toml --only lock --out build/compact/signoff/lock

@@ -11,7 +11,8 @@ plan added the cases D1 to D3, and the cases F1 to F5 were found while the
 specification was written and the layout was signed off. Each fault below
 was shown with a failing case and the plan was corrected. Cases M1 to M3
 are mutants that the mutants check of the sign-off command left alive,
-which needed no change to the design, and cases B1 to B5 are limits of
+and case M4 a mutant of the two-unit build that no test of CI ran. None
+of them needed a change to the design. Cases B1 to B5 are limits of
 stepping B's testbench. Cases B2 to B5 were found when stepping B's bench
 was reviewed at the core clock of the 1.0 GHz grade. Cases C1 to C7 were
 found when the floorplan of the compact derivative (floorplan
@@ -155,6 +156,11 @@ The findings are listed below with their severity.
      - In the wide-table derivative, ``~merge_issue`` inverted in the next state of ``u_tables.merge_wait`` survived every testbench run of signoff-wide-01's mutants check. With three units (P = 3) the pending flag then stays set for the phase-1 cycle after the write slot is issued, in which no access can be issued, and clears in the next one.
      - None. The mutant changes no output with P = 3. With P = 4 the flag clears before the write slot is issued, the write never happens and the commit is issued again without end.
      - hand-made mutant ``merge_wait_held`` (tests/mutants/wide), killed by the unit test's period-4 run
+   * - M4
+     - minor
+     - With two units (``NUM_MULTIPLIERS`` = 2, P = 4), a fault in the two-unit branches, such as the load of ``t4_hold`` at edge 14 in ``u_array`` removed, leaves level 3 without t4, and every result at the ports is unknown in simulation. The block is built with three units, so the sign-off command's mutants check draws no mutant from those branches, and its bench, which cannot set a parameter of the design, never builds them.
+     - None in the design. A patch of the top-level testbench (tests/two) builds the block with two units and expects latency 26 and one operand every 4 cycles. CI runs every run of the patched copy, and the array unit test at both periods.
+     - ``make bench-two``, ``make unit-array``; hand-made mutant ``t4_hold_not_loaded`` (tests/mutants/two, ``make mutants-two``)
    * - B1
      - minor
      - In stepping B, a result and a write that clears ``OOR_STICKY`` never fall in one core cycle, because results leave in one phase of the three-cycle count and register accesses are served in another, so the bench cannot show that a set wins over a clear.
