@@ -103,11 +103,10 @@ mutant-survivor:
 # Mutants of the two-unit build
 # ------------------------------------------------------------------
 
-# Each patch in tests/mutants/two/ spoils the array or scheduler of the
-# block built with two units, in a copy of the project. The sign-off
-# command's bench runs the block as built, with three units, so such a
-# mutant must be killed by the bench's two-unit runs or by the array unit
-# test's period-4 run.
+# Each patch in tests/mutants/two/ spoils the block built with two units,
+# in a copy of the project. The sign-off command's bench builds the block
+# with three units, which such a mutant leaves as it is, so only the
+# bench's two-unit runs and the array unit test are run.
 MUTANT_TWO_BUILD = $(abspath $(BUILD))/mutants_two
 
 .PHONY: mutants-two
@@ -118,7 +117,7 @@ mutants-two:
 	rsync -a --exclude /build --exclude /.git ./ $(MUTANT_TWO_BUILD)/src/
 	$(PYTHON) scripts/run_mutants.py --project-copy --design design.json --sources $(MUTANT_TWO_BUILD)/src \
 	  --mutants tests/mutants/two --work $(MUTANT_TWO_BUILD)/work --config signoff/efu.toml \
-	  --unit 'make -s -C {sources} bench-two unit-array'
+	  --unit 'make -s -C {sources} bench-two unit-array' --unit-only
 
 # ------------------------------------------------------------------
 # Checks on the synthesized netlist

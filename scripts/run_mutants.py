@@ -30,6 +30,8 @@ parser.add_argument("--prepare", help="command run on each copy before the bench
                                       "such as one that makes a stepping's patched sources")
 parser.add_argument("--unit", help="command also run on each copy, {sources} standing for its folder; "
                                    "a mutant on which it fails is killed")
+parser.add_argument("--unit-only", action="store_true",
+                    help="run the unit command alone, for mutants of code that the sign-off bench never builds")
 arguments = parser.parse_args()
 
 
@@ -115,10 +117,13 @@ for path in mutants:
     if not patched_files(path) & design_files(arguments.sources):
         fail("mutant %s changes %s, which %s does not read" % (
             path, " ".join(sorted(patched_files(path))) or "no file", arguments.design))
-verdict, killed = bench(arguments.sources, os.path.join(arguments.work, "clean"))
-if killed or "FAIL" in verdict:
-    fail("the bench fails without a mutant: %s %s" % (verdict, " ".join(killed)))
-print("clean sources: %s" % verdict)
+if arguments.unit_only and not arguments.unit:
+    fail("--unit-only needs --unit")
+if not arguments.unit_only:
+    verdict, killed = bench(arguments.sources, os.path.join(arguments.work, "clean"))
+    if killed or "FAIL" in verdict:
+        fail("the bench fails without a mutant: %s %s" % (verdict, " ".join(killed)))
+    print("clean sources: %s" % verdict)
 if arguments.unit:
     if not unit(arguments.sources, os.path.join(arguments.work, "clean_unit.log")):
         fail("the unit command fails without a mutant, see %s" % os.path.join(arguments.work, "clean_unit.log"))
@@ -144,7 +149,10 @@ def run_mutant(path):
             stream.write(text.replace(arguments.sources, copy))
     if arguments.prepare and not prepare(copy, os.path.join(arguments.work, name, "prepare.log")):
         return name, None, "cannot be prepared, see %s" % os.path.join(arguments.work, name, "prepare.log")
-    verdict, killed = bench(copy, os.path.join(arguments.work, name, "signoff"))
+    if arguments.unit_only:
+        verdict, killed = "unit command alone", []
+    else:
+        verdict, killed = bench(copy, os.path.join(arguments.work, name, "signoff"))
     if arguments.unit and not unit(copy, os.path.join(arguments.work, name, "unit.log")):
         killed = killed + ["unit"]
     return name, killed, verdict
